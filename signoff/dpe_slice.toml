@@ -1,0 +1,36 @@
+include = "signoff/dpe_slice.limits.toml"
+design = "designs/dpe_slice.json"
+
+[files]
+synth = "build/dpe_slice/synth.v"
+odb = "build/dpe_slice/final.odb"
+gds = "build/dpe_slice/final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpe_slice.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpe_slice.sdc"]
+vars = { MODE = "shift" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/dpe_slice.sdc"]
+vars = { MODE = "bist" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after global placement"

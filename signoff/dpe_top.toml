@@ -1,0 +1,42 @@
+include = "signoff/dpe_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dpe_top/synth.v"
+odb = "build/dpe_top/final.odb"
+gds = "build/dpe_top/final.gds"
+
+[[macro]]
+name = "dpe_slice"
+lef = "build/dpe_slice/views/dpe_slice.lef"
+gds = "build/dpe_slice/final.gds"
+lib = { slow = "build/dpe_slice/views/dpe_slice_slow.lib", fast = "build/dpe_slice/views/dpe_slice_fast.lib", typical = "build/dpe_slice/views/dpe_slice_typical.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpe_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpe_top.sdc"]
+vars = { MODE = "shift" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/dpe_top.sdc"]
+vars = { MODE = "bist" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after global placement"
