@@ -1,0 +1,25 @@
+// Behavioural model of the fakeregfile_128x64 register file macro.
+module fakeregfile_128x64 (
+    input  wire        rclk,
+    input  wire        ren_in,
+    input  wire [6:0]  raddr_in,
+    output reg  [63:0] rdata_out,
+    input  wire        wclk,
+    input  wire        wen_in,
+    input  wire [6:0]  waddr_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in
+);
+
+reg [63:0] mem [0:127];
+
+// Nonblocking read of the same edge returns the word before the write
+always @(posedge rclk)
+    if (ren_in)
+        rdata_out <= mem[raddr_in];
+
+always @(posedge wclk)
+    if (wen_in)
+        mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+
+endmodule
