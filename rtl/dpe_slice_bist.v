@@ -20,7 +20,6 @@ reg       running;
 reg [2:0] element;          // 0 w0, 1 r0w1, 2 r1w0, 3 down r0w1, 4 down r1w0, 5 r0
 reg [6:0] step;
 reg       write_half;       // write access of a read-write element
-reg [1:0] drain;
 
 wire descending      = (element == 3'd3) || (element == 3'd4);
 wire next_descending = (element == 3'd2) || (element == 3'd3);
@@ -52,10 +51,9 @@ always @(posedge clk)
         end
     end
 
-// The step counter's low bit drives address bit 6, so the 64-word macros,
-// which see bist_addr[5:0] only, visit each word twice in a row and the
-// register file walks 0, 64, 1, 65 and so on. The second visit rewrites the
-// same value, and its read is not checked on the 64-word macros.
+// Address bit 6 comes from the low step bit, so the register file walks 0, 64,
+// 1, 65 and the 64-word macros visit each word twice in a row. The second visit
+// writes the same value again, and its read is not checked on those macros.
 wire repeat_visit = read_write && (step[0] ^ descending);
 
 assign bist_mode = bist_start;
@@ -69,6 +67,7 @@ reg       check_issued;
 reg       expect_issued;
 reg       repeat_issued;
 reg [4:0] mismatch;
+reg [1:0] drain;
 
 always @(posedge clk) begin
     expect_issued <= ~element[0];
