@@ -189,7 +189,8 @@ reset         effect
               is asserted and no request is taken. An operation already passed to
               the `clk` side completes there without an acknowledgement.
 `trst_n`      The TAP goes to Test-Logic-Reset with IDCODE selected, and the
-              segment register is cleared. A BIST run in progress completes.
+              segment select register and every segment's start bit are
+              cleared. A BIST run in progress is stopped and its result lost.
 ============  =================================================================
 
 Top ports (`dpe_top`)
