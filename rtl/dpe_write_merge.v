@@ -1,0 +1,222 @@
+// Merge of the slice write commands onto the two host write ports, with drain tracking.
+module dpe_write_merge (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire          ports_enable,  // low from the assertion of rst_n
+    input  wire [7:0]    wr_valid,
+    input  wire [1199:0] wr_cmd,
+    output wire [7:0]    wr_ready,
+    output wire          host0_valid,
+    output wire [96:0]   host0_cmd,
+    input  wire          host0_ready,
+    output wire          host1_valid,
+    output wire [96:0]   host1_cmd,
+    input  wire          host1_ready,
+    input  wire [1:0]    drain_start,   // 0 revocation, 1 handle read
+    output wire [1:0]    drain_done     // valid from the cycle after drain_start
+);
+
+// COLUMN QUEUES
+// Column c holds slices c and c + 4. Both slices can push in the same cycle,
+// so wr_ready is only given while two entries are free.
+wire [3:0]  column_valid;
+wire [3:0]  column_last;
+wire [3:0]  column_take;
+wire [3:0]  column_pop;
+wire [96:0] column_write [0:3];
+wire [2:0]  column_count [0:3];
+
+genvar c;
+generate
+    for (c = 0; c < 4; c = c + 1) begin : g_column
+        wire [149:0] cmd_a = wr_cmd[c*150 +: 150];
+        wire [149:0] cmd_b = wr_cmd[(c+4)*150 +: 150];
+        wire         push_a;
+        wire         push_b;
+        wire [1:0]   slot_b;
+        wire [2:0]   count_next;
+        wire [149:0] head;
+
+        reg  [149:0] entry [0:3];
+        reg  [1:0]   write_ptr;
+        reg  [1:0]   read_ptr;
+        reg  [2:0]   count;
+        reg          ready_q;
+        reg          second;        // first segment of the head has left
+        reg  [31:0]  second_buf;
+
+        assign push_a = wr_valid[c] & ready_q;
+        assign push_b = wr_valid[c+4] & ready_q;
+        assign slot_b = write_ptr + {1'b0, push_a};
+
+        integer e;
+        always @(posedge clk)
+            for (e = 0; e < 4; e = e + 1)
+                if (push_a && write_ptr == e[1:0])
+                    entry[e] <= cmd_a;
+                else if (push_b && slot_b == e[1:0])
+                    entry[e] <= cmd_b;
+
+        assign count_next = count + {2'b00, push_a} + {2'b00, push_b} - {2'b00, column_pop[c]};
+
+        always @(posedge clk)
+            if (!rst_n) begin
+                write_ptr <= 2'd0;
+                read_ptr  <= 2'd0;
+                count     <= 3'd0;
+                ready_q   <= 1'b0;
+            end else begin
+                write_ptr <= write_ptr + {1'b0, push_a} + {1'b0, push_b};
+                read_ptr  <= read_ptr + {1'b0, column_pop[c]};
+                count     <= count_next;
+                ready_q   <= (count_next <= 3'd2);
+            end
+
+        assign wr_ready[c]   = ready_q;
+        assign wr_ready[c+4] = ready_q;
+
+        // Head write
+        // The second segment is written at ppn1 * 4096 from buf + len0. The sum
+        // is formed while the first segment leaves.
+        assign head = entry[read_ptr];
+        assign column_valid[c] = count != 3'd0;
+        assign column_last[c]  = second | (head[149:137] == 13'd0);
+        assign column_pop[c]   = column_take[c] & column_last[c];
+        assign column_count[c] = count;
+        assign column_write[c] = second ? {second_buf, head[149:137], head[136:97], 12'd0} : head[96:0];
+
+        always @(posedge clk)
+            if (!rst_n)
+                second <= 1'b0;
+            else if (column_take[c])
+                second <= ~column_last[c];
+
+        always @(posedge clk)
+            if (column_take[c] & ~column_last[c])
+                second_buf <= head[96:65] + {19'd0, head[64:52]};
+    end
+endgenerate
+
+// HOST PORTS
+// Port 0 takes columns 0 and 1, port 1 columns 2 and 3. Each port ends in a
+// two-entry buffer at the east edge, and the buffer's room flag is the only
+// signal that runs back west to the column arbiters.
+wire [1:0] host_ready = {host1_ready, host0_ready};
+wire [1:0] host_valid;
+wire [1:0] host_push;
+wire [1:0] host_pop;
+wire [1:0] host_count_next [0:1];
+wire [1:0] host_source;         // column of the push, within the port
+wire [193:0] host_cmd;
+
+genvar p;
+generate
+    for (p = 0; p < 2; p = p + 1) begin : g_host
+        wire        valid_low  = column_valid[2*p];
+        wire        valid_high = column_valid[2*p+1];
+        wire        pick_high;
+        wire [96:0] write;
+
+        reg         last_high;
+        reg         room_q;
+        reg         full0;
+        reg         full1;
+        reg  [96:0] out0;
+        reg  [96:0] out1;
+        wire        full0_next;
+        wire        full1_next;
+
+        // Column arbiter
+        assign pick_high = valid_high & (~valid_low | ~last_high);
+        assign host_push[p] = room_q & (valid_low | valid_high);
+        assign host_source[p] = pick_high;
+        assign column_take[2*p]   = room_q & valid_low & ~pick_high;
+        assign column_take[2*p+1] = room_q & pick_high;
+        assign write = pick_high ? column_write[2*p+1] : column_write[2*p];
+
+        always @(posedge clk)
+            if (!rst_n)
+                last_high <= 1'b0;
+            else if (host_push[p])
+                last_high <= pick_high;
+
+        // Output buffer
+        assign host_valid[p] = full0 & ports_enable;
+        assign host_pop[p]   = host_valid[p] & host_ready[p];
+        assign full0_next = full1 | host_push[p] | (full0 & ~host_pop[p]);
+        assign full1_next = full0 & ~host_pop[p] & (full1 | host_push[p]);
+        assign host_count_next[p] = {1'b0, full0_next} + {1'b0, full1_next};
+
+        always @(posedge clk)
+            if (host_pop[p] & full1)
+                out0 <= out1;
+            else if (host_push[p] & (~full0 | host_pop[p]))
+                out0 <= write;
+
+        always @(posedge clk)
+            if (host_push[p] & full0 & ~host_pop[p])
+                out1 <= write;
+
+        always @(posedge clk)
+            if (!rst_n) begin
+                full0  <= 1'b0;
+                full1  <= 1'b0;
+                room_q <= 1'b0;
+            end else begin
+                full0  <= full0_next;
+                full1  <= full1_next;
+                room_q <= ~full1_next;
+            end
+
+        assign host_cmd[p*97 +: 97] = out0;
+    end
+endgenerate
+
+assign host0_valid = host_valid[0];
+assign host1_valid = host_valid[1];
+assign host0_cmd   = host_cmd[96:0];
+assign host1_cmd   = host_cmd[193:97];
+
+// DRAIN TRACKERS
+// An event is drained when every command that was in the merge at the event
+// has left the host ports. Each column counts its commands still ahead of the
+// event, and each host buffer keeps the position of the last such write.
+genvar k;
+generate
+    for (k = 0; k < 2; k = k + 1) begin : g_drain
+        reg  [2:0] column_left [0:3];
+        reg  [1:0] host_left   [0:1];
+        wire [3:0] column_clear;
+        wire [1:0] host_clear;
+
+        for (c = 0; c < 4; c = c + 1) begin : g_column_left
+            always @(posedge clk)
+                if (!rst_n)
+                    column_left[c] <= 3'd0;
+                else if (drain_start[k])
+                    column_left[c] <= column_count[c] - {2'b00, column_pop[c]};
+                else if (column_pop[c] && column_left[c] != 3'd0)
+                    column_left[c] <= column_left[c] - 3'd1;
+
+            assign column_clear[c] = column_left[c] == 3'd0;
+        end
+
+        for (p = 0; p < 2; p = p + 1) begin : g_host_left
+            wire older_push = host_push[p] & ~column_clear[2*p + host_source[p]];
+
+            always @(posedge clk)
+                if (!rst_n)
+                    host_left[p] <= 2'd0;
+                else if (drain_start[k] || older_push)
+                    host_left[p] <= host_count_next[p];
+                else if (host_pop[p] && host_left[p] != 2'd0)
+                    host_left[p] <= host_left[p] - 2'd1;
+
+            assign host_clear[p] = host_left[p] == 2'd0;
+        end
+
+        assign drain_done[k] = (&column_clear) & (&host_clear);
+    end
+endgenerate
+
+endmodule

@@ -1,0 +1,175 @@
+// Receive buffers and descriptor crossbar from the four receive ports to the eight slices.
+module dpe_xbar (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire          ports_enable,  // low from the assertion of rst_n
+    input  wire [3:0]    desc_valid,
+    input  wire [639:0]  desc_data,
+    output wire [3:0]    desc_ready,
+    input  wire [7:0]    in_ready,
+    output wire [7:0]    in_valid,
+    output wire [1279:0] in_desc,
+    output wire [7:0]    pending        // a descriptor for the slice is held here
+);
+
+// RECEIVE BUFFERS
+reg  [159:0] head_desc  [0:3];
+reg  [159:0] spare_desc [0:3];
+reg  [3:0]   head_valid;
+reg  [3:0]   spare_valid;
+reg  [3:0]   ready_q;
+wire [3:0]   push;
+wire [3:0]   pop;
+
+assign desc_ready = ready_q & {4{ports_enable}};
+assign push = desc_valid & desc_ready;
+
+genvar p;
+generate
+    for (p = 0; p < 4; p = p + 1) begin : g_port
+        wire [159:0] data_in = desc_data[p*160 +: 160];
+        wire         shift;
+        wire         load_head;
+        wire         load_spare;
+        wire         head_next;
+        wire         spare_next;
+
+        // push and a full buffer never meet, because ready is low while spare_valid is set
+        assign shift      = pop[p] & spare_valid[p];
+        assign load_head  = shift | (push[p] & (~head_valid[p] | pop[p]));
+        assign load_spare = push[p] & head_valid[p] & ~pop[p];
+        assign head_next  = spare_valid[p] | push[p] | (head_valid[p] & ~pop[p]);
+        assign spare_next = head_valid[p] & ~pop[p] & (spare_valid[p] | push[p]);
+
+        always @(posedge clk)
+            if (load_head)
+                head_desc[p] <= shift ? spare_desc[p] : data_in;
+
+        always @(posedge clk)
+            if (load_spare)
+                spare_desc[p] <= data_in;
+
+        always @(posedge clk)
+            if (!rst_n) begin
+                head_valid[p]  <= 1'b0;
+                spare_valid[p] <= 1'b0;
+                ready_q[p]     <= 1'b0;
+            end else begin
+                head_valid[p]  <= head_next;
+                spare_valid[p] <= spare_next;
+                ready_q[p]     <= ~spare_next;
+            end
+    end
+endgenerate
+
+// SLICE ARBITERS
+// One round robin per slice over the port heads that target it. in_ready is
+// the slice's own flop, so the grant is good for the cycle after.
+function [3:0] rr_pick;
+    input [3:0] request;
+    input [1:0] last;
+    integer     step;
+    reg   [1:0] index;
+    reg         found;
+    begin
+        rr_pick = 4'b0000;
+        found   = 1'b0;
+        for (step = 1; step <= 4; step = step + 1) begin
+            index = last + step[1:0];
+            if (!found && request[index]) begin
+                rr_pick[index] = 1'b1;
+                found          = 1'b1;
+            end
+        end
+    end
+endfunction
+
+reg  [1:0] last_port [0:7];
+wire [3:0] grant     [0:7];
+wire [2:0] head_slice [0:3];
+
+assign head_slice[0] = head_desc[0][82:80];
+assign head_slice[1] = head_desc[1][82:80];
+assign head_slice[2] = head_desc[2][82:80];
+assign head_slice[3] = head_desc[3][82:80];
+
+genvar s;
+generate
+    for (s = 0; s < 8; s = s + 1) begin : g_arb
+        wire [3:0] request;
+
+        assign request[0] = head_valid[0] & (head_slice[0] == s);
+        assign request[1] = head_valid[1] & (head_slice[1] == s);
+        assign request[2] = head_valid[2] & (head_slice[2] == s);
+        assign request[3] = head_valid[3] & (head_slice[3] == s);
+        assign grant[s]   = in_ready[s] ? rr_pick(request, last_port[s]) : 4'b0000;
+
+        always @(posedge clk)
+            if (!rst_n)
+                last_port[s] <= 2'd3;
+            else if (|grant[s])
+                last_port[s] <= {grant[s][3] | grant[s][2], grant[s][3] | grant[s][1]};
+    end
+endgenerate
+
+assign pop = grant[0] | grant[1] | grant[2] | grant[3] | grant[4] | grant[5] | grant[6] | grant[7];
+
+// TRANSPORT REGISTERS
+// One per port at the west end. The descriptor and a one-hot slice select run
+// east, and the 4:1 select is placed at each slice's pins.
+reg [159:0] transport_desc   [0:3];
+reg [7:0]   transport_select [0:3];
+
+generate
+    for (p = 0; p < 4; p = p + 1) begin : g_transport
+        always @(posedge clk)
+            if (pop[p])
+                transport_desc[p] <= head_desc[p];
+
+        always @(posedge clk)
+            if (!rst_n)
+                transport_select[p] <= 8'd0;
+            else
+                transport_select[p] <= {grant[7][p], grant[6][p], grant[5][p], grant[4][p],
+                                        grant[3][p], grant[2][p], grant[1][p], grant[0][p]};
+    end
+endgenerate
+
+// SLICE INPUT SELECT
+generate
+    for (s = 0; s < 8; s = s + 1) begin : g_select
+        wire [3:0] from_port;
+
+        assign from_port[0] = transport_select[0][s];
+        assign from_port[1] = transport_select[1][s];
+        assign from_port[2] = transport_select[2][s];
+        assign from_port[3] = transport_select[3][s];
+
+        assign in_valid[s] = |from_port;
+        assign in_desc[s*160 +: 160] = ({160{from_port[0]}} & transport_desc[0])
+                                     | ({160{from_port[1]}} & transport_desc[1])
+                                     | ({160{from_port[2]}} & transport_desc[2])
+                                     | ({160{from_port[3]}} & transport_desc[3]);
+    end
+endgenerate
+
+// WAKE REQUESTS
+generate
+    for (s = 0; s < 8; s = s + 1) begin : g_pending
+        wire [3:0] in_head;
+        wire [3:0] in_spare;
+
+        assign in_head[0]  = head_valid[0] & (head_slice[0] == s);
+        assign in_head[1]  = head_valid[1] & (head_slice[1] == s);
+        assign in_head[2]  = head_valid[2] & (head_slice[2] == s);
+        assign in_head[3]  = head_valid[3] & (head_slice[3] == s);
+        assign in_spare[0] = spare_valid[0] & (spare_desc[0][82:80] == s);
+        assign in_spare[1] = spare_valid[1] & (spare_desc[1][82:80] == s);
+        assign in_spare[2] = spare_valid[2] & (spare_desc[2][82:80] == s);
+        assign in_spare[3] = spare_valid[3] & (spare_desc[3][82:80] == s);
+
+        assign pending[s] = (|in_head) | (|in_spare) | in_valid[s];
+    end
+endgenerate
+
+endmodule
