@@ -1,0 +1,30 @@
+# Illinois-DPE build and check targets
+SHELL := /bin/bash
+THREADS ?= 4
+SIGNOFF := signoff run -j $(THREADS)
+
+.PHONY: all ci test function-slice function-top early-slice early-top model signoff clean
+
+all: ci
+
+# FUNCTION
+function-slice:
+	$(SIGNOFF) signoff/dpe_slice.toml --only lock,design,bench --out build/ci/function-slice
+
+function-top:
+	$(SIGNOFF) signoff/dpe_top.toml --only lock,design,bench --out build/ci/function-top
+
+# PROTOCOL MODELS
+model:
+	$(MAKE) -C model
+
+-include flow/Makefile.inc
+
+# CI
+test: ci
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/ci

@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and who
+saw only the requirements and the plan. Each finding below is a concrete failing
+case. A second reading of the plan later added cases R1 to R6. The table gives the
+fix and the test or run that covers each case, and is kept current as tests land.
+Where a test is listed as open, it is not written or does not pass yet, and
+`tb/pending` or `signoff/pending` holds its row.
+
+Severity is serious where data is lost, written to the wrong place or a port
+hangs, and minor where a figure or a corner case is wrong.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - The macros have no write mask. Filling way 3 of a set writes all 256 bits,
+       so ways 0 to 2 get zeros or a stale copy of the row.
+     - serious
+     - A fill reads the set's tag and data words, merges its way and writes both
+       in the next slot. Nothing else uses the bank between the two. A fill whose
+       translation is already in the set is dropped.
+     - slice bench `test=fills` (four ways of one set, then hits on all four; two
+       fills to one set back to back); pipeline model
+   * - DR2
+     - A packet reads tags one cycle before a fill of its page is written, misses,
+       and joins a group that has already closed. No walk is sent and it waits
+       forever.
+     - serious
+     - At the fill's write, packets between tag read and parking that missed on
+       the same (key, page) are marked to replay.
+     - slice bench `test=fills` (misses one and two cycles behind a fill);
+       pipeline model
+   * - DR3
+     - At reset `wake` is low and busy is random, so the slice's synchronous reset
+       is never clocked, and operations sent to idle slices are never taken.
+     - serious
+     - `wake` comes from an ungated top flop and is held through reset and the
+       reset pipeline and for every operation, revocation and BIST run.
+     - top bench `test=resets`; four-state reset run (issue of the first full
+       pass)
+   * - DR4
+     - A miss is known only at the tag compare, so with one free parking entry two
+       descriptors past intake can both miss with nowhere to go.
+     - serious
+     - Intake takes a new descriptor only while free entries exceed the
+       descriptors between the pins and the compare. A replay keeps its entry.
+     - slice bench `test=park_full`; pipeline model deadlock check
+   * - DR5
+     - Two back-to-back packets of one handle both check against the old count,
+       so a message is overfilled.
+     - serious
+     - Bound check and count update are one 33-bit subtract on the remaining
+       length in one stage, with a bypass of the previous update.
+     - slice bench `test=handles`
+   * - DR6
+     - A revocation completes while a write of the revoked key waits in the write
+       merge behind a low `hostN_ready`, and the freed page is then written.
+     - serious
+     - Completion waits until every command that entered the write merge before
+       the last acknowledgement has left the host ports.
+     - top bench `test=revoke`
+   * - DR7
+     - A slow walk of key K returns after a revocation of K and a second one of
+       another key. The slice compares with the second only and installs K's page.
+     - serious
+     - Walks of a revoked key are marked stale, the last four revocations are
+       kept for the generation check, tags stay allocated until the answer
+       returns and the walker is reset with `rst_n`.
+     - slice bench `test=revoke`; top bench `test=revoke`; message model
+   * - DR8
+     - The slice outline was sized without taps, hold buffers and routing growth.
+     - serious
+     - Utilization is measured on the placed slice after scan and placement
+       repair, with taps. The routed figure is reported beside it.
+     - CI floorplan check on the placed slice
+   * - DR9
+     - One source point per bump overstates the top's IR drop above its 2.0%
+       share.
+     - serious
+     - Each bump is given to sign-off as several points under its pad. The split
+       is 0.4% in the slice and 2.0% at the top.
+     - sign-off `ir` at both levels (first full pass)
+   * - DR10
+     - The cell ceiling was read as the size check's bar.
+     - minor
+     - `cells` holds twice the estimate and the bar is 1.5 times that.
+       `PARK_DEPTH` is chosen against the 27,000-cell estimate.
+     - first synthesis in the runs table
+   * - DR11
+     - A grant cannot go east and come back west along the spine in one cycle.
+     - minor
+     - Ready flops at every port, skid buffers at the receive and host ports, a
+       ready latency of one at the slice intake, and arbitration at the west end.
+     - placed top timing at SS
+   * - DR12
+     - Handle entries had no open bit, so a packet on a handle never opened used a
+       random entry.
+     - minor
+     - Open bits in flops, cleared by reset. A packet on a closed handle fails.
+     - slice bench `test=handles`; gate simulation from random starts
+   * - DR13
+     - A register-port write to an entry races a packet's read-modify-write of it.
+     - minor
+     - Handle operations enter through intake in order with packets.
+     - slice bench `test=handles`; top bench `test=handles`
+   * - DR14
+     - BIST done can be read ahead of a fail bit.
+     - minor
+     - Fail bits cross as held data qualified by the synchronized done.
+     - top bench `test=bist`; BIST run through the TAP with a fault in the last
+       march element (first full pass)
+   * - DR15
+     - With the gates' test enable on `test_mode`, capture never exercises the
+       functional enables.
+     - minor
+     - Test enable on `scan_en`. BIST runs with `test_mode` and `scan_en` at 0.
+     - scan shift simulation through every chain (first full pass)
+   * - DR16
+     - The stripped macro Liberty still states leakage, about 0.13 mW a macro.
+     - minor
+     - None. It adds about 3% to the macro figure and errs toward more drop.
+     - none
+
+Cases of the second reading
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Late packets of a revoked key miss and walk, and the old generation comes
+       back, so the fill is not installed. If a rejected fill closes no group, its
+       packets stay parked and the slice stops taking traffic.
+     - serious
+     - Every walker answer closes its group. A stale walk replays its packets,
+       which walk again on a miss. A revoked generation or a walker fault fails
+       them and frees their entries.
+     - slice bench `test=revoke`; message model
+   * - R2
+     - A handle read returns a complete count while the last packet's write still
+       waits in the write merge, so software reads old data.
+     - serious
+     - The slice answers a read only after earlier write commands have left it,
+       and the top acknowledges the read only after the write merge has drained
+       those commands.
+     - top bench `test=handles`
+   * - R3
+     - A parked packet of a closed message replays after the handle is reopened and
+       is counted in the new message.
+     - serious
+     - The handle carries an epoch that each open changes. A packet whose epoch
+       differs from its entry's fails at the count stage.
+     - slice bench `test=handles`
+   * - R4
+     - A slice whose clock stops with `rev_ack` still high acknowledges the next
+       revocation before sweeping.
+     - serious
+     - `rev_ack` is a level. The slice stays busy while it is high, the top keeps
+       `wake` high until it falls, and no revocation starts while any is high.
+     - top bench `test=revoke` (two revocations to idle slices)
+   * - R5
+     - Two groups of page-crossing packets in the same sets evict each other's
+       translations on every round, and none ever leaves.
+     - serious
+     - The translations of one parked packet, the anchor, are never chosen as
+       victims, and the anchor passes on in entry order.
+     - slice bench `test=crossing`; pipeline model
+   * - R6
+     - In shift timing `scan_en` held at 1 hides the functional paths from
+       `csr_clk` to `clk`, so their hold is checked in no mode while capture uses
+       them.
+     - serious
+     - The shift constraints leave `scan_en` free, so capture paths between the
+       two clocks are timed together with the scan paths.
+     - shift-mode timing at FF (first full pass)
