@@ -1,0 +1,224 @@
+Illinois-DPE implementation plan
+================================
+
+Illinois-DPE places RDMA write payloads on the receive side of an 800G NIC. Each
+write packet reaches the block as a 160-bit descriptor with a remote key, a region
+offset and a receiver-issued message handle. We translate the key and offset to
+host physical pages, check bounds and permissions, count the bytes placed for the
+message and issue host write commands. The block is built in ASAP7 for 1.1 GHz
+(909 ps at SS, 0.63 V, 100 C) as two levels:
+
+==============  =========================================================  ======  ==============  ==================================
+level           contents                                                   copies  cells (plan)    macros
+==============  =========================================================  ======  ==============  ==================================
+`dpe_slice`     hardened placement slice                                   8       27,000          4 fakeram7_64x256, 1 fakeregfile_128x64
+`dpe_top`       receive crossbar, write merge, walker arbiter, revocation  1       15,000          the eight slices
+                control, register port, TAP
+==============  =========================================================  ======  ==============  ==================================
+
+That is about 231,000 cells and 40 SRAM macros placed, 42,000 of them unique. The
+ports, formats, registers and the outcome of every request that can meet another
+are specified in the interface specification. This plan gives how the block is
+built, its budgets and its floorplan.
+
+Slice
+-----
+
+The slice is instantiated eight times without parameter overrides, so its sizing
+parameter `PARK_DEPTH` is the RTL default. Its units follow the data flow:
+
+- Intake (`dpe_intake`) holds a two-entry input buffer behind the slice pins. It
+  chooses between replays from the parking buffer, handle operations and new
+  descriptors, in that order, and decodes handle, bank and set. A new descriptor is
+  taken only while the parking buffer has more free entries than there are new
+  descriptors between the pins and the tag compare, and while the output queue
+  can take everything in flight, so the pipeline after lookup never stalls with
+  SRAM data in flight.
+- The handle table (`dpe_handle_table`) keeps each entry's length and remaining
+  length in the register-file macro, and the open bit and epoch in flops. The bound
+  check and count update are one 33-bit subtract on the remaining length. The
+  borrow fails the packet and keeps the old value. Only the previous update is
+  bypassed into this stage, because the entry is read one stage ahead.
+- The key-translation cache (`dpe_xlate_cache`) has two banks interleaved by VPN
+  bit 0, each 4-way by 64 sets, each with a tag and a data macro. Valid bits and
+  the replacement pointers are flops. A fill is a read-modify-write over two slots
+  of its bank, during which lookups wait.
+- Address split (`dpe_addr_split`) forms the segments and checks write permission
+  on every page touched.
+- The parking buffer (`dpe_park_buffer`) holds `PARK_DEPTH` parked descriptors in
+  flops and one group per walk, indexed by the walk tag.
+- Revocation (`dpe_revoke`) sweeps both banks' tags, fails parked packets of the
+  key, marks its walks stale and keeps the last four revocations.
+- BIST (`dpe_slice_bist`) runs a March C- on all five macros in parallel.
+
+Top
+---
+
+- Receive ports. Four two-entry skid buffers at the west edge, with
+  `descN_ready` from a flop.
+- Crossbar (`dpe_xbar`). The slice is handle bits [2:0]. Each slice has a 4:1
+  round-robin arbiter at the west end over the receive heads that target it. The
+  slice's `in_ready` is a flop in the slice and has a ready latency of one, so the
+  arbiter reads it on a one-way path from the slice, and the winner moves into a
+  transport register. The four transport buses run east along the spine, and the
+  4:1 select sits at each slice's pins.
+- Write merge (`dpe_write_merge`). Column c holds slices c and c + 4 and merges
+  them into a column queue. Columns 0 and 1 feed host port 0 and columns 2 and 3
+  feed host port 1, each through a skid buffer at the east edge. The write merge
+  also answers the drain check of revocations and handle reads.
+- Walker arbiter (`dpe_walk_arb`). Round robin over the slices' requests, a holding
+  register per slice, answers steered by the slice field of the tag.
+- Revocation control (`dpe_revoke_ctrl`). One revocation at a time, done when all
+  slices have acknowledged, the write merge has drained and every acknowledgement
+  has fallen again.
+- Register port (`dpe_csr`). A four-phase handshake on `csr_clk`, crossed to
+  `clk` by synchronized request and acknowledge levels with the address and data
+  as held data.
+- TAP (`dpe_tap`) and BIST segments (`dpe_bist_segment`). See the TAP note.
+
+Latency
+-------
+
+A hit must take at most 11 cycles from the cycle in which the descriptor handshake
+completes at a `desc` port to the cycle in which its write is valid at a `host`
+port. We use 10:
+
+=====  =====================================================================
+cycle  register loaded at the end of the cycle
+=====  =====================================================================
+0      receive skid buffer (handshake cycle)
+1      transport register at the west end (arbitration)
+2      slice intake buffer (transport along the spine, 4:1 select)
+3      lookup stage, SRAM and handle-table addresses latched
+4      translation (SRAM read, tag compare, way select)
+5      address split and permission
+6      count stage and slice output register
+7      column merge queue
+8      port arbitration
+9      host output register, `hostN_valid` high in cycle 10
+=====  =====================================================================
+
+The top raises a slice's `wake` as soon as a descriptor for it sits in a receive
+buffer, so the root gate is open before the descriptor reaches the slice.
+
+Clocks, resets and modes
+------------------------
+
+==========  =======  ==========  ========  ====================================
+clock       port     functional  shift     notes
+==========  =======  ==========  ========  ====================================
+`clk`       `clk`    909 ps      10 ns     core, both levels
+`csr_clk`   `csr_clk` 4 ns       10 ns     register port, asynchronous to `clk`
+`tck`       `tck`    20 ns       20 ns     TAP, asynchronous, never scanned
+==========  =======  ==========  ========  ====================================
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock in every mode.
+Derates are 5% early and late on cells and nets and 10% on the macros, which have
+only a typical view. Hold is closed at FF in every mode, shift included, because a
+shift hold miss survives a slower tester.
+
+The modes are `func`, `shift` (scan shift at 100 MHz, `test_mode` = 1) and `bist`
+(memory BIST at 1.1 GHz, `test_mode` and `scan_en` at 0). In shift the tester
+drives `clk` and `csr_clk` in phase from one source, so they are timed together,
+and `scan_en` is left free in that mode. Functional capture paths between the two
+clocks are then closed for setup and hold together with the scan paths, because
+capture pulses both clocks from the same source.
+
+Each domain has its own reset: `rst_n` for `clk`, `csr_rst_n` for `csr_clk` and
+`trst_n` for the TAP. The top synchronizes `rst_n` and pipelines it to the slices,
+whose `rst_n` port is synchronous. Scanned flops use synchronous reset only,
+because no ASAP7 scan flop has an asynchronous reset. Only the reset synchronizers
+and the TAP use asynchronous reset, and `test_mode` bypasses the synchronizers.
+
+Test
+----
+
+- Clock gating. Each slice has one root gate at its `clk` pin, opened by `wake` or
+  by its own `busy`. The top drives `wake` from an ungated flop. Every gate's test
+  enable is `scan_en`, so all gates open together in shift and the functional
+  enables are exercised in capture.
+- Scan. Full scan with 16 chains. Each slice has two chains of equal length, and
+  chain k is one top segment followed by chain k mod 2 of slice k/2. A lockup latch
+  (DLLx1) sits where a chain leaves one clock branch for another and on any hop over
+  30 um. Chains are stitched by location after global placement. The TAP and the
+  reset synchronizers are not scanned, and no chain ends on a synchronizer's first
+  stage.
+- BIST. Each slice tests its five macros in parallel with a March C- in 1,283
+  cycles. The TAP starts it through the segment register and reads done and the
+  fail bits.
+
+Floorplan
+---------
+
+A slice is 1.5:1, taller than wide, at 54% utilization, where utilization is
+standard cells, taps and macros over the core area, measured on the placed slice
+after scan insertion and placement repair. The macros take 6,505 um2 (four
+33.25 by 46.8 um SRAMs and one 8.36 by 33.6 um register file). With the plan's
+3,900 um2 of cells and 100 um2 of taps the core is 10,505 / 0.54 = 19,450 um2, so
+about 114 by 171 um. The first synthesis replaces these figures (see Sizes).
+
+All slice ports lie on the edge that faces the spine, ordered west to east as
+descriptor in, control and revocation, walker and write out. The top-row slices
+sit R0 with their ports south, and the bottom row is mirrored (MX) with ports
+north. In each slice the four SRAMs stand in two columns at the far end, flush with
+the side edges and with their pins facing a central channel. The register file sits
+near the ports beside the intake and count logic.
+
+The top is two rows of four slices with a horizontal spine between them.
+Descriptors enter at the west end of the spine and host writes leave at the east
+end. The walker pins are on the north edge above the channel between columns 1 and
+2, and the register port, TAP and scan pins on the south edge below it. A channel
+between two slices of a row is at most 12 um. The spine carries about 1,300 long
+nets (four descriptor buses, eight write buses and the control) on M2, M4 and M6.
+At 27.8, 20.8 and 15.6 tracks per um and about a third of the tracks free for these
+nets, it needs about 1,300 / (0.33 x 64.2) = 61 um, so we plan 70 um.
+
+Slices route on M1 to M6 and have their power pins on M6. The top routes signals on
+M1 to M7, with M7 over the slices, and its grid on M7 to M9 joins the slices' M6
+pins through a macro grid.
+
+Port budgets
+------------
+
+The top's budgets are the specification's:
+
+=======================================================  ==========  ============
+ports                                                    budget      modes
+=======================================================  ==========  ============
+`desc*`                                                  350 ps      func, bist
+`host*`                                                  480 ps      func, bist
+`walk*`                                                  450 ps      func, bist
+`csr_req`, `csr_we`, `csr_addr`, `csr_wdata`, `csr_ack`,  1.6 ns      func, bist
+`csr_rdata`
+`tms`, `tdi`, `tdo`                                      8 ns        every mode
+=======================================================  ==========  ============
+
+Every port has a BUFx2 driver and a 4 fF load. Budgets count from the mean clock
+arrival at the port registers.
+
+Power
+-----
+
+Bumps sit on M9 in a 50 um array with VDD and VSS in a checkerboard, so a rail's
+nearest bumps are 71 um apart. Sign-off gets each bump as several source points on
+the M9 straps under its pad, because one point per bump overstates the drop. Static
+IR drop must be at most 3% per rail at 1.25 times the heavier of full-load traffic
+and BIST. Drop is linear in current, so that is 2.4% at the workload's own current,
+which we share as 0.4% within a slice and 2.0% at the top.
+
+Macros count at 4 mW per 64x256 and 3 mW per 128x64 at 1.1 GHz. Sign-off adds these
+figures to what a macro's Liberty states, so the flow hands it a run-time copy of
+each macro's Liberty with the internal power removed and the timing unchanged.
+Standard-cell power with every slice idle must be at most 15% of full load, and
+SLVT cells at most 32% of the cells at each level.
+
+Verification
+------------
+
+The interface specification and a behavioural reference model in SystemVerilog
+come first. The parking, fill, replay and revocation rules are model-checked with
+Murphi as a message model and a cycle model of the slice pipeline (see the
+protocol models note). Each level has a self-checking testbench written from the
+specification by an engineer other than the RTL's author. The top testbench has the
+sustained workload. Our own scripts cover the floorplan and scan targets that
+sign-off does not measure.
