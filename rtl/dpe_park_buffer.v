@@ -1,0 +1,355 @@
+// Parking buffer: missed packets, walk groups and their answers, replay selection and the anchor.
+module dpe_park_buffer #(
+    parameter PARK_DEPTH = 16
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         bist_mode,
+
+    input  wire         park_valid,
+    input  wire         park_replay,
+    input  wire [4:0]   park_slot,
+    input  wire [137:0] park_desc,
+    input  wire [35:0]  park_vpn,
+    input  wire         leave_valid,
+    input  wire [4:0]   leave_slot,
+    output reg  [4:0]   park_free,      // free entries one cycle ago
+    output reg          park_alloc,     // an entry was taken one cycle ago
+
+    output wire         replay_valid,
+    output wire         replay_doomed,
+    output wire [4:0]   replay_slot,
+    output wire [137:0] replay_desc,
+    input  wire         replay_take,
+
+    output reg          walk_req_valid,
+    output reg  [31:0]  walk_req_key,
+    output reg  [35:0]  walk_req_vpn,
+    output reg  [4:0]   walk_req_tag,
+    input  wire         walk_req_ready,
+    input  wire         walk_rsp_valid,
+    input  wire [4:0]   walk_rsp_tag,
+    input  wire         walk_rsp_ok,
+    input  wire [39:0]  walk_rsp_ppn,
+    input  wire         walk_rsp_write,
+    input  wire [15:0]  walk_rsp_gen,
+
+    output wire         answer_valid,
+    output wire [4:0]   answer_group,
+    output wire [31:0]  answer_key,
+    output wire [35:0]  answer_vpn,
+    output wire         answer_ok,
+    output wire         answer_stale,
+    output wire [39:0]  answer_ppn,
+    output wire         answer_write,
+    output wire [15:0]  answer_gen,
+    input  wire         answer_take,
+    input  wire         close_valid,
+    input  wire [4:0]   close_group,
+    input  wire         close_fail,
+
+    input  wire         revoke_accept,
+    input  wire [31:0]  revoke_key,
+
+    output reg  [31:0]  anchor_key,
+    output reg          anchor_valid0,
+    output reg  [35:0]  anchor_vpn0,    // anchor page held in bank 0
+    output reg          anchor_valid1,
+    output reg  [35:0]  anchor_vpn1,
+
+    output wire         parked_any,
+    output wire         doomed_any,
+    output wire         walks_any,
+    output wire         walk_sent
+);
+
+localparam WAIT  = 2'd0;
+localparam READY = 2'd1;
+localparam DOOM  = 2'd2;
+localparam FLY   = 2'd3;
+
+localparam GROUP_NONE   = 3'd0;
+localparam GROUP_REQ    = 3'd1;
+localparam GROUP_FLIGHT = 3'd2;
+localparam GROUP_ANSWER = 3'd3;
+localparam GROUP_TAKEN  = 3'd4;
+
+// ANSWER PIN REGISTERS
+reg        response_valid;
+reg [4:0]  response_tag;
+reg        response_ok;
+reg [39:0] response_ppn;
+reg        response_write;
+reg [15:0] response_gen;
+
+always @(posedge clk)
+    if (!rst_n)
+        response_valid <= 1'b0;
+    else
+        response_valid <= walk_rsp_valid;
+
+always @(posedge clk) begin
+    response_tag <= walk_rsp_tag;
+    response_ok <= walk_rsp_ok;
+    response_ppn <= walk_rsp_ppn;
+    response_write <= walk_rsp_write;
+    response_gen <= walk_rsp_gen;
+end
+
+// ENTRY STORAGE
+// Group g is led by entry g and takes its key from that entry. An entry stays
+// reserved while its group's walk is out, so a tag is never reused in flight.
+reg [137:0] entry_desc [0:PARK_DEPTH-1];
+
+wire [PARK_DEPTH-1:0] occupied;
+wire [PARK_DEPTH-1:0] free;
+wire [PARK_DEPTH-1:0] replayable;
+wire [PARK_DEPTH-1:0] doomed;
+wire [PARK_DEPTH-1:0] group_busy;
+wire [PARK_DEPTH-1:0] group_request;
+wire [PARK_DEPTH-1:0] group_answered;
+wire [PARK_DEPTH-1:0] group_match;
+
+// PARKING DECISION
+reg [4:0] alloc_slot;
+reg [4:0] match_slot;
+integer   index;
+
+always @(*) begin
+    alloc_slot = 5'd0;
+    for (index = PARK_DEPTH - 1; index >= 0; index = index - 1)
+        if (free[index])
+            alloc_slot = index[4:0];
+end
+
+always @(*) begin
+    match_slot = 5'd0;
+    for (index = 0; index < PARK_DEPTH; index = index + 1)
+        if (group_match[index])
+            match_slot = match_slot | index[4:0];
+end
+
+// A miss on a group that closes in this very cycle was not covered by its
+// fill, so the packet parks ready to replay instead of joining.
+wire closing_match = close_valid & group_match[close_group];
+wire joins = (|group_match) & !closing_match;
+wire creates = !(|group_match);
+wire [4:0] park_target = park_replay ? park_slot : alloc_slot;
+
+always @(posedge clk)
+    if (park_valid & !park_replay)
+        entry_desc[alloc_slot] <= park_desc;
+
+// WALK REQUEST
+wire [36 * PARK_DEPTH - 1:0] group_vpn_all;
+wire [59 * PARK_DEPTH - 1:0] group_answer_all;   // {stale, ok, write, gen, ppn}
+reg  [4:0]                   request_slot;
+
+always @(*) begin
+    request_slot = 5'd0;
+    for (index = PARK_DEPTH - 1; index >= 0; index = index - 1)
+        if (group_request[index])
+            request_slot = index[4:0];
+end
+
+wire request_load = (|group_request) & (!walk_req_valid | walk_req_ready);
+
+always @(posedge clk)
+    if (!rst_n)
+        walk_req_valid <= 1'b0;
+    else if (request_load)
+        walk_req_valid <= 1'b1;
+    else if (walk_req_ready)
+        walk_req_valid <= 1'b0;
+
+always @(posedge clk)
+    if (request_load) begin
+        walk_req_tag <= request_slot;
+        walk_req_key <= entry_desc[request_slot][31:0];
+        walk_req_vpn <= group_vpn_all[36 * request_slot +: 36];
+    end
+
+assign walk_sent = walk_req_valid & walk_req_ready;
+
+// PER ENTRY AND GROUP STATE
+
+genvar slot;
+generate
+    for (slot = 0; slot < PARK_DEPTH; slot = slot + 1) begin : g_slot
+        reg        busy;
+        reg [1:0]  state;
+        reg [4:0]  group;
+        reg [2:0]  group_state;
+        reg        stale;
+        reg [35:0] vpn;
+        reg        ok;
+        reg        permission;
+        reg [15:0] gen;
+        reg [39:0] ppn;
+
+        wire [31:0] key = entry_desc[slot][31:0];
+        wire        parks_here = park_valid & (park_target == slot);
+        wire        creates_here = parks_here & creates;
+        wire        leaves_here = leave_valid & (leave_slot == slot);
+        wire        revoked_key = revoke_accept & (key == revoke_key);
+        wire        doom_now = bist_mode | revoked_key;
+        wire        waiting = (state == WAIT) | (state == READY);
+        wire        closed_here = close_valid & (close_group == slot);
+
+        always @(posedge clk)
+            if (!rst_n)
+                busy <= 1'b0;
+            else if (parks_here)
+                busy <= 1'b1;
+            else if (leaves_here)
+                busy <= 1'b0;
+
+        always @(posedge clk)
+            if (parks_here) begin
+                state <= (joins | creates) ? WAIT : READY;
+                group <= joins ? match_slot : park_target;
+            end else if (replay_take & (replay_slot == slot)) begin
+                state <= FLY;
+            end else if (busy & waiting & doom_now) begin
+                state <= DOOM;
+            end else if (busy & (state == WAIT) & close_valid & (close_group == group)) begin
+                state <= close_fail ? DOOM : READY;
+            end
+
+        always @(posedge clk)
+            if (!rst_n)
+                group_state <= GROUP_NONE;
+            else if (creates_here)
+                group_state <= GROUP_REQ;
+            else if (closed_here)
+                group_state <= GROUP_NONE;
+            else if (request_load & (request_slot == slot))
+                group_state <= GROUP_FLIGHT;
+            else if (response_valid & (response_tag == slot) & (group_state == GROUP_FLIGHT))
+                group_state <= GROUP_ANSWER;
+            else if (answer_take & (answer_group == slot))
+                group_state <= GROUP_TAKEN;
+
+        always @(posedge clk)
+            if (creates_here | closed_here)
+                stale <= 1'b0;
+            else if ((group_state != GROUP_NONE) & doom_now)
+                stale <= 1'b1;
+
+        always @(posedge clk)
+            if (creates_here)
+                vpn <= park_vpn;
+
+        always @(posedge clk)
+            if (response_valid & (response_tag == slot)) begin
+                ok <= response_ok;
+                permission <= response_write;
+                gen <= response_gen;
+                ppn <= response_ppn;
+            end
+
+        assign occupied[slot] = busy;
+        assign free[slot] = !busy & (group_state == GROUP_NONE);
+        assign replayable[slot] = busy & ((state == READY) | (state == DOOM));
+        assign doomed[slot] = busy & (state == DOOM);
+        assign group_busy[slot] = group_state != GROUP_NONE;
+        assign group_request[slot] = group_state == GROUP_REQ;
+        assign group_answered[slot] = group_state == GROUP_ANSWER;
+        assign group_match[slot] = (group_state != GROUP_NONE) & (key == park_desc[31:0]) & (vpn == park_vpn);
+        assign group_vpn_all[36 * slot +: 36] = vpn;
+        assign group_answer_all[59 * slot +: 59] = {stale, ok, permission, gen, ppn};
+    end
+endgenerate
+
+// REPLAY SELECTION
+reg [4:0] replay_index;
+
+always @(*) begin
+    replay_index = 5'd0;
+    for (index = PARK_DEPTH - 1; index >= 0; index = index - 1)
+        if (replayable[index])
+            replay_index = index[4:0];
+end
+
+assign replay_valid = |replayable;
+assign replay_slot = replay_index;
+assign replay_doomed = doomed[replay_index];
+assign replay_desc = entry_desc[replay_index];
+
+// ANSWER SELECTION
+reg [4:0] answer_index;
+
+always @(*) begin
+    answer_index = 5'd0;
+    for (index = PARK_DEPTH - 1; index >= 0; index = index - 1)
+        if (group_answered[index])
+            answer_index = index[4:0];
+end
+
+wire [58:0] answer_fields = group_answer_all[59 * answer_index +: 59];
+
+assign answer_valid = |group_answered;
+assign answer_group = answer_index;
+assign answer_key = entry_desc[answer_index][31:0];
+assign answer_vpn = group_vpn_all[36 * answer_index +: 36];
+assign answer_stale = answer_fields[58];
+assign answer_ok = answer_fields[57];
+assign answer_write = answer_fields[56];
+assign answer_gen = answer_fields[55:40];
+assign answer_ppn = answer_fields[39:0];
+
+// ANCHOR
+// The pointer rests on an occupied entry until its packet leaves, then steps
+// on in index order, so every parked packet is the anchor in turn.
+reg  [4:0]   anchor_slot;
+wire [137:0] anchor_desc = entry_desc[anchor_slot];
+wire [35:0]  anchor_first = anchor_desc[79:44];
+wire [35:0]  anchor_second = anchor_first + 36'd1;
+wire [12:0]  anchor_end = {1'b0, anchor_desc[43:32]} + anchor_desc[105:93];
+wire         anchor_cross = anchor_end[12] & (anchor_end[11:0] != 12'd0);
+wire         anchor_held = occupied[anchor_slot];
+
+always @(posedge clk)
+    if (!rst_n)
+        anchor_slot <= 5'd0;
+    else if (!anchor_held)
+        anchor_slot <= (anchor_slot == PARK_DEPTH - 1) ? 5'd0 : anchor_slot + 5'd1;
+
+always @(posedge clk)
+    if (!rst_n) begin
+        anchor_valid0 <= 1'b0;
+        anchor_valid1 <= 1'b0;
+    end else begin
+        anchor_valid0 <= anchor_held & (!anchor_first[0] | anchor_cross);
+        anchor_valid1 <= anchor_held & (anchor_first[0] | anchor_cross);
+    end
+
+always @(posedge clk) begin
+    anchor_key <= anchor_desc[31:0];
+    anchor_vpn0 <= anchor_first[0] ? anchor_second : anchor_first;
+    anchor_vpn1 <= anchor_first[0] ? anchor_first : anchor_second;
+end
+
+// STATUS
+reg [4:0] free_count;
+
+always @(*) begin
+    free_count = 5'd0;
+    for (index = 0; index < PARK_DEPTH; index = index + 1)
+        free_count = free_count + {4'd0, free[index]};
+end
+
+always @(posedge clk)
+    if (!rst_n) begin
+        park_free <= 5'd0;
+        park_alloc <= 1'b0;
+    end else begin
+        park_free <= free_count;
+        park_alloc <= park_valid & !park_replay;
+    end
+
+assign parked_any = |occupied;
+assign doomed_any = |doomed;
+assign walks_any = |group_busy;
+
+endmodule

@@ -1,0 +1,345 @@
+// Key-translation cache: two VPN-interleaved 4-way banks with their fill engine and revocation sweep.
+module dpe_xlate_cache (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        issue_read0,
+    input  wire        issue_read1,
+    input  wire [5:0]  issue_set0,
+    input  wire [5:0]  issue_set1,
+
+    input  wire [31:0] lookup_key,
+    input  wire [35:0] lookup_vpn,
+    output wire [35:0] lookup_vpn_next,
+    output wire        page0_hit,
+    output wire [39:0] page0_ppn,
+    output wire        page0_write,
+    output wire        page1_hit,
+    output wire [39:0] page1_ppn,
+    output wire        page1_write,
+    output wire        bank_busy0,
+    output wire        bank_busy1,
+
+    input  wire        answer_valid,
+    input  wire [4:0]  answer_group,
+    input  wire [31:0] answer_key,
+    input  wire [35:0] answer_vpn,
+    input  wire        answer_ok,
+    input  wire        answer_stale,
+    input  wire        answer_revoked,
+    input  wire [39:0] answer_ppn,
+    input  wire        answer_write,
+    output wire        answer_take,
+    output wire        close_valid,
+    output wire [4:0]  close_group,
+    output wire        close_fail,
+    input  wire        fill_hold,
+    output wire        fill_idle,
+
+    input  wire [31:0] anchor_key,
+    input  wire        anchor_valid0,
+    input  wire [35:0] anchor_vpn0,
+    input  wire        anchor_valid1,
+    input  wire [35:0] anchor_vpn1,
+
+    input  wire        sweep_read,
+    input  wire [5:0]  sweep_set,
+    input  wire [31:0] sweep_key,
+
+    input  wire        bist_mode,
+    input  wire        bist_ce,
+    input  wire        bist_we,
+    input  wire [5:0]  bist_addr,
+    input  wire        bist_data,
+    input  wire        bist_check,
+    input  wire        bist_expect,
+    output wire [3:0]  bist_mismatch   // {data1, data0, tag1, tag0}
+);
+
+localparam FILL_IDLE  = 2'd0;
+localparam FILL_READ  = 2'd1;
+localparam FILL_WRITE = 2'd2;
+localparam FILL_CLOSE = 2'd3;
+
+// FILL ENGINE
+reg [1:0]  fill_state;
+reg [4:0]  fill_group;
+reg [31:0] fill_key;
+reg [35:0] fill_vpn;
+reg [39:0] fill_ppn;
+reg        fill_permission;
+reg        fill_fail;
+
+wire       fill_bank = fill_vpn[0];
+wire [5:0] fill_set = fill_vpn[6:1];
+wire       fill_owns = (fill_state == FILL_READ) | (fill_state == FILL_WRITE);
+wire       fill_start = (fill_state == FILL_IDLE) & answer_valid & !fill_hold;
+
+// A fault fails its waiters, a walk crossed by a revocation replays them, and
+// a generation that a kept revocation covers fails them.
+wire answer_install = answer_ok & !answer_stale & !answer_revoked & !bist_mode;
+wire answer_fail = !answer_ok | (!answer_stale & answer_revoked);
+
+always @(posedge clk)
+    if (!rst_n)
+        fill_state <= FILL_IDLE;
+    else
+        case (fill_state)
+            FILL_IDLE:
+                if (fill_start)
+                    fill_state <= answer_install ? FILL_READ : FILL_CLOSE;
+            FILL_READ:
+                fill_state <= FILL_WRITE;
+            default:
+                fill_state <= FILL_IDLE;
+        endcase
+
+always @(posedge clk)
+    if (fill_start) begin
+        fill_group <= answer_group;
+        fill_key <= answer_key;
+        fill_vpn <= answer_vpn;
+        fill_ppn <= answer_ppn;
+        fill_permission <= answer_write;
+        fill_fail <= answer_fail;
+    end
+
+assign answer_take = fill_start;
+assign fill_idle = fill_state == FILL_IDLE;
+assign close_valid = (fill_state == FILL_WRITE) | (fill_state == FILL_CLOSE);
+assign close_group = fill_group;
+assign close_fail = (fill_state == FILL_CLOSE) & fill_fail;
+
+// MACRO PORTS
+wire [255:0] tag_rdata0;
+wire [255:0] tag_rdata1;
+wire [255:0] data_rdata0;
+wire [255:0] data_rdata1;
+wire [255:0] tag_wdata;
+wire [255:0] data_wdata;
+wire         fill_commit;
+
+wire fill_own0 = fill_owns & !fill_bank;
+wire fill_own1 = fill_owns & fill_bank;
+wire fill_access = (fill_state == FILL_READ) | fill_commit;
+wire fill_write0 = fill_commit & !fill_bank;
+wire fill_write1 = fill_commit & fill_bank;
+
+wire [5:0] tag_addr0 = fill_own0 ? fill_set : (sweep_read ? sweep_set : issue_set0);
+wire [5:0] tag_addr1 = fill_own1 ? fill_set : (sweep_read ? sweep_set : issue_set1);
+wire [5:0] data_addr0 = fill_own0 ? fill_set : issue_set0;
+wire [5:0] data_addr1 = fill_own1 ? fill_set : issue_set1;
+
+dpe_sram_64x256 u_tag0 (
+    .clk           (clk),
+    .bist_mode     (bist_mode),
+    .ce            (issue_read0 | fill_access & !fill_bank | sweep_read),
+    .we            (fill_write0),
+    .addr          (tag_addr0),
+    .wdata         (tag_wdata),
+    .rdata         (tag_rdata0),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_data     (bist_data),
+    .bist_check    (bist_check),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch[0])
+);
+
+dpe_sram_64x256 u_tag1 (
+    .clk           (clk),
+    .bist_mode     (bist_mode),
+    .ce            (issue_read1 | fill_access & fill_bank | sweep_read),
+    .we            (fill_write1),
+    .addr          (tag_addr1),
+    .wdata         (tag_wdata),
+    .rdata         (tag_rdata1),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_data     (bist_data),
+    .bist_check    (bist_check),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch[1])
+);
+
+dpe_sram_64x256 u_data0 (
+    .clk           (clk),
+    .bist_mode     (bist_mode),
+    .ce            (issue_read0 | fill_access & !fill_bank),
+    .we            (fill_write0),
+    .addr          (data_addr0),
+    .wdata         (data_wdata),
+    .rdata         (data_rdata0),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_data     (bist_data),
+    .bist_check    (bist_check),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch[2])
+);
+
+dpe_sram_64x256 u_data1 (
+    .clk           (clk),
+    .bist_mode     (bist_mode),
+    .ce            (issue_read1 | fill_access & fill_bank),
+    .we            (fill_write1),
+    .addr          (data_addr1),
+    .wdata         (data_wdata),
+    .rdata         (data_rdata1),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_data     (bist_data),
+    .bist_check    (bist_check),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch[3])
+);
+
+// SWEEP
+reg        sweep_check;
+reg [5:0]  sweep_set_last;
+
+always @(posedge clk)
+    if (!rst_n)
+        sweep_check <= 1'b0;
+    else
+        sweep_check <= sweep_read;
+
+always @(posedge clk)
+    sweep_set_last <= sweep_set;
+
+wire [3:0] sweep_match0;
+wire [3:0] sweep_match1;
+
+// VALID BITS AND REPLACEMENT ORDER
+wire [511:0] valid_all;             // bank, set, way
+wire [255:0] oldest_all;            // bank, set
+wire [3:0]   fill_victim_onehot;
+wire [1:0]   fill_victim;
+wire         fill_replace;
+
+genvar bank;
+genvar set;
+generate
+    for (bank = 0; bank < 2; bank = bank + 1) begin : g_bank
+        for (set = 0; set < 64; set = set + 1) begin : g_set
+            reg [3:0] valid;
+            reg [1:0] oldest;
+            wire fill_here = fill_commit & (fill_bank == bank) & (fill_set == set);
+            wire sweep_here = sweep_check & (sweep_set_last == set);
+
+            always @(posedge clk)
+                if (!rst_n)
+                    valid <= 4'd0;
+                else if (bist_mode)
+                    valid <= 4'd0;
+                else if (sweep_here)
+                    valid <= valid & ~(bank ? sweep_match1 : sweep_match0);
+                else if (fill_here)
+                    valid <= valid | fill_victim_onehot;
+
+            always @(posedge clk)
+                if (!rst_n)
+                    oldest <= 2'd0;
+                else if (fill_here & fill_replace)
+                    oldest <= fill_victim + 2'd1;
+
+            assign valid_all[256 * bank + 4 * set +: 4] = valid;
+            assign oldest_all[128 * bank + 2 * set +: 2] = oldest;
+        end
+    end
+endgenerate
+
+// LOOKUP COMPARE
+reg [5:0] lookup_set0;
+reg [5:0] lookup_set1;
+
+always @(posedge clk) begin
+    if (issue_read0)
+        lookup_set0 <= issue_set0;
+    if (issue_read1)
+        lookup_set1 <= issue_set1;
+end
+
+assign lookup_vpn_next = lookup_vpn + 36'd1;
+
+// Bank 0 holds even pages, so an odd first page puts the second page there.
+wire [35:0] bank_vpn0 = lookup_vpn[0] ? lookup_vpn_next : lookup_vpn;
+wire [35:0] bank_vpn1 = lookup_vpn[0] ? lookup_vpn : lookup_vpn_next;
+wire [60:0] probe0 = {bank_vpn0[35:7], lookup_key};
+wire [60:0] probe1 = {bank_vpn1[35:7], lookup_key};
+wire [3:0]  lookup_valid0 = valid_all[4 * lookup_set0 +: 4];
+wire [3:0]  lookup_valid1 = valid_all[256 + 4 * lookup_set1 +: 4];
+
+wire [3:0]  way_hit0;
+wire [3:0]  way_hit1;
+wire [40:0] way_data0 [0:3];
+wire [40:0] way_data1 [0:3];
+
+genvar way;
+generate
+    for (way = 0; way < 4; way = way + 1) begin : g_way
+        assign way_hit0[way] = lookup_valid0[way] & (tag_rdata0[64 * way +: 61] == probe0);
+        assign way_hit1[way] = lookup_valid1[way] & (tag_rdata1[64 * way +: 61] == probe1);
+        assign way_data0[way] = way_hit0[way] ? data_rdata0[64 * way +: 41] : 41'd0;
+        assign way_data1[way] = way_hit1[way] ? data_rdata1[64 * way +: 41] : 41'd0;
+        assign sweep_match0[way] = tag_rdata0[64 * way +: 32] == sweep_key;
+        assign sweep_match1[way] = tag_rdata1[64 * way +: 32] == sweep_key;
+    end
+endgenerate
+
+wire [40:0] bank_data0 = way_data0[0] | way_data0[1] | way_data0[2] | way_data0[3];
+wire [40:0] bank_data1 = way_data1[0] | way_data1[1] | way_data1[2] | way_data1[3];
+wire        bank_hit0 = |way_hit0;
+wire        bank_hit1 = |way_hit1;
+
+assign page0_hit = lookup_vpn[0] ? bank_hit1 : bank_hit0;
+assign page0_ppn = lookup_vpn[0] ? bank_data1[39:0] : bank_data0[39:0];
+assign page0_write = lookup_vpn[0] ? bank_data1[40] : bank_data0[40];
+assign page1_hit = lookup_vpn[0] ? bank_hit0 : bank_hit1;
+assign page1_ppn = lookup_vpn[0] ? bank_data0[39:0] : bank_data1[39:0];
+assign page1_write = lookup_vpn[0] ? bank_data0[40] : bank_data1[40];
+
+assign bank_busy0 = fill_own0 | sweep_read | sweep_check;
+assign bank_busy1 = fill_own1 | sweep_read | sweep_check;
+
+// FILL MERGE
+// The macros have no write mask, so the fill writes back the whole set with
+// its own way merged in, one cycle after reading it.
+wire [255:0] fill_tag_word = fill_bank ? tag_rdata1 : tag_rdata0;
+wire [255:0] fill_data_word = fill_bank ? data_rdata1 : data_rdata0;
+wire [3:0]   fill_valid = valid_all[256 * fill_bank + 4 * fill_set +: 4];
+wire [1:0]   fill_oldest = oldest_all[128 * fill_bank + 2 * fill_set +: 2];
+wire [60:0]  fill_probe = {fill_vpn[35:7], fill_key};
+
+wire [35:0]  anchor_vpn = fill_bank ? anchor_vpn1 : anchor_vpn0;
+wire         anchor_here = (fill_bank ? anchor_valid1 : anchor_valid0) & (anchor_vpn[6:1] == fill_set);
+wire [60:0]  anchor_probe = {anchor_vpn[35:7], anchor_key};
+
+wire [3:0] fill_match;
+wire [3:0] anchor_match;
+
+generate
+    for (way = 0; way < 4; way = way + 1) begin : g_fill_way
+        assign fill_match[way] = fill_valid[way] & (fill_tag_word[64 * way +: 61] == fill_probe);
+        assign anchor_match[way] = anchor_here & fill_valid[way] & (fill_tag_word[64 * way +: 61] == anchor_probe);
+        assign tag_wdata[64 * way +: 64] = fill_victim_onehot[way] ? {3'b000, fill_probe} : fill_tag_word[64 * way +: 64];
+        assign data_wdata[64 * way +: 64] = fill_victim_onehot[way] ? {23'd0, fill_permission, fill_ppn} : fill_data_word[64 * way +: 64];
+    end
+endgenerate
+
+// Victim: an invalid way first, else the oldest, stepping past the way that
+// holds a translation of the anchor packet.
+assign fill_replace = &fill_valid;
+assign fill_victim = !fill_valid[0] ? 2'd0 :
+                     !fill_valid[1] ? 2'd1 :
+                     !fill_valid[2] ? 2'd2 :
+                     !fill_valid[3] ? 2'd3 :
+                     anchor_match[fill_oldest] ? fill_oldest + 2'd1 : fill_oldest;
+assign fill_victim_onehot = 4'd1 << fill_victim;
+assign fill_commit = (fill_state == FILL_WRITE) & !(|fill_match) & !bist_mode;
+
+endmodule
