@@ -151,30 +151,35 @@ always @(posedge clk)
         epoch[count_entry] <= count_epoch;
 
 // COUNTERS
+// Events are registered before they are added, and a read adds the one still pending.
 reg [31:0] placed_count;
 reg [31:0] failed_count;
 reg [31:0] parked_count;
 reg [31:0] walk_count;
+reg [3:0]  pending;                 // {walk, parked, failed, placed}
 
 always @(posedge clk)
     if (!rst_n) begin
+        pending <= 4'd0;
         placed_count <= 32'd0;
         failed_count <= 32'd0;
         parked_count <= 32'd0;
         walk_count <= 32'd0;
     end else begin
-        placed_count <= placed_count + {31'd0, place};
-        failed_count <= failed_count + {31'd0, failed};
-        parked_count <= parked_count + {31'd0, park_event};
-        walk_count <= walk_count + {31'd0, walk_event};
+        pending <= {walk_event, park_event, failed, place};
+        placed_count <= placed_count + {31'd0, pending[0]};
+        failed_count <= failed_count + {31'd0, pending[1]};
+        parked_count <= parked_count + {31'd0, pending[2]};
+        walk_count <= walk_count + {31'd0, pending[3]};
     end
 
 // RESPONSE
 wire [31:0] message_length = entry_loaded ? word[63:32] : 32'd0;
 wire [31:0] message_placed = entry_loaded ? word[63:32] - word[31:0] : 32'd0;
-wire [31:0] counter_value = (count_entry[1:0] == 2'd0) ? placed_count :
-                            (count_entry[1:0] == 2'd1) ? failed_count :
-                            (count_entry[1:0] == 2'd2) ? parked_count : walk_count;
+wire [31:0] counter_base = (count_entry[1:0] == 2'd0) ? placed_count :
+                           (count_entry[1:0] == 2'd1) ? failed_count :
+                           (count_entry[1:0] == 2'd2) ? parked_count : walk_count;
+wire [31:0] counter_value = counter_base + {31'd0, pending[count_entry[1:0]]};
 wire        read_op = count_opcode == OP_READ;
 wire [70:0] response = read_op ? {entry_open, entry_loaded ? entry_epoch : 6'd0, message_length, message_placed} :
                        (count_opcode == 2'd3) ? {39'd0, counter_value} : 71'd0;

@@ -18,6 +18,7 @@ module dpe_intake (
     input  wire         replay_doomed,
     input  wire [4:0]   replay_slot,
     input  wire [137:0] replay_desc,
+    input  wire         replay_cross,
     output wire         replay_take,
 
     input  wire         bank_busy0,
@@ -75,8 +76,6 @@ wire         head_need1 = head[44] | head_cross;
 wire [5:0]   head_set0 = head[50:45] + {5'd0, head[44]};
 
 // REPLAY DECODE
-wire [12:0]  replay_end = {1'b0, replay_desc[43:32]} + replay_desc[105:93];
-wire         replay_cross = replay_end[12] & (replay_end[11:0] != 12'd0);
 wire         replay_need0 = !replay_desc[44] | replay_cross;
 wire         replay_need1 = replay_desc[44] | replay_cross;
 wire [5:0]   replay_set0 = replay_desc[50:45] + {5'd0, replay_desc[44]};

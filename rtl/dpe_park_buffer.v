@@ -19,7 +19,8 @@ module dpe_park_buffer #(
     output wire         replay_valid,
     output wire         replay_doomed,
     output wire [4:0]   replay_slot,
-    output wire [137:0] replay_desc,
+    output reg  [137:0] replay_desc,
+    output reg          replay_cross,
     input  wire         replay_take,
 
     output reg          walk_req_valid,
@@ -74,6 +75,26 @@ localparam GROUP_FLIGHT = 3'd2;
 localparam GROUP_ANSWER = 3'd3;
 localparam GROUP_TAKEN  = 3'd4;
 
+// Lowest set bit as a one-hot vector, each bit from its own OR tree.
+function [31:0] lowest_one;
+    input [31:0] vector;
+    integer position;
+    begin
+        for (position = 0; position < 32; position = position + 1)
+            lowest_one[position] = vector[position] & ~(|(vector & ((32'd1 << position) - 32'd1)));
+    end
+endfunction
+
+function [4:0] index_of;
+    input [31:0] onehot;
+    integer position;
+    begin
+        index_of = 5'd0;
+        for (position = 0; position < 32; position = position + 1)
+            index_of = index_of | ({5{onehot[position]}} & position[4:0]);
+    end
+endfunction
+
 // ANSWER PIN REGISTERS
 reg        response_valid;
 reg [4:0]  response_tag;
@@ -109,32 +130,19 @@ wire [PARK_DEPTH-1:0] group_busy;
 wire [PARK_DEPTH-1:0] group_request;
 wire [PARK_DEPTH-1:0] group_answered;
 wire [PARK_DEPTH-1:0] group_match;
+wire [PARK_DEPTH-1:0] answer_onehot = lowest_one({{(32 - PARK_DEPTH){1'b0}}, group_answered});
 
 // PARKING DECISION
-reg [4:0] alloc_slot;
-reg [4:0] match_slot;
-integer   index;
-
-always @(*) begin
-    alloc_slot = 5'd0;
-    for (index = PARK_DEPTH - 1; index >= 0; index = index - 1)
-        if (free[index])
-            alloc_slot = index[4:0];
-end
-
-always @(*) begin
-    match_slot = 5'd0;
-    for (index = 0; index < PARK_DEPTH; index = index + 1)
-        if (group_match[index])
-            match_slot = match_slot | index[4:0];
-end
+wire [PARK_DEPTH-1:0] alloc_onehot = lowest_one({{(32 - PARK_DEPTH){1'b0}}, free});
+wire [4:0]            alloc_slot = index_of({{(32 - PARK_DEPTH){1'b0}}, alloc_onehot});
+wire [4:0]            match_slot = index_of({{(32 - PARK_DEPTH){1'b0}}, group_match});
+integer               index;
 
 // A miss on a group that closes in this very cycle was not covered by its
 // fill, so the packet parks ready to replay instead of joining.
 wire closing_match = close_valid & group_match[close_group];
 wire joins = (|group_match) & !closing_match;
 wire creates = !(|group_match);
-wire [4:0] park_target = park_replay ? park_slot : alloc_slot;
 
 always @(posedge clk)
     if (park_valid & !park_replay)
@@ -143,13 +151,18 @@ always @(posedge clk)
 // WALK REQUEST
 wire [36 * PARK_DEPTH - 1:0] group_vpn_all;
 wire [59 * PARK_DEPTH - 1:0] group_answer_all;   // {stale, ok, write, gen, ppn}
-reg  [4:0]                   request_slot;
+wire [PARK_DEPTH-1:0]        request_onehot = lowest_one({{(32 - PARK_DEPTH){1'b0}}, group_request});
+wire [4:0]                   request_slot = index_of({{(32 - PARK_DEPTH){1'b0}}, request_onehot});
+reg  [31:0]                  request_key;
+reg  [35:0]                  request_vpn;
 
 always @(*) begin
-    request_slot = 5'd0;
-    for (index = PARK_DEPTH - 1; index >= 0; index = index - 1)
-        if (group_request[index])
-            request_slot = index[4:0];
+    request_key = 32'd0;
+    request_vpn = 36'd0;
+    for (index = 0; index < PARK_DEPTH; index = index + 1) begin
+        request_key = request_key | ({32{request_onehot[index]}} & entry_desc[index][31:0]);
+        request_vpn = request_vpn | ({36{request_onehot[index]}} & group_vpn_all[36 * index +: 36]);
+    end
 end
 
 wire request_load = (|group_request) & (!walk_req_valid | walk_req_ready);
@@ -165,8 +178,8 @@ always @(posedge clk)
 always @(posedge clk)
     if (request_load) begin
         walk_req_tag <= request_slot;
-        walk_req_key <= entry_desc[request_slot][31:0];
-        walk_req_vpn <= group_vpn_all[36 * request_slot +: 36];
+        walk_req_key <= request_key;
+        walk_req_vpn <= request_vpn;
     end
 
 assign walk_sent = walk_req_valid & walk_req_ready;
@@ -188,7 +201,7 @@ generate
         reg [39:0] ppn;
 
         wire [31:0] key = entry_desc[slot][31:0];
-        wire        parks_here = park_valid & (park_target == slot);
+        wire        parks_here = park_valid & (park_replay ? (park_slot == slot) : alloc_onehot[slot]);
         wire        creates_here = parks_here & creates;
         wire        leaves_here = leave_valid & (leave_slot == slot);
         wire        revoked_key = revoke_accept & (key == revoke_key);
@@ -207,7 +220,7 @@ generate
         always @(posedge clk)
             if (parks_here) begin
                 state <= (joins | creates) ? WAIT : READY;
-                group <= joins ? match_slot : park_target;
+                group <= joins ? match_slot : slot;
             end else if (replay_take & (replay_slot == slot)) begin
                 state <= FLY;
             end else if (busy & waiting & doom_now) begin
@@ -223,11 +236,11 @@ generate
                 group_state <= GROUP_REQ;
             else if (closed_here)
                 group_state <= GROUP_NONE;
-            else if (request_load & (request_slot == slot))
+            else if (request_load & request_onehot[slot])
                 group_state <= GROUP_FLIGHT;
             else if (response_valid & (response_tag == slot) & (group_state == GROUP_FLIGHT))
                 group_state <= GROUP_ANSWER;
-            else if (answer_take & (answer_group == slot))
+            else if (answer_take & answer_onehot[slot])
                 group_state <= GROUP_TAKEN;
 
         always @(posedge clk)
@@ -261,37 +274,59 @@ generate
     end
 endgenerate
 
-// REPLAY SELECTION
-reg [4:0] replay_index;
+// REPLAY CANDIDATE
+// The lowest entry ready to replay is registered with its decode, so the issue
+// arbiter starts from flops. Its state is read live when it is taken.
+wire [PARK_DEPTH-1:0] taken_onehot = replay_take ? ({{(PARK_DEPTH - 1){1'b0}}, 1'b1} << replay_slot) : {PARK_DEPTH{1'b0}};
+wire [PARK_DEPTH-1:0] replay_pick = lowest_one({{(32 - PARK_DEPTH){1'b0}}, replayable & ~taken_onehot});
+reg  [137:0]          pick_desc;
 
 always @(*) begin
-    replay_index = 5'd0;
-    for (index = PARK_DEPTH - 1; index >= 0; index = index - 1)
-        if (replayable[index])
-            replay_index = index[4:0];
+    pick_desc = 138'd0;
+    for (index = 0; index < PARK_DEPTH; index = index + 1)
+        pick_desc = pick_desc | ({138{replay_pick[index]}} & entry_desc[index]);
 end
 
-assign replay_valid = |replayable;
-assign replay_slot = replay_index;
-assign replay_doomed = doomed[replay_index];
-assign replay_desc = entry_desc[replay_index];
+wire [12:0] pick_end = {1'b0, pick_desc[43:32]} + pick_desc[105:93];
+reg         candidate_valid;
+reg  [4:0]  candidate_slot;
+
+always @(posedge clk)
+    if (!rst_n)
+        candidate_valid <= 1'b0;
+    else
+        candidate_valid <= |replay_pick;
+
+always @(posedge clk) begin
+    candidate_slot <= index_of({{(32 - PARK_DEPTH){1'b0}}, replay_pick});
+    replay_desc <= pick_desc;
+    replay_cross <= pick_end[12] & (pick_end[11:0] != 12'd0);
+end
+
+assign replay_valid = candidate_valid & replayable[candidate_slot];
+assign replay_slot = candidate_slot;
+assign replay_doomed = doomed[candidate_slot];
 
 // ANSWER SELECTION
-reg [4:0] answer_index;
+reg  [58:0]           answer_fields;
+reg  [31:0]           answer_key_pick;
+reg  [35:0]           answer_vpn_pick;
 
 always @(*) begin
-    answer_index = 5'd0;
-    for (index = PARK_DEPTH - 1; index >= 0; index = index - 1)
-        if (group_answered[index])
-            answer_index = index[4:0];
+    answer_fields = 59'd0;
+    answer_key_pick = 32'd0;
+    answer_vpn_pick = 36'd0;
+    for (index = 0; index < PARK_DEPTH; index = index + 1) begin
+        answer_fields = answer_fields | ({59{answer_onehot[index]}} & group_answer_all[59 * index +: 59]);
+        answer_key_pick = answer_key_pick | ({32{answer_onehot[index]}} & entry_desc[index][31:0]);
+        answer_vpn_pick = answer_vpn_pick | ({36{answer_onehot[index]}} & group_vpn_all[36 * index +: 36]);
+    end
 end
 
-wire [58:0] answer_fields = group_answer_all[59 * answer_index +: 59];
-
 assign answer_valid = |group_answered;
-assign answer_group = answer_index;
-assign answer_key = entry_desc[answer_index][31:0];
-assign answer_vpn = group_vpn_all[36 * answer_index +: 36];
+assign answer_group = index_of({{(32 - PARK_DEPTH){1'b0}}, answer_onehot});
+assign answer_key = answer_key_pick;
+assign answer_vpn = answer_vpn_pick;
 assign answer_stale = answer_fields[58];
 assign answer_ok = answer_fields[57];
 assign answer_write = answer_fields[56];

@@ -108,6 +108,7 @@ wire         replay_valid;
 wire         replay_doomed;
 wire [4:0]   replay_slot;
 wire [137:0] replay_desc;
+wire         replay_cross;
 wire         replay_take;
 wire         bank_busy0;
 wire         bank_busy1;
@@ -146,6 +147,7 @@ dpe_intake u_intake (
     .replay_doomed (replay_doomed),
     .replay_slot   (replay_slot),
     .replay_desc   (replay_desc),
+    .replay_cross  (replay_cross),
     .replay_take   (replay_take),
     .bank_busy0    (bank_busy0),
     .bank_busy1    (bank_busy1),
@@ -185,7 +187,9 @@ wire [31:0] answer_key;
 wire [35:0] answer_vpn;
 wire        answer_ok;
 wire        answer_stale;
-wire        answer_revoked;
+wire        check_revoked;
+wire [31:0] check_key;
+wire [15:0] check_gen;
 wire [39:0] answer_ppn;
 wire        answer_write;
 wire [15:0] answer_gen;
@@ -228,15 +232,18 @@ dpe_xlate_cache u_xlate_cache (
     .answer_vpn      (answer_vpn),
     .answer_ok       (answer_ok),
     .answer_stale    (answer_stale),
-    .answer_revoked  (answer_revoked),
     .answer_ppn      (answer_ppn),
     .answer_write    (answer_write),
+    .answer_gen      (answer_gen),
     .answer_take     (answer_take),
     .close_valid     (close_valid),
     .close_group     (close_group),
     .close_fail      (close_fail),
     .fill_hold       (fill_hold),
     .fill_idle       (fill_idle),
+    .check_key       (check_key),
+    .check_gen       (check_gen),
+    .check_revoked   (check_revoked),
     .anchor_key      (anchor_key),
     .anchor_valid0   (anchor_valid0),
     .anchor_vpn0     (anchor_vpn0),
@@ -341,6 +348,7 @@ dpe_park_buffer #(
     .replay_doomed  (replay_doomed),
     .replay_slot    (replay_slot),
     .replay_desc    (replay_desc),
+    .replay_cross   (replay_cross),
     .replay_take    (replay_take),
     .walk_req_valid (walk_req_valid),
     .walk_req_key   (walk_req_key),
@@ -436,9 +444,9 @@ dpe_revoke u_revoke (
     .sweep_read    (sweep_read),
     .sweep_set     (sweep_set),
     .sweep_key     (sweep_key),
-    .check_key     (answer_key),
-    .check_gen     (answer_gen),
-    .check_revoked (answer_revoked),
+    .check_key     (check_key),
+    .check_gen     (check_gen),
+    .check_revoked (check_revoked),
     .active        (revoke_active)
 );
 

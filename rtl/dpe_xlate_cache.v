@@ -26,15 +26,18 @@ module dpe_xlate_cache (
     input  wire [35:0] answer_vpn,
     input  wire        answer_ok,
     input  wire        answer_stale,
-    input  wire        answer_revoked,
     input  wire [39:0] answer_ppn,
     input  wire        answer_write,
+    input  wire [15:0] answer_gen,
     output wire        answer_take,
     output wire        close_valid,
     output wire [4:0]  close_group,
     output wire        close_fail,
     input  wire        fill_hold,
     output wire        fill_idle,
+    output wire [31:0] check_key,       // answer in EVAL, against kept revocations
+    output wire [15:0] check_gen,
+    input  wire        check_revoked,
 
     input  wire [31:0] anchor_key,
     input  wire        anchor_valid0,
@@ -56,29 +59,42 @@ module dpe_xlate_cache (
     output wire [3:0]  bist_mismatch   // {data1, data0, tag1, tag0}
 );
 
-localparam FILL_IDLE  = 2'd0;
-localparam FILL_READ  = 2'd1;
-localparam FILL_WRITE = 2'd2;
-localparam FILL_CLOSE = 2'd3;
+localparam FILL_IDLE  = 3'd0;
+localparam FILL_EVAL  = 3'd1;
+localparam FILL_READ  = 3'd2;
+localparam FILL_CHECK = 3'd3;
+localparam FILL_WRITE = 3'd4;
+localparam FILL_CLOSE = 3'd5;
 
 // FILL ENGINE
-reg [1:0]  fill_state;
+// EVAL decides the answer's outcome, READ reads the set, CHECK compares the
+// ways while the macro holds its output, and WRITE writes the merged set. The
+// bank is owned from READ to WRITE.
+reg [2:0]  fill_state;
 reg [4:0]  fill_group;
 reg [31:0] fill_key;
 reg [35:0] fill_vpn;
 reg [39:0] fill_ppn;
 reg        fill_permission;
+reg        fill_ok;
+reg        fill_stale;
+reg [15:0] fill_gen;
 reg        fill_fail;
+reg [3:0]  fill_valid;
+reg [1:0]  fill_oldest;
+reg [3:0]  fill_victim_onehot;
+reg [1:0]  fill_victim;
+reg        fill_replace;
+reg        fill_duplicate;
 
 wire       fill_bank = fill_vpn[0];
 wire [5:0] fill_set = fill_vpn[6:1];
-wire       fill_owns = (fill_state == FILL_READ) | (fill_state == FILL_WRITE);
+wire       fill_owns = (fill_state == FILL_READ) | (fill_state == FILL_CHECK) | (fill_state == FILL_WRITE);
 wire       fill_start = (fill_state == FILL_IDLE) & answer_valid & !fill_hold;
 
 // A fault fails its waiters, a walk crossed by a revocation replays them, and
 // a generation that a kept revocation covers fails them.
-wire answer_install = answer_ok & !answer_stale & !answer_revoked & !bist_mode;
-wire answer_fail = !answer_ok | (!answer_stale & answer_revoked);
+wire fill_install = fill_ok & !fill_stale & !check_revoked & !bist_mode;
 
 always @(posedge clk)
     if (!rst_n)
@@ -87,8 +103,12 @@ always @(posedge clk)
         case (fill_state)
             FILL_IDLE:
                 if (fill_start)
-                    fill_state <= answer_install ? FILL_READ : FILL_CLOSE;
+                    fill_state <= FILL_EVAL;
+            FILL_EVAL:
+                fill_state <= fill_install ? FILL_READ : FILL_CLOSE;
             FILL_READ:
+                fill_state <= FILL_CHECK;
+            FILL_CHECK:
                 fill_state <= FILL_WRITE;
             default:
                 fill_state <= FILL_IDLE;
@@ -101,14 +121,22 @@ always @(posedge clk)
         fill_vpn <= answer_vpn;
         fill_ppn <= answer_ppn;
         fill_permission <= answer_write;
-        fill_fail <= answer_fail;
+        fill_ok <= answer_ok;
+        fill_stale <= answer_stale;
+        fill_gen <= answer_gen;
     end
+
+always @(posedge clk)
+    if (fill_state == FILL_EVAL)
+        fill_fail <= !fill_ok | (!fill_stale & check_revoked);
 
 assign answer_take = fill_start;
 assign fill_idle = fill_state == FILL_IDLE;
 assign close_valid = (fill_state == FILL_WRITE) | (fill_state == FILL_CLOSE);
 assign close_group = fill_group;
 assign close_fail = (fill_state == FILL_CLOSE) & fill_fail;
+assign check_key = fill_key;
+assign check_gen = fill_gen;
 
 // MACRO PORTS
 wire [255:0] tag_rdata0;
@@ -217,9 +245,6 @@ wire [3:0] sweep_match1;
 // VALID BITS AND REPLACEMENT ORDER
 wire [511:0] valid_all;             // bank, set, way
 wire [255:0] oldest_all;            // bank, set
-wire [3:0]   fill_victim_onehot;
-wire [1:0]   fill_victim;
-wire         fill_replace;
 
 genvar bank;
 genvar set;
@@ -308,11 +333,9 @@ assign bank_busy1 = fill_own1 | sweep_read | sweep_check;
 
 // FILL MERGE
 // The macros have no write mask, so the fill writes back the whole set with
-// its own way merged in, one cycle after reading it.
+// its own way merged in. The macro output holds the set from READ to WRITE.
 wire [255:0] fill_tag_word = fill_bank ? tag_rdata1 : tag_rdata0;
 wire [255:0] fill_data_word = fill_bank ? data_rdata1 : data_rdata0;
-wire [3:0]   fill_valid = valid_all[256 * fill_bank + 4 * fill_set +: 4];
-wire [1:0]   fill_oldest = oldest_all[128 * fill_bank + 2 * fill_set +: 2];
 wire [60:0]  fill_probe = {fill_vpn[35:7], fill_key};
 
 wire [35:0]  anchor_vpn = fill_bank ? anchor_vpn1 : anchor_vpn0;
@@ -333,13 +356,25 @@ endgenerate
 
 // Victim: an invalid way first, else the oldest, stepping past the way that
 // holds a translation of the anchor packet.
-assign fill_replace = &fill_valid;
-assign fill_victim = !fill_valid[0] ? 2'd0 :
-                     !fill_valid[1] ? 2'd1 :
-                     !fill_valid[2] ? 2'd2 :
-                     !fill_valid[3] ? 2'd3 :
-                     anchor_match[fill_oldest] ? fill_oldest + 2'd1 : fill_oldest;
-assign fill_victim_onehot = 4'd1 << fill_victim;
-assign fill_commit = (fill_state == FILL_WRITE) & !(|fill_match) & !bist_mode;
+wire [1:0] victim = !fill_valid[0] ? 2'd0 :
+                    !fill_valid[1] ? 2'd1 :
+                    !fill_valid[2] ? 2'd2 :
+                    !fill_valid[3] ? 2'd3 :
+                    anchor_match[fill_oldest] ? fill_oldest + 2'd1 : fill_oldest;
+
+always @(posedge clk) begin
+    if (fill_state == FILL_READ) begin
+        fill_valid <= valid_all[256 * fill_bank + 4 * fill_set +: 4];
+        fill_oldest <= oldest_all[128 * fill_bank + 2 * fill_set +: 2];
+    end
+    if (fill_state == FILL_CHECK) begin
+        fill_victim <= victim;
+        fill_victim_onehot <= 4'd1 << victim;
+        fill_replace <= &fill_valid;
+        fill_duplicate <= |fill_match;
+    end
+end
+
+assign fill_commit = (fill_state == FILL_WRITE) & !fill_duplicate & !bist_mode;
 
 endmodule
