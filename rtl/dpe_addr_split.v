@@ -28,6 +28,8 @@ module dpe_addr_split (
     output wire [4:0]   park_slot,
     output wire [137:0] park_desc,
     output reg  [35:0]  park_vpn,       // page to walk
+    output reg  [35:0]  park_vpn_prev,
+    output wire         park_second,
     output wire         leave_valid,
     output wire [4:0]   leave_slot,
 
@@ -78,6 +80,7 @@ always @(posedge clk) begin
     split_write0 <= page0_write;
     split_write1 <= page1_write;
     park_vpn <= page0_hit ? lookup_vpn_next : lookup_desc[79:44];
+    park_vpn_prev <= page0_hit ? lookup_desc[79:44] : lookup_desc[79:44] - 36'd1;
 end
 
 // FIELDS
@@ -97,6 +100,7 @@ assign park_valid = split_valid & !split_op & !split_fail & miss;
 assign park_replay = split_replay;
 assign park_slot = split_slot;
 assign park_desc = split_desc;
+assign park_second = split_hit0;
 assign leave_valid = split_valid & split_replay & !park_valid;
 assign leave_slot = split_slot;
 

@@ -51,8 +51,8 @@ module dpe_intake (
 reg         pin_valid;
 reg [159:0] pin_desc;
 reg [1:0]   buffer_count;
-reg [159:0] buffer0;
-reg [159:0] buffer1;
+reg [138:0] buffer0;                // {bad, packed descriptor}
+reg [138:0] buffer1;
 reg         ready_last;
 
 reg         op_valid;
@@ -62,14 +62,18 @@ reg [5:0]   op_epoch;
 reg [31:0]  op_length;
 reg [1:0]   op_ahead;               // descriptors that arrived before the operation
 
-wire         head_valid = pin_valid | (buffer_count != 2'd0);
-wire [159:0] head = (buffer_count != 2'd0) ? buffer0 : pin_desc;
+// PIN DECODE
+wire [15:0]  pin_length = pin_desc[111:96];
+wire         pin_bad = (pin_desc[127:112] != 16'd0) | (pin_length == 16'd0) | (pin_length > 16'd4096);
+wire [138:0] pin_packed = {pin_bad, pin_desc[159:128], pin_desc[108:96], pin_desc[95:90], pin_desc[89:83], pin_desc[79:32], pin_desc[31:0]};
 
 // HEAD DECODE
-wire [15:0]  head_length = head[111:96];
-wire         head_bad = (head[127:112] != 16'd0) | (head_length == 16'd0) | (head_length > 16'd4096);
-wire [137:0] head_packed = {head[159:128], head[108:96], head[95:90], head[89:83], head[79:32], head[31:0]};
-wire [12:0]  head_end = {1'b0, head[43:32]} + head[108:96];
+// Packed descriptor: {buf, length, epoch, entry, offset, key}.
+wire         head_valid = pin_valid | (buffer_count != 2'd0);
+wire [138:0] head = (buffer_count != 2'd0) ? buffer0 : pin_packed;
+wire         head_bad = head[138];
+wire [137:0] head_packed = head[137:0];
+wire [12:0]  head_end = {1'b0, head[43:32]} + head[105:93];
 wire         head_cross = head_end[12] & (head_end[11:0] != 12'd0);
 wire         head_need0 = !head[44] | head_cross;
 wire         head_need1 = head[44] | head_cross;
@@ -165,11 +169,11 @@ always @(posedge clk)
 
 always @(posedge clk) begin
     if ((buffer_empty & pin_valid & !take_head) | (buffer_one & take_head & pin_valid))
-        buffer0 <= pin_desc;
+        buffer0 <= pin_packed;
     else if (buffer_two & take_head)
         buffer0 <= buffer1;
     if ((buffer_one & !take_head & pin_valid) | (buffer_two & take_head & pin_valid))
-        buffer1 <= pin_desc;
+        buffer1 <= pin_packed;
 end
 
 // READY

@@ -11,6 +11,8 @@ module dpe_park_buffer #(
     input  wire [4:0]   park_slot,
     input  wire [137:0] park_desc,
     input  wire [35:0]  park_vpn,
+    input  wire [35:0]  park_vpn_prev,  // park_vpn - 1
+    input  wire         park_second,    // the walk is for the second page
     input  wire         leave_valid,
     input  wire [4:0]   leave_slot,
     output reg  [4:0]   park_free,      // free entries one cycle ago
@@ -43,7 +45,7 @@ module dpe_park_buffer #(
     output wire         answer_stale,
     output wire [39:0]  answer_ppn,
     output wire         answer_write,
-    output wire [15:0]  answer_gen,
+    output wire         answer_revoked,
     input  wire         answer_take,
     input  wire         close_valid,
     input  wire [4:0]   close_group,
@@ -51,12 +53,15 @@ module dpe_park_buffer #(
 
     input  wire         revoke_accept,
     input  wire [31:0]  revoke_key,
+    output wire [31:0]  check_key,      // answer in the pin register, against kept revocations
+    output wire [15:0]  check_gen,
+    input  wire         check_revoked,
 
-    output reg  [31:0]  anchor_key,
-    output reg          anchor_valid0,
-    output reg  [35:0]  anchor_vpn0,    // anchor page held in bank 0
-    output reg          anchor_valid1,
-    output reg  [35:0]  anchor_vpn1,
+    output wire [31:0]  anchor_key,
+    output wire         anchor_valid0,
+    output wire [35:0]  anchor_vpn0,    // anchor page held in bank 0
+    output wire         anchor_valid1,
+    output wire [35:0]  anchor_vpn1,
 
     output wire         parked_any,
     output wire         doomed_any,
@@ -117,10 +122,16 @@ always @(posedge clk) begin
     response_gen <= walk_rsp_gen;
 end
 
+// The generation check is made when the answer arrives. A revocation accepted
+// later marks the group stale, which also keeps the answer from installing.
+wire [PARK_DEPTH-1:0] response_onehot;
+reg  [31:0]           response_key;
+
 // ENTRY STORAGE
 // Group g is led by entry g and takes its key from that entry. An entry stays
 // reserved while its group's walk is out, so a tag is never reused in flight.
 reg [137:0] entry_desc [0:PARK_DEPTH-1];
+integer     index;
 
 wire [PARK_DEPTH-1:0] occupied;
 wire [PARK_DEPTH-1:0] free;
@@ -132,11 +143,19 @@ wire [PARK_DEPTH-1:0] group_answered;
 wire [PARK_DEPTH-1:0] group_match;
 wire [PARK_DEPTH-1:0] answer_onehot = lowest_one({{(32 - PARK_DEPTH){1'b0}}, group_answered});
 
+always @(*) begin
+    response_key = 32'd0;
+    for (index = 0; index < PARK_DEPTH; index = index + 1)
+        response_key = response_key | ({32{response_onehot[index]}} & entry_desc[index][31:0]);
+end
+
+assign check_key = response_key;
+assign check_gen = response_gen;
+
 // PARKING DECISION
 wire [PARK_DEPTH-1:0] alloc_onehot = lowest_one({{(32 - PARK_DEPTH){1'b0}}, free});
 wire [4:0]            alloc_slot = index_of({{(32 - PARK_DEPTH){1'b0}}, alloc_onehot});
 wire [4:0]            match_slot = index_of({{(32 - PARK_DEPTH){1'b0}}, group_match});
-integer               index;
 
 // A miss on a group that closes in this very cycle was not covered by its
 // fill, so the packet parks ready to replay instead of joining.
@@ -149,19 +168,22 @@ always @(posedge clk)
         entry_desc[alloc_slot] <= park_desc;
 
 // WALK REQUEST
-wire [36 * PARK_DEPTH - 1:0] group_vpn_all;
-wire [59 * PARK_DEPTH - 1:0] group_answer_all;   // {stale, ok, write, gen, ppn}
+wire [PARK_DEPTH-1:0]        group_second;
+wire [44 * PARK_DEPTH - 1:0] group_answer_all;   // {stale, revoked, ok, write, ppn}
 wire [PARK_DEPTH-1:0]        request_onehot = lowest_one({{(32 - PARK_DEPTH){1'b0}}, group_request});
 wire [4:0]                   request_slot = index_of({{(32 - PARK_DEPTH){1'b0}}, request_onehot});
 reg  [31:0]                  request_key;
-reg  [35:0]                  request_vpn;
+reg  [35:0]                  request_first;
+reg                          request_second;
 
 always @(*) begin
     request_key = 32'd0;
-    request_vpn = 36'd0;
+    request_first = 36'd0;
+    request_second = 1'b0;
     for (index = 0; index < PARK_DEPTH; index = index + 1) begin
         request_key = request_key | ({32{request_onehot[index]}} & entry_desc[index][31:0]);
-        request_vpn = request_vpn | ({36{request_onehot[index]}} & group_vpn_all[36 * index +: 36]);
+        request_first = request_first | ({36{request_onehot[index]}} & entry_desc[index][79:44]);
+        request_second = request_second | (request_onehot[index] & group_second[index]);
     end
 end
 
@@ -179,7 +201,7 @@ always @(posedge clk)
     if (request_load) begin
         walk_req_tag <= request_slot;
         walk_req_key <= request_key;
-        walk_req_vpn <= request_vpn;
+        walk_req_vpn <= request_first + {35'd0, request_second};
     end
 
 assign walk_sent = walk_req_valid & walk_req_ready;
@@ -194,10 +216,10 @@ generate
         reg [4:0]  group;
         reg [2:0]  group_state;
         reg        stale;
-        reg [35:0] vpn;
+        reg        second;
+        reg        revoked;
         reg        ok;
         reg        permission;
-        reg [15:0] gen;
         reg [39:0] ppn;
 
         wire [31:0] key = entry_desc[slot][31:0];
@@ -251,13 +273,13 @@ generate
 
         always @(posedge clk)
             if (creates_here)
-                vpn <= park_vpn;
+                second <= park_second;
 
         always @(posedge clk)
-            if (response_valid & (response_tag == slot)) begin
+            if (response_valid & response_onehot[slot]) begin
+                revoked <= check_revoked;
                 ok <= response_ok;
                 permission <= response_write;
-                gen <= response_gen;
                 ppn <= response_ppn;
             end
 
@@ -268,9 +290,11 @@ generate
         assign group_busy[slot] = group_state != GROUP_NONE;
         assign group_request[slot] = group_state == GROUP_REQ;
         assign group_answered[slot] = group_state == GROUP_ANSWER;
-        assign group_match[slot] = (group_state != GROUP_NONE) & (key == park_desc[31:0]) & (vpn == park_vpn);
-        assign group_vpn_all[36 * slot +: 36] = vpn;
-        assign group_answer_all[59 * slot +: 59] = {stale, ok, permission, gen, ppn};
+        assign group_match[slot] = (group_state != GROUP_NONE) & (key == park_desc[31:0]) &
+                                   (entry_desc[slot][79:44] == (second ? park_vpn_prev : park_vpn));
+        assign group_second[slot] = second;
+        assign group_answer_all[44 * slot +: 44] = {stale, revoked, ok, permission, ppn};
+        assign response_onehot[slot] = response_tag == slot;
     end
 endgenerate
 
@@ -308,29 +332,32 @@ assign replay_slot = candidate_slot;
 assign replay_doomed = doomed[candidate_slot];
 
 // ANSWER SELECTION
-reg  [58:0]           answer_fields;
+reg  [43:0]           answer_fields;
 reg  [31:0]           answer_key_pick;
-reg  [35:0]           answer_vpn_pick;
+reg  [35:0]           answer_first;
+reg                   answer_second;
 
 always @(*) begin
-    answer_fields = 59'd0;
+    answer_fields = 44'd0;
     answer_key_pick = 32'd0;
-    answer_vpn_pick = 36'd0;
+    answer_first = 36'd0;
+    answer_second = 1'b0;
     for (index = 0; index < PARK_DEPTH; index = index + 1) begin
-        answer_fields = answer_fields | ({59{answer_onehot[index]}} & group_answer_all[59 * index +: 59]);
+        answer_fields = answer_fields | ({44{answer_onehot[index]}} & group_answer_all[44 * index +: 44]);
         answer_key_pick = answer_key_pick | ({32{answer_onehot[index]}} & entry_desc[index][31:0]);
-        answer_vpn_pick = answer_vpn_pick | ({36{answer_onehot[index]}} & group_vpn_all[36 * index +: 36]);
+        answer_first = answer_first | ({36{answer_onehot[index]}} & entry_desc[index][79:44]);
+        answer_second = answer_second | (answer_onehot[index] & group_second[index]);
     end
 end
 
 assign answer_valid = |group_answered;
 assign answer_group = index_of({{(32 - PARK_DEPTH){1'b0}}, answer_onehot});
 assign answer_key = answer_key_pick;
-assign answer_vpn = answer_vpn_pick;
-assign answer_stale = answer_fields[58];
-assign answer_ok = answer_fields[57];
-assign answer_write = answer_fields[56];
-assign answer_gen = answer_fields[55:40];
+assign answer_vpn = answer_first + {35'd0, answer_second};
+assign answer_stale = answer_fields[43];
+assign answer_revoked = answer_fields[42];
+assign answer_ok = answer_fields[41];
+assign answer_write = answer_fields[40];
 assign answer_ppn = answer_fields[39:0];
 
 // ANCHOR
@@ -350,20 +377,11 @@ always @(posedge clk)
     else if (!anchor_held)
         anchor_slot <= (anchor_slot == PARK_DEPTH - 1) ? 5'd0 : anchor_slot + 5'd1;
 
-always @(posedge clk)
-    if (!rst_n) begin
-        anchor_valid0 <= 1'b0;
-        anchor_valid1 <= 1'b0;
-    end else begin
-        anchor_valid0 <= anchor_held & (!anchor_first[0] | anchor_cross);
-        anchor_valid1 <= anchor_held & (anchor_first[0] | anchor_cross);
-    end
-
-always @(posedge clk) begin
-    anchor_key <= anchor_desc[31:0];
-    anchor_vpn0 <= anchor_first[0] ? anchor_second : anchor_first;
-    anchor_vpn1 <= anchor_first[0] ? anchor_first : anchor_second;
-end
+assign anchor_key = anchor_desc[31:0];
+assign anchor_valid0 = anchor_held & (!anchor_first[0] | anchor_cross);
+assign anchor_valid1 = anchor_held & (anchor_first[0] | anchor_cross);
+assign anchor_vpn0 = anchor_first[0] ? anchor_second : anchor_first;
+assign anchor_vpn1 = anchor_first[0] ? anchor_first : anchor_second;
 
 // STATUS
 reg [4:0] free_count;

@@ -190,9 +190,9 @@ wire        answer_stale;
 wire        check_revoked;
 wire [31:0] check_key;
 wire [15:0] check_gen;
+wire        answer_revoked;
 wire [39:0] answer_ppn;
 wire        answer_write;
-wire [15:0] answer_gen;
 wire        answer_take;
 wire        close_valid;
 wire [4:0]  close_group;
@@ -234,16 +234,13 @@ dpe_xlate_cache u_xlate_cache (
     .answer_stale    (answer_stale),
     .answer_ppn      (answer_ppn),
     .answer_write    (answer_write),
-    .answer_gen      (answer_gen),
+    .answer_revoked  (answer_revoked),
     .answer_take     (answer_take),
     .close_valid     (close_valid),
     .close_group     (close_group),
     .close_fail      (close_fail),
     .fill_hold       (fill_hold),
     .fill_idle       (fill_idle),
-    .check_key       (check_key),
-    .check_gen       (check_gen),
-    .check_revoked   (check_revoked),
     .anchor_key      (anchor_key),
     .anchor_valid0   (anchor_valid0),
     .anchor_vpn0     (anchor_vpn0),
@@ -270,6 +267,8 @@ wire         park_replay;
 wire [4:0]   park_slot;
 wire [137:0] park_desc;
 wire [35:0]  park_vpn;
+wire [35:0]  park_vpn_prev;
+wire         park_second;
 wire         leave_valid;
 wire [4:0]   leave_slot;
 wire         count_in_valid;
@@ -308,6 +307,8 @@ dpe_addr_split u_addr_split (
     .park_slot        (park_slot),
     .park_desc        (park_desc),
     .park_vpn         (park_vpn),
+    .park_vpn_prev    (park_vpn_prev),
+    .park_second      (park_second),
     .leave_valid      (leave_valid),
     .leave_slot       (leave_slot),
     .count_in_valid   (count_in_valid),
@@ -340,6 +341,8 @@ dpe_park_buffer #(
     .park_slot      (park_slot),
     .park_desc      (park_desc),
     .park_vpn       (park_vpn),
+    .park_vpn_prev  (park_vpn_prev),
+    .park_second    (park_second),
     .leave_valid    (leave_valid),
     .leave_slot     (leave_slot),
     .park_free      (park_free),
@@ -369,13 +372,16 @@ dpe_park_buffer #(
     .answer_stale   (answer_stale),
     .answer_ppn     (answer_ppn),
     .answer_write   (answer_write),
-    .answer_gen     (answer_gen),
+    .answer_revoked (answer_revoked),
     .answer_take    (answer_take),
     .close_valid    (close_valid),
     .close_group    (close_group),
     .close_fail     (close_fail),
     .revoke_accept  (revoke_accept),
     .revoke_key     (revoke_key),
+    .check_key      (check_key),
+    .check_gen      (check_gen),
+    .check_revoked  (check_revoked),
     .anchor_key     (anchor_key),
     .anchor_valid0  (anchor_valid0),
     .anchor_vpn0    (anchor_vpn0),

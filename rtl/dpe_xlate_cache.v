@@ -26,18 +26,15 @@ module dpe_xlate_cache (
     input  wire [35:0] answer_vpn,
     input  wire        answer_ok,
     input  wire        answer_stale,
+    input  wire        answer_revoked,
     input  wire [39:0] answer_ppn,
     input  wire        answer_write,
-    input  wire [15:0] answer_gen,
     output wire        answer_take,
     output wire        close_valid,
     output wire [4:0]  close_group,
     output wire        close_fail,
     input  wire        fill_hold,
     output wire        fill_idle,
-    output wire [31:0] check_key,       // answer in EVAL, against kept revocations
-    output wire [15:0] check_gen,
-    input  wire        check_revoked,
 
     input  wire [31:0] anchor_key,
     input  wire        anchor_valid0,
@@ -78,7 +75,7 @@ reg [39:0] fill_ppn;
 reg        fill_permission;
 reg        fill_ok;
 reg        fill_stale;
-reg [15:0] fill_gen;
+reg        fill_revoked;
 reg        fill_fail;
 reg [3:0]  fill_valid;
 reg [1:0]  fill_oldest;
@@ -94,7 +91,7 @@ wire       fill_start = (fill_state == FILL_IDLE) & answer_valid & !fill_hold;
 
 // A fault fails its waiters, a walk crossed by a revocation replays them, and
 // a generation that a kept revocation covers fails them.
-wire fill_install = fill_ok & !fill_stale & !check_revoked & !bist_mode;
+wire fill_install = fill_ok & !fill_stale & !fill_revoked & !bist_mode;
 
 always @(posedge clk)
     if (!rst_n)
@@ -123,20 +120,18 @@ always @(posedge clk)
         fill_permission <= answer_write;
         fill_ok <= answer_ok;
         fill_stale <= answer_stale;
-        fill_gen <= answer_gen;
+        fill_revoked <= answer_revoked;
     end
 
 always @(posedge clk)
     if (fill_state == FILL_EVAL)
-        fill_fail <= !fill_ok | (!fill_stale & check_revoked);
+        fill_fail <= !fill_ok | (!fill_stale & fill_revoked);
 
 assign answer_take = fill_start;
 assign fill_idle = fill_state == FILL_IDLE;
 assign close_valid = (fill_state == FILL_WRITE) | (fill_state == FILL_CLOSE);
 assign close_group = fill_group;
 assign close_fail = (fill_state == FILL_CLOSE) & fill_fail;
-assign check_key = fill_key;
-assign check_gen = fill_gen;
 
 // MACRO PORTS
 wire [255:0] tag_rdata0;
