@@ -27,6 +27,7 @@ module dpe_addr_split (
     output wire         park_replay,
     output wire [4:0]   park_slot,
     output wire [137:0] park_desc,
+    output wire         park_cross,
     output reg  [35:0]  park_vpn,       // page to walk
     output reg  [35:0]  park_vpn_prev,
     output wire         park_second,
@@ -100,6 +101,7 @@ assign park_valid = split_valid & !split_op & !split_fail & miss;
 assign park_replay = split_replay;
 assign park_slot = split_slot;
 assign park_desc = split_desc;
+assign park_cross = split_cross;
 assign park_second = split_hit0;
 assign leave_valid = split_valid & split_replay & !park_valid;
 assign leave_slot = split_slot;

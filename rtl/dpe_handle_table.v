@@ -98,14 +98,62 @@ wire        bypass = last_write & (last_entry == count_entry);
 wire [63:0] word = bypass ? last_word : table_rdata;
 
 // HANDLE STATE
-// Loaded marks an entry opened since reset or BIST, whose length table word is meaningful.
+// Loaded marks an entry opened since reset or BIST, whose length table word is
+// meaningful. The state is read one stage ahead, like the length table, and
+// the previous count-stage operation is bypassed.
 reg [127:0] open;
 reg [127:0] loaded;
 reg [5:0]   epoch [0:127];
 
-wire        entry_open = open[count_entry];
-wire        entry_loaded = loaded[count_entry];
-wire [5:0]  entry_epoch = epoch[count_entry];
+function [127:0] decode;
+    input [6:0] entry;
+    integer position;
+    reg [7:0] low;
+    reg [15:0] high;
+    begin
+        low = 8'd1 << entry[2:0];
+        high = 16'd1 << entry[6:3];
+        for (position = 0; position < 128; position = position + 1)
+            decode[position] = low[position % 8] & high[position / 8];
+    end
+endfunction
+
+wire [127:0] read_select = decode(read_entry);
+wire [127:0] write_select = decode(count_entry);
+reg          read_open;
+reg          read_loaded;
+reg  [5:0]   read_epoch;
+integer      index;
+
+always @(*) begin
+    read_open = 1'b0;
+    read_loaded = 1'b0;
+    read_epoch = 6'd0;
+    for (index = 0; index < 128; index = index + 1) begin
+        read_open = read_open | (read_select[index] & open[index]);
+        read_loaded = read_loaded | (read_select[index] & loaded[index]);
+        read_epoch = read_epoch | ({6{read_select[index]}} & epoch[index]);
+    end
+end
+
+reg        state_open;
+reg        state_loaded;
+reg [5:0]  state_epoch;
+reg        last_op;
+reg        last_open;
+reg        last_loaded;
+reg [5:0]  last_epoch;
+
+always @(posedge clk) begin
+    state_open <= read_open;
+    state_loaded <= read_loaded;
+    state_epoch <= read_epoch;
+end
+
+wire       state_bypass = last_op & (last_entry == count_entry);
+wire       entry_open = state_bypass ? last_open : state_open;
+wire       entry_loaded = state_bypass ? last_loaded : state_loaded;
+wire [5:0] entry_epoch = state_bypass ? last_epoch : state_epoch;
 
 // BOUND AND COUNT
 // One subtract on the remaining length: its borrow is the bound failure and
@@ -130,7 +178,16 @@ always @(posedge clk)
 always @(posedge clk) begin
     last_entry <= count_entry;
     last_word <= table_wdata;
+    last_open <= open_op;
+    last_loaded <= open_op | entry_loaded;
+    last_epoch <= open_op ? count_epoch : entry_epoch;
 end
+
+always @(posedge clk)
+    if (!rst_n)
+        last_op <= 1'b0;
+    else
+        last_op <= open_op | close_op;
 
 always @(posedge clk)
     if (!rst_n) begin
@@ -140,15 +197,16 @@ always @(posedge clk)
         open <= 128'd0;
         loaded <= 128'd0;
     end else if (open_op) begin
-        open[count_entry] <= 1'b1;
-        loaded[count_entry] <= 1'b1;
+        open <= open | write_select;
+        loaded <= loaded | write_select;
     end else if (close_op) begin
-        open[count_entry] <= 1'b0;
+        open <= open & ~write_select;
     end
 
 always @(posedge clk)
-    if (open_op)
-        epoch[count_entry] <= count_epoch;
+    for (index = 0; index < 128; index = index + 1)
+        if (open_op & write_select[index])
+            epoch[index] <= count_epoch;
 
 // COUNTERS
 // Events are registered before they are added, and a read adds the one still pending.

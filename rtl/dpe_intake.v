@@ -44,6 +44,7 @@ module dpe_intake (
     output reg  [4:0]   lookup_slot,
     output reg  [137:0] lookup_desc,    // {buf, length, epoch, entry, offset, key}
     output reg          lookup_cross,
+    output reg  [35:0]  lookup_vpn_next,
     output wire         holding
 );
 
@@ -51,8 +52,8 @@ module dpe_intake (
 reg         pin_valid;
 reg [159:0] pin_desc;
 reg [1:0]   buffer_count;
-reg [138:0] buffer0;                // {bad, packed descriptor}
-reg [138:0] buffer1;
+reg [145:0] buffer0;                // {first bank 0 set, crosses, bad, packed descriptor}
+reg [145:0] buffer1;
 reg         ready_last;
 
 reg         op_valid;
@@ -63,21 +64,25 @@ reg [31:0]  op_length;
 reg [1:0]   op_ahead;               // descriptors that arrived before the operation
 
 // PIN DECODE
+// Packed descriptor: {buf, length, epoch, entry, offset, key}. The page
+// crossing and the bank 0 set are decoded once at the pin and kept in the buffer.
 wire [15:0]  pin_length = pin_desc[111:96];
 wire         pin_bad = (pin_desc[127:112] != 16'd0) | (pin_length == 16'd0) | (pin_length > 16'd4096);
-wire [138:0] pin_packed = {pin_bad, pin_desc[159:128], pin_desc[108:96], pin_desc[95:90], pin_desc[89:83], pin_desc[79:32], pin_desc[31:0]};
+wire [12:0]  pin_end = {1'b0, pin_desc[43:32]} + pin_desc[108:96];
+wire         pin_cross = pin_end[12] & (pin_end[11:0] != 12'd0);
+wire [5:0]   pin_set0 = pin_desc[50:45] + {5'd0, pin_desc[44]};
+wire [145:0] pin_packed = {pin_set0, pin_cross, pin_bad, pin_desc[159:128], pin_desc[108:96], pin_desc[95:90],
+                           pin_desc[89:83], pin_desc[79:32], pin_desc[31:0]};
 
 // HEAD DECODE
-// Packed descriptor: {buf, length, epoch, entry, offset, key}.
 wire         head_valid = pin_valid | (buffer_count != 2'd0);
-wire [138:0] head = (buffer_count != 2'd0) ? buffer0 : pin_packed;
+wire [145:0] head = (buffer_count != 2'd0) ? buffer0 : pin_packed;
 wire         head_bad = head[138];
+wire         head_cross = head[139];
+wire [5:0]   head_set0 = head[145:140];
 wire [137:0] head_packed = head[137:0];
-wire [12:0]  head_end = {1'b0, head[43:32]} + head[105:93];
-wire         head_cross = head_end[12] & (head_end[11:0] != 12'd0);
 wire         head_need0 = !head[44] | head_cross;
 wire         head_need1 = head[44] | head_cross;
-wire [5:0]   head_set0 = head[50:45] + {5'd0, head[44]};
 
 // REPLAY DECODE
 wire         replay_need0 = !replay_desc[44] | replay_cross;
@@ -124,7 +129,10 @@ always @(posedge clk)
     else
         lookup_valid <= take_replay | take_op | take_head;
 
+wire [35:0] issue_vpn = replay_ok ? replay_desc[79:44] : head[79:44];
+
 always @(posedge clk) begin
+    lookup_vpn_next <= issue_vpn + 36'd1;
     lookup_op <= !replay_ok & op_due;
     lookup_opcode <= op_code;
     lookup_replay <= replay_ok;

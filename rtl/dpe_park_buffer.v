@@ -10,6 +10,7 @@ module dpe_park_buffer #(
     input  wire         park_replay,
     input  wire [4:0]   park_slot,
     input  wire [137:0] park_desc,
+    input  wire         park_cross,
     input  wire [35:0]  park_vpn,
     input  wire [35:0]  park_vpn_prev,  // park_vpn - 1
     input  wire         park_second,    // the walk is for the second page
@@ -130,7 +131,8 @@ reg  [31:0]           response_key;
 // ENTRY STORAGE
 // Group g is led by entry g and takes its key from that entry. An entry stays
 // reserved while its group's walk is out, so a tag is never reused in flight.
-reg [137:0] entry_desc [0:PARK_DEPTH-1];
+reg [137:0]           entry_desc [0:PARK_DEPTH-1];
+reg [PARK_DEPTH-1:0]  entry_cross;
 integer     index;
 
 wire [PARK_DEPTH-1:0] occupied;
@@ -166,6 +168,10 @@ wire creates = !(|group_match);
 always @(posedge clk)
     if (park_valid & !park_replay)
         entry_desc[alloc_slot] <= park_desc;
+
+always @(posedge clk)
+    if (park_valid & !park_replay)
+        entry_cross <= (entry_cross & ~alloc_onehot) | ({PARK_DEPTH{park_cross}} & alloc_onehot);
 
 // WALK REQUEST
 wire [PARK_DEPTH-1:0]        group_second;
@@ -299,10 +305,14 @@ generate
 endgenerate
 
 // REPLAY CANDIDATE
-// The lowest entry ready to replay is registered with its decode, so the issue
-// arbiter starts from flops. Its state is read live when it is taken.
-wire [PARK_DEPTH-1:0] taken_onehot = replay_take ? ({{(PARK_DEPTH - 1){1'b0}}, 1'b1} << replay_slot) : {PARK_DEPTH{1'b0}};
-wire [PARK_DEPTH-1:0] replay_pick = lowest_one({{(32 - PARK_DEPTH){1'b0}}, replayable & ~taken_onehot});
+// The lowest entry ready to replay is registered, so the issue arbiter starts
+// from flops. The current candidate is left out of the next choice whether or
+// not it is taken, which keeps the choice off the issue decision. Its state is
+// read live when it is taken.
+reg  [4:0]            candidate_slot;
+reg                   candidate_valid;
+wire [PARK_DEPTH-1:0] candidate_onehot = {{(PARK_DEPTH - 1){1'b0}}, candidate_valid} << candidate_slot;
+wire [PARK_DEPTH-1:0] replay_pick = lowest_one({{(32 - PARK_DEPTH){1'b0}}, replayable & ~candidate_onehot});
 reg  [137:0]          pick_desc;
 
 always @(*) begin
@@ -310,10 +320,6 @@ always @(*) begin
     for (index = 0; index < PARK_DEPTH; index = index + 1)
         pick_desc = pick_desc | ({138{replay_pick[index]}} & entry_desc[index]);
 end
-
-wire [12:0] pick_end = {1'b0, pick_desc[43:32]} + pick_desc[105:93];
-reg         candidate_valid;
-reg  [4:0]  candidate_slot;
 
 always @(posedge clk)
     if (!rst_n)
@@ -324,7 +330,7 @@ always @(posedge clk)
 always @(posedge clk) begin
     candidate_slot <= index_of({{(32 - PARK_DEPTH){1'b0}}, replay_pick});
     replay_desc <= pick_desc;
-    replay_cross <= pick_end[12] & (pick_end[11:0] != 12'd0);
+    replay_cross <= |(replay_pick & entry_cross);
 end
 
 assign replay_valid = candidate_valid & replayable[candidate_slot];
@@ -367,8 +373,7 @@ reg  [4:0]   anchor_slot;
 wire [137:0] anchor_desc = entry_desc[anchor_slot];
 wire [35:0]  anchor_first = anchor_desc[79:44];
 wire [35:0]  anchor_second = anchor_first + 36'd1;
-wire [12:0]  anchor_end = {1'b0, anchor_desc[43:32]} + anchor_desc[105:93];
-wire         anchor_cross = anchor_end[12] & (anchor_end[11:0] != 12'd0);
+wire         anchor_cross = entry_cross[anchor_slot];
 wire         anchor_held = occupied[anchor_slot];
 
 always @(posedge clk)

@@ -129,6 +129,7 @@ wire         lookup_replay;
 wire [4:0]   lookup_slot;
 wire [137:0] lookup_desc;
 wire         lookup_cross;
+wire [35:0]  lookup_vpn_next;
 wire         intake_holding;
 
 dpe_intake u_intake (
@@ -170,11 +171,11 @@ dpe_intake u_intake (
     .lookup_slot   (lookup_slot),
     .lookup_desc   (lookup_desc),
     .lookup_cross  (lookup_cross),
+    .lookup_vpn_next (lookup_vpn_next),
     .holding       (intake_holding)
 );
 
 // TRANSLATION CACHE
-wire [35:0] lookup_vpn_next;
 wire        page0_hit;
 wire [39:0] page0_ppn;
 wire        page0_write;
@@ -266,6 +267,7 @@ wire         park_valid;
 wire         park_replay;
 wire [4:0]   park_slot;
 wire [137:0] park_desc;
+wire         park_cross;
 wire [35:0]  park_vpn;
 wire [35:0]  park_vpn_prev;
 wire         park_second;
@@ -306,6 +308,7 @@ dpe_addr_split u_addr_split (
     .park_replay      (park_replay),
     .park_slot        (park_slot),
     .park_desc        (park_desc),
+    .park_cross       (park_cross),
     .park_vpn         (park_vpn),
     .park_vpn_prev    (park_vpn_prev),
     .park_second      (park_second),
@@ -340,6 +343,7 @@ dpe_park_buffer #(
     .park_replay    (park_replay),
     .park_slot      (park_slot),
     .park_desc      (park_desc),
+    .park_cross     (park_cross),
     .park_vpn       (park_vpn),
     .park_vpn_prev  (park_vpn_prev),
     .park_second    (park_second),

@@ -10,7 +10,7 @@ module dpe_xlate_cache (
 
     input  wire [31:0] lookup_key,
     input  wire [35:0] lookup_vpn,
-    output wire [35:0] lookup_vpn_next,
+    input  wire [35:0] lookup_vpn_next,
     output wire        page0_hit,
     output wire [39:0] page0_ppn,
     output wire        page0_write,
@@ -60,13 +60,15 @@ localparam FILL_IDLE  = 3'd0;
 localparam FILL_EVAL  = 3'd1;
 localparam FILL_READ  = 3'd2;
 localparam FILL_CHECK = 3'd3;
-localparam FILL_WRITE = 3'd4;
-localparam FILL_CLOSE = 3'd5;
+localparam FILL_ANCHOR = 3'd4;
+localparam FILL_WRITE = 3'd5;
+localparam FILL_CLOSE = 3'd6;
 
 // FILL ENGINE
-// EVAL decides the answer's outcome, READ reads the set, CHECK compares the
-// ways while the macro holds its output, and WRITE writes the merged set. The
-// bank is owned from READ to WRITE.
+// EVAL decides the answer's outcome and READ reads the set. While the macro
+// holds its output, CHECK looks for the translation already in the set and
+// ANCHOR for the anchor's translation, both on the bank's lookup comparators.
+// WRITE writes the merged set. The bank is owned from READ to WRITE.
 reg [2:0]  fill_state;
 reg [4:0]  fill_group;
 reg [31:0] fill_key;
@@ -83,10 +85,12 @@ reg [3:0]  fill_victim_onehot;
 reg [1:0]  fill_victim;
 reg        fill_replace;
 reg        fill_duplicate;
+wire [3:0] fill_way_hit;
 
 wire       fill_bank = fill_vpn[0];
 wire [5:0] fill_set = fill_vpn[6:1];
-wire       fill_owns = (fill_state == FILL_READ) | (fill_state == FILL_CHECK) | (fill_state == FILL_WRITE);
+wire       fill_owns = (fill_state == FILL_READ) | (fill_state == FILL_CHECK) | (fill_state == FILL_ANCHOR) |
+                       (fill_state == FILL_WRITE);
 wire       fill_start = (fill_state == FILL_IDLE) & answer_valid & !fill_hold;
 
 // A fault fails its waiters, a walk crossed by a revocation replays them, and
@@ -106,6 +110,8 @@ always @(posedge clk)
             FILL_READ:
                 fill_state <= FILL_CHECK;
             FILL_CHECK:
+                fill_state <= FILL_ANCHOR;
+            FILL_ANCHOR:
                 fill_state <= FILL_WRITE;
             default:
                 fill_state <= FILL_IDLE;
@@ -138,8 +144,10 @@ wire [255:0] tag_rdata0;
 wire [255:0] tag_rdata1;
 wire [255:0] data_rdata0;
 wire [255:0] data_rdata1;
-wire [255:0] tag_wdata;
-wire [255:0] data_wdata;
+wire [255:0] tag_wdata0;
+wire [255:0] tag_wdata1;
+wire [255:0] data_wdata0;
+wire [255:0] data_wdata1;
 wire         fill_commit;
 
 wire fill_own0 = fill_owns & !fill_bank;
@@ -159,7 +167,7 @@ dpe_sram_64x256 u_tag0 (
     .ce            (issue_read0 | fill_access & !fill_bank | sweep_read),
     .we            (fill_write0),
     .addr          (tag_addr0),
-    .wdata         (tag_wdata),
+    .wdata         (tag_wdata0),
     .rdata         (tag_rdata0),
     .bist_ce       (bist_ce),
     .bist_we       (bist_we),
@@ -176,7 +184,7 @@ dpe_sram_64x256 u_tag1 (
     .ce            (issue_read1 | fill_access & fill_bank | sweep_read),
     .we            (fill_write1),
     .addr          (tag_addr1),
-    .wdata         (tag_wdata),
+    .wdata         (tag_wdata1),
     .rdata         (tag_rdata1),
     .bist_ce       (bist_ce),
     .bist_we       (bist_we),
@@ -193,7 +201,7 @@ dpe_sram_64x256 u_data0 (
     .ce            (issue_read0 | fill_access & !fill_bank),
     .we            (fill_write0),
     .addr          (data_addr0),
-    .wdata         (data_wdata),
+    .wdata         (data_wdata0),
     .rdata         (data_rdata0),
     .bist_ce       (bist_ce),
     .bist_we       (bist_we),
@@ -210,7 +218,7 @@ dpe_sram_64x256 u_data1 (
     .ce            (issue_read1 | fill_access & fill_bank),
     .we            (fill_write1),
     .addr          (data_addr1),
-    .wdata         (data_wdata),
+    .wdata         (data_wdata1),
     .rdata         (data_rdata1),
     .bist_ce       (bist_ce),
     .bist_we       (bist_we),
@@ -274,6 +282,8 @@ generate
 endgenerate
 
 // LOOKUP COMPARE
+// While the fill owns a bank, the bank's comparators check the fill's own
+// translation in CHECK and the anchor's in ANCHOR.
 reg [5:0] lookup_set0;
 reg [5:0] lookup_set1;
 
@@ -284,15 +294,24 @@ always @(posedge clk) begin
         lookup_set1 <= issue_set1;
 end
 
-assign lookup_vpn_next = lookup_vpn + 36'd1;
-
 // Bank 0 holds even pages, so an odd first page puts the second page there.
 wire [35:0] bank_vpn0 = lookup_vpn[0] ? lookup_vpn_next : lookup_vpn;
 wire [35:0] bank_vpn1 = lookup_vpn[0] ? lookup_vpn : lookup_vpn_next;
-wire [60:0] probe0 = {bank_vpn0[35:7], lookup_key};
-wire [60:0] probe1 = {bank_vpn1[35:7], lookup_key};
-wire [3:0]  lookup_valid0 = valid_all[4 * lookup_set0 +: 4];
-wire [3:0]  lookup_valid1 = valid_all[256 + 4 * lookup_set1 +: 4];
+
+wire [60:0] fill_probe = {fill_vpn[35:7], fill_key};
+wire [35:0] anchor_vpn = fill_bank ? anchor_vpn1 : anchor_vpn0;
+wire        anchor_here = (fill_bank ? anchor_valid1 : anchor_valid0) & (anchor_vpn[6:1] == fill_set);
+wire [60:0] anchor_probe = {anchor_vpn[35:7], anchor_key};
+wire [60:0] fill_compare = (fill_state == FILL_ANCHOR) ? anchor_probe : fill_probe;
+
+// A lookup issued just before READ still compares on the bank during READ.
+wire        fill_compares = (fill_state == FILL_CHECK) | (fill_state == FILL_ANCHOR);
+wire        fill_compare0 = fill_compares & !fill_bank;
+wire        fill_compare1 = fill_compares & fill_bank;
+wire [60:0] probe0 = fill_compare0 ? fill_compare : {bank_vpn0[35:7], lookup_key};
+wire [60:0] probe1 = fill_compare1 ? fill_compare : {bank_vpn1[35:7], lookup_key};
+wire [3:0]  lookup_valid0 = fill_compare0 ? fill_valid : valid_all[4 * lookup_set0 +: 4];
+wire [3:0]  lookup_valid1 = fill_compare1 ? fill_valid : valid_all[256 + 4 * lookup_set1 +: 4];
 
 wire [3:0]  way_hit0;
 wire [3:0]  way_hit1;
@@ -329,28 +348,11 @@ assign bank_busy1 = fill_own1 | sweep_read | sweep_check;
 // FILL MERGE
 // The macros have no write mask, so the fill writes back the whole set with
 // its own way merged in. The macro output holds the set from READ to WRITE.
-wire [255:0] fill_tag_word = fill_bank ? tag_rdata1 : tag_rdata0;
-wire [255:0] fill_data_word = fill_bank ? data_rdata1 : data_rdata0;
-wire [60:0]  fill_probe = {fill_vpn[35:7], fill_key};
-
-wire [35:0]  anchor_vpn = fill_bank ? anchor_vpn1 : anchor_vpn0;
-wire         anchor_here = (fill_bank ? anchor_valid1 : anchor_valid0) & (anchor_vpn[6:1] == fill_set);
-wire [60:0]  anchor_probe = {anchor_vpn[35:7], anchor_key};
-
-wire [3:0] fill_match;
-wire [3:0] anchor_match;
-
-generate
-    for (way = 0; way < 4; way = way + 1) begin : g_fill_way
-        assign fill_match[way] = fill_valid[way] & (fill_tag_word[64 * way +: 61] == fill_probe);
-        assign anchor_match[way] = anchor_here & fill_valid[way] & (fill_tag_word[64 * way +: 61] == anchor_probe);
-        assign tag_wdata[64 * way +: 64] = fill_victim_onehot[way] ? {3'b000, fill_probe} : fill_tag_word[64 * way +: 64];
-        assign data_wdata[64 * way +: 64] = fill_victim_onehot[way] ? {23'd0, fill_permission, fill_ppn} : fill_data_word[64 * way +: 64];
-    end
-endgenerate
+assign fill_way_hit = fill_bank ? way_hit1 : way_hit0;
 
 // Victim: an invalid way first, else the oldest, stepping past the way that
 // holds a translation of the anchor packet.
+wire [3:0] anchor_match = {4{anchor_here}} & fill_way_hit;
 wire [1:0] victim = !fill_valid[0] ? 2'd0 :
                     !fill_valid[1] ? 2'd1 :
                     !fill_valid[2] ? 2'd2 :
@@ -362,13 +364,23 @@ always @(posedge clk) begin
         fill_valid <= valid_all[256 * fill_bank + 4 * fill_set +: 4];
         fill_oldest <= oldest_all[128 * fill_bank + 2 * fill_set +: 2];
     end
-    if (fill_state == FILL_CHECK) begin
+    if (fill_state == FILL_CHECK)
+        fill_duplicate <= |fill_way_hit;
+    if (fill_state == FILL_ANCHOR) begin
         fill_victim <= victim;
         fill_victim_onehot <= 4'd1 << victim;
         fill_replace <= &fill_valid;
-        fill_duplicate <= |fill_match;
     end
 end
+
+generate
+    for (way = 0; way < 4; way = way + 1) begin : g_merge
+        assign tag_wdata0[64 * way +: 64] = fill_victim_onehot[way] ? {3'b000, fill_probe} : tag_rdata0[64 * way +: 64];
+        assign tag_wdata1[64 * way +: 64] = fill_victim_onehot[way] ? {3'b000, fill_probe} : tag_rdata1[64 * way +: 64];
+        assign data_wdata0[64 * way +: 64] = fill_victim_onehot[way] ? {23'd0, fill_permission, fill_ppn} : data_rdata0[64 * way +: 64];
+        assign data_wdata1[64 * way +: 64] = fill_victim_onehot[way] ? {23'd0, fill_permission, fill_ppn} : data_rdata1[64 * way +: 64];
+    end
+endgenerate
 
 assign fill_commit = (fill_state == FILL_WRITE) & !fill_duplicate & !bist_mode;
 
