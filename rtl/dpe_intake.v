@@ -158,20 +158,25 @@ wire buffer_empty = buffer_count == 2'd0;
 wire buffer_one = buffer_count == 2'd1;
 wire buffer_two = buffer_count == 2'd2;
 
+// The pin register is the third place: with the buffer full and the head
+// not taken, it keeps its descriptor, and no new one can arrive then.
+wire pin_hold = pin_valid & buffer_two & !take_head;
+
 always @(posedge clk)
-    pin_desc <= in_desc;
+    if (in_valid)
+        pin_desc <= in_desc;
 
 always @(posedge clk)
     if (!rst_n) begin
         pin_valid <= 1'b0;
         buffer_count <= 2'd0;
     end else begin
-        pin_valid <= in_valid;
+        pin_valid <= in_valid | pin_hold;
         if (buffer_empty)
             buffer_count <= {1'b0, pin_valid & !take_head};
         else if (take_head)
             buffer_count <= buffer_count - 2'd1 + {1'b0, pin_valid};
-        else
+        else if (!buffer_two)
             buffer_count <= buffer_count + {1'b0, pin_valid};
     end
 
@@ -187,7 +192,7 @@ end
 // READY
 // The top may present a descriptor in each of the two cycles after in_ready
 // was seen high, so in_ready rises only when the pin register and the buffer
-// can absorb both of those and one more.
+// can hold both of those and one more.
 wire [2:0] held = {1'b0, buffer_count} + {2'd0, pin_valid};
 wire [2:0] pending = held - {2'd0, take_head} + {2'd0, ready_last} + {2'd0, in_ready};
 
