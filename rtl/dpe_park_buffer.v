@@ -41,7 +41,8 @@ module dpe_park_buffer #(
     output wire         answer_valid,
     output wire [4:0]   answer_group,
     output wire [31:0]  answer_key,
-    output wire [35:0]  answer_vpn,
+    output wire [35:0]  answer_first,
+    output wire         answer_second,
     output wire         answer_ok,
     output wire         answer_stale,
     output wire [39:0]  answer_ppn,
@@ -193,7 +194,9 @@ always @(*) begin
     end
 end
 
-wire request_load = (|group_request) & (!walk_req_valid | walk_req_ready);
+// The request register is loaded only when empty, which keeps walk_req_ready
+// off the load path at the cost of one idle cycle between requests.
+wire request_load = (|group_request) & !walk_req_valid;
 
 always @(posedge clk)
     if (!rst_n)
@@ -311,7 +314,7 @@ endgenerate
 // read live when it is taken.
 reg  [4:0]            candidate_slot;
 reg                   candidate_valid;
-wire [PARK_DEPTH-1:0] candidate_onehot = {{(PARK_DEPTH - 1){1'b0}}, candidate_valid} << candidate_slot;
+reg  [PARK_DEPTH-1:0] candidate_onehot;
 wire [PARK_DEPTH-1:0] replay_pick = lowest_one({{(32 - PARK_DEPTH){1'b0}}, replayable & ~candidate_onehot});
 reg  [137:0]          pick_desc;
 
@@ -322,10 +325,13 @@ always @(*) begin
 end
 
 always @(posedge clk)
-    if (!rst_n)
+    if (!rst_n) begin
         candidate_valid <= 1'b0;
-    else
+        candidate_onehot <= {PARK_DEPTH{1'b0}};
+    end else begin
         candidate_valid <= |replay_pick;
+        candidate_onehot <= replay_pick;
+    end
 
 always @(posedge clk) begin
     candidate_slot <= index_of({{(32 - PARK_DEPTH){1'b0}}, replay_pick});
@@ -333,33 +339,34 @@ always @(posedge clk) begin
     replay_cross <= |(replay_pick & entry_cross);
 end
 
-assign replay_valid = candidate_valid & replayable[candidate_slot];
+assign replay_valid = candidate_valid & (|(replayable & candidate_onehot));
 assign replay_slot = candidate_slot;
-assign replay_doomed = doomed[candidate_slot];
+assign replay_doomed = |(doomed & candidate_onehot);
 
 // ANSWER SELECTION
 reg  [43:0]           answer_fields;
 reg  [31:0]           answer_key_pick;
-reg  [35:0]           answer_first;
-reg                   answer_second;
+reg  [35:0]           answer_first_pick;
+reg                   answer_second_pick;
 
 always @(*) begin
     answer_fields = 44'd0;
     answer_key_pick = 32'd0;
-    answer_first = 36'd0;
-    answer_second = 1'b0;
+    answer_first_pick = 36'd0;
+    answer_second_pick = 1'b0;
     for (index = 0; index < PARK_DEPTH; index = index + 1) begin
         answer_fields = answer_fields | ({44{answer_onehot[index]}} & group_answer_all[44 * index +: 44]);
         answer_key_pick = answer_key_pick | ({32{answer_onehot[index]}} & entry_desc[index][31:0]);
-        answer_first = answer_first | ({36{answer_onehot[index]}} & entry_desc[index][79:44]);
-        answer_second = answer_second | (answer_onehot[index] & group_second[index]);
+        answer_first_pick = answer_first_pick | ({36{answer_onehot[index]}} & entry_desc[index][79:44]);
+        answer_second_pick = answer_second_pick | (answer_onehot[index] & group_second[index]);
     end
 end
 
 assign answer_valid = |group_answered;
 assign answer_group = index_of({{(32 - PARK_DEPTH){1'b0}}, answer_onehot});
 assign answer_key = answer_key_pick;
-assign answer_vpn = answer_first + {35'd0, answer_second};
+assign answer_first = answer_first_pick;
+assign answer_second = answer_second_pick;
 assign answer_stale = answer_fields[43];
 assign answer_revoked = answer_fields[42];
 assign answer_ok = answer_fields[41];

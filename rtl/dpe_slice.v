@@ -185,7 +185,8 @@ wire        page1_write;
 wire        answer_valid;
 wire [4:0]  answer_group;
 wire [31:0] answer_key;
-wire [35:0] answer_vpn;
+wire [35:0] answer_first;
+wire        answer_second;
 wire        answer_ok;
 wire        answer_stale;
 wire        check_revoked;
@@ -230,7 +231,8 @@ dpe_xlate_cache u_xlate_cache (
     .answer_valid    (answer_valid),
     .answer_group    (answer_group),
     .answer_key      (answer_key),
-    .answer_vpn      (answer_vpn),
+    .answer_first    (answer_first),
+    .answer_second   (answer_second),
     .answer_ok       (answer_ok),
     .answer_stale    (answer_stale),
     .answer_ppn      (answer_ppn),
@@ -371,7 +373,8 @@ dpe_park_buffer #(
     .answer_valid   (answer_valid),
     .answer_group   (answer_group),
     .answer_key     (answer_key),
-    .answer_vpn     (answer_vpn),
+    .answer_first   (answer_first),
+    .answer_second  (answer_second),
     .answer_ok      (answer_ok),
     .answer_stale   (answer_stale),
     .answer_ppn     (answer_ppn),

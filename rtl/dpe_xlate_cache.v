@@ -23,7 +23,8 @@ module dpe_xlate_cache (
     input  wire        answer_valid,
     input  wire [4:0]  answer_group,
     input  wire [31:0] answer_key,
-    input  wire [35:0] answer_vpn,
+    input  wire [35:0] answer_first,    // leader's first page; the walk is for answer_second ? +1 : +0
+    input  wire        answer_second,
     input  wire        answer_ok,
     input  wire        answer_stale,
     input  wire        answer_revoked,
@@ -64,6 +65,20 @@ localparam FILL_ANCHOR = 3'd4;
 localparam FILL_WRITE = 3'd5;
 localparam FILL_CLOSE = 3'd6;
 
+// One-hot set select, from two predecoded halves.
+function [63:0] decode;
+    input [5:0] set;
+    integer position;
+    reg [7:0] low;
+    reg [7:0] high;
+    begin
+        low = 8'd1 << set[2:0];
+        high = 8'd1 << set[5:3];
+        for (position = 0; position < 64; position = position + 1)
+            decode[position] = low[position % 8] & high[position / 8];
+    end
+endfunction
+
 // FILL ENGINE
 // EVAL decides the answer's outcome and READ reads the set. While the macro
 // holds its output, CHECK looks for the translation already in the set and
@@ -73,6 +88,10 @@ reg [2:0]  fill_state;
 reg [4:0]  fill_group;
 reg [31:0] fill_key;
 reg [35:0] fill_vpn;
+reg [35:0] fill_first;
+reg        fill_second;
+reg        fill_own0;
+reg        fill_own1;
 reg [39:0] fill_ppn;
 reg        fill_permission;
 reg        fill_ok;
@@ -88,6 +107,7 @@ reg        fill_duplicate;
 wire [3:0] fill_way_hit;
 
 wire       fill_bank = fill_vpn[0];
+wire       fill_next_bank = (fill_state == FILL_EVAL) ? fill_first[0] ^ fill_second : fill_bank;
 wire [5:0] fill_set = fill_vpn[6:1];
 wire       fill_owns = (fill_state == FILL_READ) | (fill_state == FILL_CHECK) | (fill_state == FILL_ANCHOR) |
                        (fill_state == FILL_WRITE);
@@ -118,10 +138,11 @@ always @(posedge clk)
         endcase
 
 always @(posedge clk)
-    if (fill_start) begin
+    if (fill_state == FILL_IDLE) begin
         fill_group <= answer_group;
         fill_key <= answer_key;
-        fill_vpn <= answer_vpn;
+        fill_first <= answer_first;
+        fill_second <= answer_second;
         fill_ppn <= answer_ppn;
         fill_permission <= answer_write;
         fill_ok <= answer_ok;
@@ -130,8 +151,20 @@ always @(posedge clk)
     end
 
 always @(posedge clk)
-    if (fill_state == FILL_EVAL)
+    if (fill_state == FILL_EVAL) begin
         fill_fail <= !fill_ok | (!fill_stale & fill_revoked);
+        fill_vpn <= fill_first + {35'd0, fill_second};
+    end
+
+// Bank ownership from flops, because it gates every lookup issue.
+always @(posedge clk)
+    if (!rst_n) begin
+        fill_own0 <= 1'b0;
+        fill_own1 <= 1'b0;
+    end else begin
+        fill_own0 <= ((fill_state == FILL_EVAL) & fill_install | fill_owns & (fill_state != FILL_WRITE)) & !fill_next_bank;
+        fill_own1 <= ((fill_state == FILL_EVAL) & fill_install | fill_owns & (fill_state != FILL_WRITE)) & fill_next_bank;
+    end
 
 assign answer_take = fill_start;
 assign fill_idle = fill_state == FILL_IDLE;
@@ -150,8 +183,6 @@ wire [255:0] data_wdata0;
 wire [255:0] data_wdata1;
 wire         fill_commit;
 
-wire fill_own0 = fill_owns & !fill_bank;
-wire fill_own1 = fill_owns & fill_bank;
 wire fill_access = (fill_state == FILL_READ) | fill_commit;
 wire fill_write0 = fill_commit & !fill_bank;
 wire fill_write1 = fill_commit & fill_bank;
@@ -310,8 +341,31 @@ wire        fill_compare0 = fill_compares & !fill_bank;
 wire        fill_compare1 = fill_compares & fill_bank;
 wire [60:0] probe0 = fill_compare0 ? fill_compare : {bank_vpn0[35:7], lookup_key};
 wire [60:0] probe1 = fill_compare1 ? fill_compare : {bank_vpn1[35:7], lookup_key};
-wire [3:0]  lookup_valid0 = fill_compare0 ? fill_valid : valid_all[4 * lookup_set0 +: 4];
-wire [3:0]  lookup_valid1 = fill_compare1 ? fill_valid : valid_all[256 + 4 * lookup_set1 +: 4];
+wire [63:0] lookup_select0 = decode(lookup_set0);
+wire [63:0] lookup_select1 = decode(lookup_set1);
+wire [63:0] fill_select = decode(fill_set);
+reg  [3:0]  set_valid0;
+reg  [3:0]  set_valid1;
+reg  [3:0]  fill_set_valid;
+reg  [1:0]  fill_set_oldest;
+integer     index;
+
+// Valid bits are read through one-hot selects so that they arrive with the macro data.
+always @(*) begin
+    set_valid0 = 4'd0;
+    set_valid1 = 4'd0;
+    fill_set_valid = 4'd0;
+    fill_set_oldest = 2'd0;
+    for (index = 0; index < 64; index = index + 1) begin
+        set_valid0 = set_valid0 | ({4{lookup_select0[index]}} & valid_all[4 * index +: 4]);
+        set_valid1 = set_valid1 | ({4{lookup_select1[index]}} & valid_all[256 + 4 * index +: 4]);
+        fill_set_valid = fill_set_valid | ({4{fill_select[index]}} & (fill_bank ? valid_all[256 + 4 * index +: 4] : valid_all[4 * index +: 4]));
+        fill_set_oldest = fill_set_oldest | ({2{fill_select[index]}} & (fill_bank ? oldest_all[128 + 2 * index +: 2] : oldest_all[2 * index +: 2]));
+    end
+end
+
+wire [3:0]  lookup_valid0 = fill_compare0 ? fill_valid : set_valid0;
+wire [3:0]  lookup_valid1 = fill_compare1 ? fill_valid : set_valid1;
 
 wire [3:0]  way_hit0;
 wire [3:0]  way_hit1;
@@ -361,8 +415,8 @@ wire [1:0] victim = !fill_valid[0] ? 2'd0 :
 
 always @(posedge clk) begin
     if (fill_state == FILL_READ) begin
-        fill_valid <= valid_all[256 * fill_bank + 4 * fill_set +: 4];
-        fill_oldest <= oldest_all[128 * fill_bank + 2 * fill_set +: 2];
+        fill_valid <= fill_set_valid;
+        fill_oldest <= fill_set_oldest;
     end
     if (fill_state == FILL_CHECK)
         fill_duplicate <= |fill_way_hit;
