@@ -19,6 +19,8 @@ module dpe_intake (
     input  wire [4:0]   replay_slot,
     input  wire [137:0] replay_desc,
     input  wire         replay_cross,
+    input  wire         replay_need0,
+    input  wire         replay_need1,
     output wire         replay_take,
 
     input  wire         bank_busy0,
@@ -35,6 +37,8 @@ module dpe_intake (
     output wire         issue_read1,
     output wire [5:0]   issue_set0,
     output wire [5:0]   issue_set1,
+    output wire [31:0]  issue_key,
+    output wire [35:0]  issue_vpn,
 
     output reg          lookup_valid,
     output reg          lookup_op,
@@ -44,7 +48,6 @@ module dpe_intake (
     output reg  [4:0]   lookup_slot,
     output reg  [137:0] lookup_desc,    // {buf, length, epoch, entry, offset, key}
     output reg          lookup_cross,
-    output reg  [35:0]  lookup_vpn_next,
     output wire         holding
 );
 
@@ -85,8 +88,6 @@ wire         head_need0 = !head[44] | head_cross;
 wire         head_need1 = head[44] | head_cross;
 
 // REPLAY DECODE
-wire         replay_need0 = !replay_desc[44] | replay_cross;
-wire         replay_need1 = replay_desc[44] | replay_cross;
 wire [5:0]   replay_set0 = replay_desc[50:45] + {5'd0, replay_desc[44]};
 
 wire [137:0] op_packed = {45'd0, op_epoch, op_entry, 48'd0, op_length};
@@ -101,15 +102,18 @@ wire       park_room = park_free > park_claims;
 wire replay_banks = !(replay_need0 & bank_busy0) & !(replay_need1 & bank_busy1);
 wire head_banks = !(head_need0 & bank_busy0) & !(head_need1 & bank_busy1);
 
-wire replay_ok = replay_valid & (replay_doomed | bist_mode | (!lookup_hold & replay_banks));
+// A replay candidate holds back operations and new descriptors even while it
+// waits for its bank, so every data select below comes from flops. The
+// candidate changes every cycle, so the head gets the next free cycle.
+wire replay_ok = replay_doomed | bist_mode | (!lookup_hold & replay_banks);
 wire op_due = op_valid & (op_ahead == 2'd0);
-wire op_ok = op_due & !lookup_hold;
-wire head_ok = head_valid & !op_due & !lookup_hold & (bist_mode | head_bad | (park_room & head_banks));
+wire op_ok = !lookup_hold;
+wire head_ok = head_valid & !lookup_hold & (bist_mode | head_bad | (park_room & head_banks));
 
 wire issue = rst_n & out_room;
-wire take_replay = issue & replay_ok;
-wire take_op = issue & !replay_ok & op_ok;
-wire take_head = issue & !replay_ok & !op_ok & head_ok;
+wire take_replay = issue & replay_valid & replay_ok;
+wire take_op = issue & !replay_valid & op_due & op_ok;
+wire take_head = issue & !replay_valid & !op_due & head_ok;
 
 assign replay_take = take_replay;
 
@@ -119,8 +123,8 @@ wire head_lookup = take_head & !head_bad & !bist_mode;
 
 assign issue_read0 = (replay_lookup & replay_need0) | (head_lookup & head_need0);
 assign issue_read1 = (replay_lookup & replay_need1) | (head_lookup & head_need1);
-assign issue_set0 = replay_ok ? replay_set0 : head_set0;
-assign issue_set1 = replay_ok ? replay_desc[50:45] : head[50:45];
+assign issue_set0 = replay_valid ? replay_set0 : head_set0;
+assign issue_set1 = replay_valid ? replay_desc[50:45] : head[50:45];
 
 // LOOKUP STAGE REGISTER
 always @(posedge clk)
@@ -129,15 +133,15 @@ always @(posedge clk)
     else
         lookup_valid <= take_replay | take_op | take_head;
 
-wire [35:0] issue_vpn = replay_ok ? replay_desc[79:44] : head[79:44];
+assign issue_key = replay_valid ? replay_desc[31:0] : head[31:0];
+assign issue_vpn = replay_valid ? replay_desc[79:44] : head[79:44];
 
 always @(posedge clk) begin
-    lookup_vpn_next <= issue_vpn + 36'd1;
-    lookup_op <= !replay_ok & op_due;
+    lookup_op <= !replay_valid & op_due;
     lookup_opcode <= op_code;
-    lookup_replay <= replay_ok;
+    lookup_replay <= replay_valid;
     lookup_slot <= replay_slot;
-    if (replay_ok) begin
+    if (replay_valid) begin
         lookup_desc <= replay_desc;
         lookup_fail <= replay_doomed | bist_mode;
         lookup_cross <= replay_cross;
@@ -151,7 +155,6 @@ always @(posedge clk) begin
         lookup_cross <= head_cross;
     end
 end
-
 
 // DESCRIPTOR BUFFER
 wire buffer_empty = buffer_count == 2'd0;

@@ -24,6 +24,8 @@ module dpe_park_buffer #(
     output wire [4:0]   replay_slot,
     output reg  [137:0] replay_desc,
     output reg          replay_cross,
+    output reg          replay_need0,   // the replay reads bank 0
+    output reg          replay_need1,
     input  wire         replay_take,
 
     output reg          walk_req_valid,
@@ -145,6 +147,9 @@ wire [PARK_DEPTH-1:0] group_request;
 wire [PARK_DEPTH-1:0] group_answered;
 wire [PARK_DEPTH-1:0] group_match;
 wire [PARK_DEPTH-1:0] answer_onehot = lowest_one({{(32 - PARK_DEPTH){1'b0}}, group_answered});
+reg  [4:0]            candidate_slot;
+reg                   candidate_valid;
+reg  [PARK_DEPTH-1:0] candidate_onehot;
 
 always @(*) begin
     response_key = 32'd0;
@@ -216,7 +221,6 @@ always @(posedge clk)
 assign walk_sent = walk_req_valid & walk_req_ready;
 
 // PER ENTRY AND GROUP STATE
-
 genvar slot;
 generate
     for (slot = 0; slot < PARK_DEPTH; slot = slot + 1) begin : g_slot
@@ -252,7 +256,7 @@ generate
             if (parks_here) begin
                 state <= (joins | creates) ? WAIT : READY;
                 group <= joins ? match_slot : slot;
-            end else if (replay_take & (replay_slot == slot)) begin
+            end else if (replay_take & candidate_onehot[slot]) begin
                 state <= FLY;
             end else if (busy & waiting & doom_now) begin
                 state <= DOOM;
@@ -308,15 +312,13 @@ generate
 endgenerate
 
 // REPLAY CANDIDATE
-// The lowest entry ready to replay is registered, so the issue arbiter starts
-// from flops. The current candidate is left out of the next choice whether or
-// not it is taken, which keeps the choice off the issue decision. Its state is
-// read live when it is taken.
-reg  [4:0]            candidate_slot;
-reg                   candidate_valid;
-reg  [PARK_DEPTH-1:0] candidate_onehot;
+// The lowest entry ready to replay is registered with its decode, so the
+// issue arbiter starts from flops. The current candidate is left out of the
+// next choice whether or not it is taken, which keeps the choice off the issue
+// decision. Whether it is doomed is read live.
 wire [PARK_DEPTH-1:0] replay_pick = lowest_one({{(32 - PARK_DEPTH){1'b0}}, replayable & ~candidate_onehot});
 reg  [137:0]          pick_desc;
+wire                  pick_cross = |(replay_pick & entry_cross);
 
 always @(*) begin
     pick_desc = 138'd0;
@@ -336,10 +338,14 @@ always @(posedge clk)
 always @(posedge clk) begin
     candidate_slot <= index_of({{(32 - PARK_DEPTH){1'b0}}, replay_pick});
     replay_desc <= pick_desc;
-    replay_cross <= |(replay_pick & entry_cross);
+    replay_cross <= pick_cross;
+    replay_need0 <= !pick_desc[44] | pick_cross;
+    replay_need1 <= pick_desc[44] | pick_cross;
 end
 
-assign replay_valid = candidate_valid & (|(replayable & candidate_onehot));
+// A candidate stays ready or doomed until it is taken, and the next choice
+// leaves it out, so the flop alone says that it can replay.
+assign replay_valid = candidate_valid;
 assign replay_slot = candidate_slot;
 assign replay_doomed = |(doomed & candidate_onehot);
 

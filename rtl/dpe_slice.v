@@ -109,6 +109,8 @@ wire         replay_doomed;
 wire [4:0]   replay_slot;
 wire [137:0] replay_desc;
 wire         replay_cross;
+wire         replay_need0;
+wire         replay_need1;
 wire         replay_take;
 wire         bank_busy0;
 wire         bank_busy1;
@@ -121,6 +123,8 @@ wire         issue_read0;
 wire         issue_read1;
 wire [5:0]   issue_set0;
 wire [5:0]   issue_set1;
+wire [31:0]  issue_key;
+wire [35:0]  issue_vpn;
 wire         lookup_valid;
 wire         lookup_op;
 wire [1:0]   lookup_opcode;
@@ -149,6 +153,8 @@ dpe_intake u_intake (
     .replay_slot   (replay_slot),
     .replay_desc   (replay_desc),
     .replay_cross  (replay_cross),
+    .replay_need0  (replay_need0),
+    .replay_need1  (replay_need1),
     .replay_take   (replay_take),
     .bank_busy0    (bank_busy0),
     .bank_busy1    (bank_busy1),
@@ -163,6 +169,8 @@ dpe_intake u_intake (
     .issue_read1   (issue_read1),
     .issue_set0    (issue_set0),
     .issue_set1    (issue_set1),
+    .issue_key     (issue_key),
+    .issue_vpn     (issue_vpn),
     .lookup_valid  (lookup_valid),
     .lookup_op     (lookup_op),
     .lookup_opcode (lookup_opcode),
@@ -171,7 +179,6 @@ dpe_intake u_intake (
     .lookup_slot   (lookup_slot),
     .lookup_desc   (lookup_desc),
     .lookup_cross  (lookup_cross),
-    .lookup_vpn_next (lookup_vpn_next),
     .holding       (intake_holding)
 );
 
@@ -217,8 +224,9 @@ dpe_xlate_cache u_xlate_cache (
     .issue_read1     (issue_read1),
     .issue_set0      (issue_set0),
     .issue_set1      (issue_set1),
-    .lookup_key      (lookup_desc[31:0]),
-    .lookup_vpn      (lookup_desc[79:44]),
+    .issue_key       (issue_key),
+    .issue_vpn       (issue_vpn),
+    .lookup_odd      (lookup_desc[44]),
     .lookup_vpn_next (lookup_vpn_next),
     .page0_hit       (page0_hit),
     .page0_ppn       (page0_ppn),
@@ -358,6 +366,8 @@ dpe_park_buffer #(
     .replay_slot    (replay_slot),
     .replay_desc    (replay_desc),
     .replay_cross   (replay_cross),
+    .replay_need0   (replay_need0),
+    .replay_need1   (replay_need1),
     .replay_take    (replay_take),
     .walk_req_valid (walk_req_valid),
     .walk_req_key   (walk_req_key),

@@ -8,9 +8,10 @@ module dpe_xlate_cache (
     input  wire [5:0]  issue_set0,
     input  wire [5:0]  issue_set1,
 
-    input  wire [31:0] lookup_key,
-    input  wire [35:0] lookup_vpn,
-    input  wire [35:0] lookup_vpn_next,
+    input  wire [31:0] issue_key,
+    input  wire [35:0] issue_vpn,
+    input  wire        lookup_odd,      // first page of the packet in the lookup stage is odd
+    output reg  [35:0] lookup_vpn_next,
     output wire        page0_hit,
     output wire [39:0] page0_ppn,
     output wire        page0_write,
@@ -313,10 +314,15 @@ generate
 endgenerate
 
 // LOOKUP COMPARE
-// While the fill owns a bank, the bank's comparators check the fill's own
-// translation in CHECK and the anchor's in ANCHOR.
-reg [5:0] lookup_set0;
-reg [5:0] lookup_set1;
+// Each bank compares against a probe register loaded at issue. While the fill
+// owns a bank, it loads the probe with its own translation for CHECK and with
+// the anchor's for ANCHOR.
+reg [5:0]  lookup_set0;
+reg [5:0]  lookup_set1;
+reg [60:0] probe0;
+reg [60:0] probe1;
+reg        fill_compare0;
+reg        fill_compare1;
 
 always @(posedge clk) begin
     if (issue_read0)
@@ -326,21 +332,32 @@ always @(posedge clk) begin
 end
 
 // Bank 0 holds even pages, so an odd first page puts the second page there.
-wire [35:0] bank_vpn0 = lookup_vpn[0] ? lookup_vpn_next : lookup_vpn;
-wire [35:0] bank_vpn1 = lookup_vpn[0] ? lookup_vpn : lookup_vpn_next;
+wire [35:0] issue_vpn_next = issue_vpn + 36'd1;
+wire [35:0] issue_bank_vpn0 = issue_vpn[0] ? issue_vpn_next : issue_vpn;
+wire [35:0] issue_bank_vpn1 = issue_vpn[0] ? issue_vpn : issue_vpn_next;
 
 wire [60:0] fill_probe = {fill_vpn[35:7], fill_key};
 wire [35:0] anchor_vpn = fill_bank ? anchor_vpn1 : anchor_vpn0;
 wire        anchor_here = (fill_bank ? anchor_valid1 : anchor_valid0) & (anchor_vpn[6:1] == fill_set);
 wire [60:0] anchor_probe = {anchor_vpn[35:7], anchor_key};
-wire [60:0] fill_compare = (fill_state == FILL_ANCHOR) ? anchor_probe : fill_probe;
+wire [60:0] fill_next_probe = (fill_state == FILL_READ) ? fill_probe : anchor_probe;
+wire        fill_loads = (fill_state == FILL_READ) | (fill_state == FILL_CHECK);
 
-// A lookup issued just before READ still compares on the bank during READ.
-wire        fill_compares = (fill_state == FILL_CHECK) | (fill_state == FILL_ANCHOR);
-wire        fill_compare0 = fill_compares & !fill_bank;
-wire        fill_compare1 = fill_compares & fill_bank;
-wire [60:0] probe0 = fill_compare0 ? fill_compare : {bank_vpn0[35:7], lookup_key};
-wire [60:0] probe1 = fill_compare1 ? fill_compare : {bank_vpn1[35:7], lookup_key};
+always @(posedge clk) begin
+    lookup_vpn_next <= issue_vpn_next;
+    probe0 <= (fill_loads & !fill_bank) ? fill_next_probe : {issue_bank_vpn0[35:7], issue_key};
+    probe1 <= (fill_loads & fill_bank) ? fill_next_probe : {issue_bank_vpn1[35:7], issue_key};
+end
+
+always @(posedge clk)
+    if (!rst_n) begin
+        fill_compare0 <= 1'b0;
+        fill_compare1 <= 1'b0;
+    end else begin
+        fill_compare0 <= fill_loads & !fill_bank;
+        fill_compare1 <= fill_loads & fill_bank;
+    end
+
 wire [63:0] lookup_select0 = decode(lookup_set0);
 wire [63:0] lookup_select1 = decode(lookup_set1);
 wire [63:0] fill_select = decode(fill_set);
@@ -389,12 +406,12 @@ wire [40:0] bank_data1 = way_data1[0] | way_data1[1] | way_data1[2] | way_data1[
 wire        bank_hit0 = |way_hit0;
 wire        bank_hit1 = |way_hit1;
 
-assign page0_hit = lookup_vpn[0] ? bank_hit1 : bank_hit0;
-assign page0_ppn = lookup_vpn[0] ? bank_data1[39:0] : bank_data0[39:0];
-assign page0_write = lookup_vpn[0] ? bank_data1[40] : bank_data0[40];
-assign page1_hit = lookup_vpn[0] ? bank_hit0 : bank_hit1;
-assign page1_ppn = lookup_vpn[0] ? bank_data0[39:0] : bank_data1[39:0];
-assign page1_write = lookup_vpn[0] ? bank_data0[40] : bank_data1[40];
+assign page0_hit = lookup_odd ? bank_hit1 : bank_hit0;
+assign page0_ppn = lookup_odd ? bank_data1[39:0] : bank_data0[39:0];
+assign page0_write = lookup_odd ? bank_data1[40] : bank_data0[40];
+assign page1_hit = lookup_odd ? bank_hit0 : bank_hit1;
+assign page1_ppn = lookup_odd ? bank_data0[39:0] : bank_data1[39:0];
+assign page1_write = lookup_odd ? bank_data0[40] : bank_data1[40];
 
 assign bank_busy0 = fill_own0 | sweep_read | sweep_check;
 assign bank_busy1 = fill_own1 | sweep_read | sweep_check;
