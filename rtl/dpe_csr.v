@@ -79,27 +79,20 @@ always @(posedge csr_clk)
         port_state <= PORT_IDLE;
         req_level  <= 1'b0;
         ack_q      <= 1'b0;
-    end else begin
-        case (port_state)
-            PORT_IDLE:
-                if (csr_req && !ack_sync) begin
-                    req_level  <= 1'b1;
-                    port_state <= PORT_WAIT;
-                end
-            PORT_WAIT:
-                if (ack_sync) begin
-                    req_level  <= 1'b0;
-                    ack_q      <= 1'b1;
-                    port_state <= PORT_ACK;
-                end
-            PORT_ACK:
-                if (!csr_req && !ack_sync) begin
-                    ack_q      <= 1'b0;
-                    port_state <= PORT_IDLE;
-                end
-            default:
-                port_state <= PORT_IDLE;
-        endcase
+    end else if (port_state == PORT_IDLE) begin
+        if (csr_req && !ack_sync) begin
+            req_level  <= 1'b1;
+            port_state <= PORT_WAIT;
+        end
+    end else if (port_state == PORT_WAIT) begin
+        if (ack_sync) begin
+            req_level  <= 1'b0;
+            ack_q      <= 1'b1;
+            port_state <= PORT_ACK;
+        end
+    end else if (!csr_req && !ack_sync) begin
+        ack_q      <= 1'b0;
+        port_state <= PORT_IDLE;
     end
 
 always @(posedge csr_clk)
@@ -187,7 +180,7 @@ always @(posedge clk)
                         ack_level <= 1'b0;
                     end
                 default:
-                    state <= state;
+                    state <= state;     // DRAIN_WAIT and REVOKE leave through finish
             endcase
             if (state != IDLE && state != DONE && !req_sync)
                 aborted <= 1'b1;

@@ -32,29 +32,23 @@ always @(posedge clk)
     if (!rst_n) begin
         state     <= IDLE;
         rev_valid <= 1'b0;
-    end else begin
-        case (state)
-            IDLE:
-                if (start && accept) begin
-                    rev_valid <= 1'b1;
-                    state     <= ACK_WAIT;
-                end
-            ACK_WAIT:
-                if (&rev_ack)
-                    state <= DRAIN_START;
-            DRAIN_START:
-                state <= DRAIN_WAIT;
-            DRAIN_WAIT:
-                if (drain_done) begin
-                    rev_valid <= 1'b0;
-                    state     <= RELEASE;
-                end
-            RELEASE:
-                if (~|rev_ack)
-                    state <= IDLE;
-            default:
-                state <= IDLE;
-        endcase
+    end else if (state == IDLE) begin
+        if (start && accept) begin
+            rev_valid <= 1'b1;
+            state     <= ACK_WAIT;
+        end
+    end else if (state == ACK_WAIT) begin
+        if (&rev_ack)
+            state <= DRAIN_START;
+    end else if (state == DRAIN_START) begin
+        state <= DRAIN_WAIT;
+    end else if (state == DRAIN_WAIT) begin
+        if (drain_done) begin
+            rev_valid <= 1'b0;
+            state     <= RELEASE;
+        end
+    end else if (~|rev_ack) begin
+        state <= IDLE;
     end
 
 always @(posedge clk)

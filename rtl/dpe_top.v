@@ -8,7 +8,9 @@ module dpe_top (
     input  wire         trst_n,
     input  wire         test_mode,
     input  wire         scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [15:0]  scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire [15:0]  scan_out,
 
     input  wire         desc0_valid,
@@ -138,6 +140,10 @@ end
 
 assign ports_enable = rst_sync_n;
 
+// The clk side of the register port is also held from the assertion itself,
+// so that an acknowledge about to cross to csr_clk is withdrawn early.
+wire rst_register_n = rst_south_n & rst_sync_n;
+
 // RECEIVE PORTS AND CROSSBAR
 wire [7:0] desc_pending;
 wire [3:0] desc_ready;
@@ -229,7 +235,7 @@ dpe_csr u_csr (
     .csr_ack        (csr_ack),
     .csr_rdata      (csr_rdata),
     .clk            (clk),
-    .rst_n          (rst_south_n),
+    .rst_n          (rst_register_n),
     .ctl_valid      (ctl_valid),
     .ctl_op         (ctl_op),
     .ctl_entry      (ctl_entry),
@@ -334,13 +340,15 @@ dpe_sync #(.WIDTH(8)) u_bist_done_sync (
 wire reset_wake = ~(rst_sync_n & rst_spine_n & (&rst_column_n) & (&rst_slice_n) & (&rst_settle_n));
 
 always @(posedge clk)
-    slice_wake <= {8{reset_wake | rev_busy}} | desc_pending | ctl_wake | slice_bist_start;
+    slice_wake <= {8{reset_wake | rev_start | rev_busy}} | desc_pending | ctl_wake | slice_bist_start;
 
 // SCAN
 // Chains are inserted and stitched by the flow after placement.
 assign scan_out = 16'd0;
 
 // SLICES
+// Slice scan_out pins are left open here and stitched by the flow.
+/* verilator lint_off PINCONNECTEMPTY */
 dpe_slice u_slice0 (
     .clk            (clk),
     .rst_n          (rst_slice_n[0]),
@@ -708,5 +716,6 @@ dpe_slice u_slice7 (
     .scan_in        (2'b00),
     .scan_out       ()
 );
+/* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

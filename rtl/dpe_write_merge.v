@@ -16,6 +16,9 @@ module dpe_write_merge (
     output wire [1:0]    drain_done     // valid from the cycle after drain_start
 );
 
+localparam COLUMN_DEPTH = 8;
+localparam COLUMN_BITS  = 3;            // pointer width
+
 // COLUMN QUEUES
 // Column c holds slices c and c + 4. Both slices can push in the same cycle,
 // so wr_ready is only given while two entries are free.
@@ -24,7 +27,7 @@ wire [3:0]  column_last;
 wire [3:0]  column_take;
 wire [3:0]  column_pop;
 wire [96:0] column_write [0:3];
-wire [2:0]  column_count [0:3];
+wire [COLUMN_BITS:0] column_count [0:3];
 
 genvar c;
 generate
@@ -33,43 +36,43 @@ generate
         wire [149:0] cmd_b = wr_cmd[(c+4)*150 +: 150];
         wire         push_a;
         wire         push_b;
-        wire [1:0]   slot_b;
-        wire [2:0]   count_next;
-        wire [149:0] head;
+        wire [COLUMN_BITS-1:0] slot_b;
+        wire [COLUMN_BITS:0]   count_next;
+        wire [149:0]           head;
 
-        reg  [149:0] entry [0:3];
-        reg  [1:0]   write_ptr;
-        reg  [1:0]   read_ptr;
-        reg  [2:0]   count;
+        reg  [149:0]           entry [0:COLUMN_DEPTH-1];
+        reg  [COLUMN_BITS-1:0] write_ptr;
+        reg  [COLUMN_BITS-1:0] read_ptr;
+        reg  [COLUMN_BITS:0]   count;
         reg          ready_q;
         reg          second;        // first segment of the head has left
         reg  [31:0]  second_buf;
 
         assign push_a = wr_valid[c] & ready_q;
         assign push_b = wr_valid[c+4] & ready_q;
-        assign slot_b = write_ptr + {1'b0, push_a};
+        assign slot_b = write_ptr + push_a;
 
         integer e;
         always @(posedge clk)
-            for (e = 0; e < 4; e = e + 1)
-                if (push_a && write_ptr == e[1:0])
+            for (e = 0; e < COLUMN_DEPTH; e = e + 1)
+                if (push_a && write_ptr == e[COLUMN_BITS-1:0])
                     entry[e] <= cmd_a;
-                else if (push_b && slot_b == e[1:0])
+                else if (push_b && slot_b == e[COLUMN_BITS-1:0])
                     entry[e] <= cmd_b;
 
-        assign count_next = count + {2'b00, push_a} + {2'b00, push_b} - {2'b00, column_pop[c]};
+        assign count_next = count + push_a + push_b - column_pop[c];
 
         always @(posedge clk)
             if (!rst_n) begin
-                write_ptr <= 2'd0;
-                read_ptr  <= 2'd0;
-                count     <= 3'd0;
+                write_ptr <= 0;
+                read_ptr  <= 0;
+                count     <= 0;
                 ready_q   <= 1'b0;
             end else begin
-                write_ptr <= write_ptr + {1'b0, push_a} + {1'b0, push_b};
-                read_ptr  <= read_ptr + {1'b0, column_pop[c]};
+                write_ptr <= write_ptr + push_a + push_b;
+                read_ptr  <= read_ptr + column_pop[c];
                 count     <= count_next;
-                ready_q   <= (count_next <= 3'd2);
+                ready_q   <= count_next <= COLUMN_DEPTH - 2;
             end
 
         assign wr_ready[c]   = ready_q;
@@ -79,7 +82,7 @@ generate
         // The second segment is written at ppn1 * 4096 from buf + len0. The sum
         // is formed while the first segment leaves.
         assign head = entry[read_ptr];
-        assign column_valid[c] = count != 3'd0;
+        assign column_valid[c] = count != 0;
         assign column_last[c]  = second | (head[149:137] == 13'd0);
         assign column_pop[c]   = column_take[c] & column_last[c];
         assign column_count[c] = count;
@@ -184,21 +187,21 @@ assign host1_cmd   = host_cmd[193:97];
 genvar k;
 generate
     for (k = 0; k < 2; k = k + 1) begin : g_drain
-        reg  [2:0] column_left [0:3];
-        reg  [1:0] host_left   [0:1];
+        reg  [COLUMN_BITS:0] column_left [0:3];
+        reg  [1:0]           host_left   [0:1];
         wire [3:0] column_clear;
         wire [1:0] host_clear;
 
         for (c = 0; c < 4; c = c + 1) begin : g_column_left
             always @(posedge clk)
                 if (!rst_n)
-                    column_left[c] <= 3'd0;
+                    column_left[c] <= 0;
                 else if (drain_start[k])
-                    column_left[c] <= column_count[c] - {2'b00, column_pop[c]};
-                else if (column_pop[c] && column_left[c] != 3'd0)
-                    column_left[c] <= column_left[c] - 3'd1;
+                    column_left[c] <= column_count[c] - column_pop[c];
+                else if (column_pop[c] && column_left[c] != 0)
+                    column_left[c] <= column_left[c] - 1'b1;
 
-            assign column_clear[c] = column_left[c] == 3'd0;
+            assign column_clear[c] = column_left[c] == 0;
         end
 
         for (p = 0; p < 2; p = p + 1) begin : g_host_left

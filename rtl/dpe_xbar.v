@@ -19,7 +19,8 @@ reg  [3:0]   head_valid;
 reg  [3:0]   spare_valid;
 reg  [3:0]   ready_q;
 wire [3:0]   push;
-wire [3:0]   pop;
+wire [3:0]   pop_head;
+wire [3:0]   pop_spare;
 
 assign desc_ready = ready_q & {4{ports_enable}};
 assign push = desc_valid & desc_ready;
@@ -34,12 +35,12 @@ generate
         wire         head_next;
         wire         spare_next;
 
-        // push and a full buffer never meet, because ready is low while spare_valid is set
-        assign shift      = pop[p] & spare_valid[p];
-        assign load_head  = shift | (push[p] & (~head_valid[p] | pop[p]));
-        assign load_spare = push[p] & head_valid[p] & ~pop[p];
-        assign head_next  = spare_valid[p] | push[p] | (head_valid[p] & ~pop[p]);
-        assign spare_next = head_valid[p] & ~pop[p] & (spare_valid[p] | push[p]);
+        // push never meets a full buffer, because ready is low while spare_valid is set
+        assign shift      = pop_head[p] & spare_valid[p];
+        assign load_head  = shift | (push[p] & (~head_valid[p] | pop_head[p]));
+        assign load_spare = push[p] & head_valid[p] & ~pop_head[p];
+        assign head_next  = spare_valid[p] | push[p] | (head_valid[p] & ~pop_head[p]);
+        assign spare_next = head_valid[p] & ~pop_head[p] & ~pop_spare[p] & (spare_valid[p] | push[p]);
 
         always @(posedge clk)
             if (load_head)
@@ -62,9 +63,30 @@ generate
     end
 endgenerate
 
+// OFFERS
+// Each port offers its head, or the second entry when the head's slice is not
+// ready and the second goes to another slice. Order is only kept per slice, so
+// the bypass lets one full slice stall a port without starving the others.
+wire [3:0] offer_valid;
+wire [3:0] offer_spare;
+wire [2:0] offer_slice [0:3];
+
+generate
+    for (p = 0; p < 4; p = p + 1) begin : g_offer
+        wire [2:0] head_slice  = head_desc[p][82:80];
+        wire [2:0] spare_slice = spare_desc[p][82:80];
+        wire       head_ok     = head_valid[p] & in_ready[head_slice];
+        wire       spare_ok    = spare_valid[p] & in_ready[spare_slice] & (spare_slice != head_slice);
+
+        assign offer_spare[p] = ~head_ok & spare_ok;
+        assign offer_valid[p] = head_ok | spare_ok;
+        assign offer_slice[p] = offer_spare[p] ? spare_slice : head_slice;
+    end
+endgenerate
+
 // SLICE ARBITERS
-// One round robin per slice over the port heads that target it. in_ready is
-// the slice's own flop, so the grant is good for the cycle after.
+// One round robin per slice over the port offers. in_ready is the slice's own
+// flop, so a grant is good for the cycle after.
 function [3:0] rr_pick;
     input [3:0] request;
     input [1:0] last;
@@ -86,23 +108,18 @@ endfunction
 
 reg  [1:0] last_port [0:7];
 wire [3:0] grant     [0:7];
-wire [2:0] head_slice [0:3];
-
-assign head_slice[0] = head_desc[0][82:80];
-assign head_slice[1] = head_desc[1][82:80];
-assign head_slice[2] = head_desc[2][82:80];
-assign head_slice[3] = head_desc[3][82:80];
+wire [3:0] pop;
 
 genvar s;
 generate
     for (s = 0; s < 8; s = s + 1) begin : g_arb
         wire [3:0] request;
 
-        assign request[0] = head_valid[0] & (head_slice[0] == s);
-        assign request[1] = head_valid[1] & (head_slice[1] == s);
-        assign request[2] = head_valid[2] & (head_slice[2] == s);
-        assign request[3] = head_valid[3] & (head_slice[3] == s);
-        assign grant[s]   = in_ready[s] ? rr_pick(request, last_port[s]) : 4'b0000;
+        assign request[0] = offer_valid[0] & (offer_slice[0] == s);
+        assign request[1] = offer_valid[1] & (offer_slice[1] == s);
+        assign request[2] = offer_valid[2] & (offer_slice[2] == s);
+        assign request[3] = offer_valid[3] & (offer_slice[3] == s);
+        assign grant[s]   = rr_pick(request, last_port[s]);
 
         always @(posedge clk)
             if (!rst_n)
@@ -113,6 +130,8 @@ generate
 endgenerate
 
 assign pop = grant[0] | grant[1] | grant[2] | grant[3] | grant[4] | grant[5] | grant[6] | grant[7];
+assign pop_head  = pop & ~offer_spare;
+assign pop_spare = pop & offer_spare;
 
 // TRANSPORT REGISTERS
 // One per port at the west end. The descriptor and a one-hot slice select run
@@ -124,7 +143,7 @@ generate
     for (p = 0; p < 4; p = p + 1) begin : g_transport
         always @(posedge clk)
             if (pop[p])
-                transport_desc[p] <= head_desc[p];
+                transport_desc[p] <= offer_spare[p] ? spare_desc[p] : head_desc[p];
 
         always @(posedge clk)
             if (!rst_n)
@@ -159,10 +178,10 @@ generate
         wire [3:0] in_head;
         wire [3:0] in_spare;
 
-        assign in_head[0]  = head_valid[0] & (head_slice[0] == s);
-        assign in_head[1]  = head_valid[1] & (head_slice[1] == s);
-        assign in_head[2]  = head_valid[2] & (head_slice[2] == s);
-        assign in_head[3]  = head_valid[3] & (head_slice[3] == s);
+        assign in_head[0]  = head_valid[0] & (head_desc[0][82:80] == s);
+        assign in_head[1]  = head_valid[1] & (head_desc[1][82:80] == s);
+        assign in_head[2]  = head_valid[2] & (head_desc[2][82:80] == s);
+        assign in_head[3]  = head_valid[3] & (head_desc[3][82:80] == s);
         assign in_spare[0] = spare_valid[0] & (spare_desc[0][82:80] == s);
         assign in_spare[1] = spare_valid[1] & (spare_desc[1][82:80] == s);
         assign in_spare[2] = spare_valid[2] & (spare_desc[2][82:80] == s);
