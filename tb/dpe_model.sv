@@ -1,4 +1,3 @@
-// Untimed reference model of the placement slices and the top's registers.
 package dpe_model_pkg;
 
   // FORMATS
