@@ -276,7 +276,8 @@ dpe_revoke_ctrl u_revoke_ctrl (
 );
 
 // TAP AND BIST
-// Segment 0 is nearest tdi and segment 7 drives bist_tdo.
+// The chain runs from tdi through segment 7 down to segment 0, which drives
+// bist_tdo, so slice 0 sits at the tdo end of the register.
 wire [7:0] segment_select;
 wire       bist_shift_dr;
 wire       bist_capture_dr;
@@ -295,8 +296,8 @@ dpe_tap u_tap (
     .bist_shift_dr   (bist_shift_dr),
     .bist_capture_dr (bist_capture_dr),
     .bist_update_dr  (bist_update_dr),
-    .bist_tdi        (bist_chain[0]),
-    .bist_tdo        (bist_chain[8])
+    .bist_tdi        (bist_chain[8]),
+    .bist_tdo        (bist_chain[0])
 );
 
 genvar s;
@@ -309,8 +310,8 @@ generate
             .shift_dr   (bist_shift_dr),
             .capture_dr (bist_capture_dr),
             .update_dr  (bist_update_dr),
-            .scan_in    (bist_chain[s]),
-            .scan_out   (bist_chain[s+1]),
+            .scan_in    (bist_chain[s+1]),
+            .scan_out   (bist_chain[s]),
             .start      (segment_start[s]),
             .done       (bist_done_tck[s]),
             .fail       (slice_bist_fail[s*5 +: 5])
