@@ -29,8 +29,6 @@ module dpe_addr_split (
     output wire [137:0] park_desc,
     output wire         park_cross,
     output reg  [35:0]  park_vpn,       // page to walk
-    output reg  [35:0]  park_vpn_prev,
-    output wire         park_second,
     output wire         leave_valid,
     output wire [4:0]   leave_slot,
 
@@ -53,12 +51,11 @@ reg         split_replay;
 reg [4:0]   split_slot;
 reg [137:0] split_desc;
 reg         split_cross;
-reg         split_hit0;
-reg         split_hit1;
 reg [39:0]  split_ppn0;
 reg [39:0]  split_ppn1;
 reg         split_write0;
 reg         split_write1;
+reg         split_miss;
 
 always @(posedge clk)
     if (!rst_n)
@@ -74,14 +71,12 @@ always @(posedge clk) begin
     split_slot <= lookup_slot;
     split_desc <= lookup_desc;
     split_cross <= lookup_cross;
-    split_hit0 <= page0_hit;
-    split_hit1 <= page1_hit;
     split_ppn0 <= page0_ppn;
     split_ppn1 <= page1_ppn;
     split_write0 <= page0_write;
     split_write1 <= page1_write;
     park_vpn <= page0_hit ? lookup_vpn_next : lookup_desc[79:44];
-    park_vpn_prev <= page0_hit ? lookup_desc[79:44] : lookup_desc[79:44] - 36'd1;
+    split_miss <= !page0_hit | (lookup_cross & !page1_hit);
 end
 
 // FIELDS
@@ -95,14 +90,11 @@ assign split_new = split_valid & !split_op & !split_fail & !split_replay;
 
 // PARKING
 // A packet that misses on either page parks whole and walks the first page it missed.
-wire miss = !split_hit0 | (split_cross & !split_hit1);
-
-assign park_valid = split_valid & !split_op & !split_fail & miss;
+assign park_valid = split_valid & !split_op & !split_fail & split_miss;
 assign park_replay = split_replay;
 assign park_slot = split_slot;
 assign park_desc = split_desc;
 assign park_cross = split_cross;
-assign park_second = split_hit0;
 assign leave_valid = split_valid & split_replay & !park_valid;
 assign leave_slot = split_slot;
 

@@ -11,9 +11,7 @@ module dpe_park_buffer #(
     input  wire [4:0]   park_slot,
     input  wire [137:0] park_desc,
     input  wire         park_cross,
-    input  wire [35:0]  park_vpn,
-    input  wire [35:0]  park_vpn_prev,  // park_vpn - 1
-    input  wire         park_second,    // the walk is for the second page
+    input  wire [35:0]  park_vpn,       // page to walk
     input  wire         leave_valid,
     input  wire [4:0]   leave_slot,
     output reg  [4:0]   park_free,      // free entries one cycle ago
@@ -43,8 +41,7 @@ module dpe_park_buffer #(
     output wire         answer_valid,
     output wire [4:0]   answer_group,
     output wire [31:0]  answer_key,
-    output wire [35:0]  answer_first,
-    output wire         answer_second,
+    output wire [35:0]  answer_vpn,
     output wire         answer_ok,
     output wire         answer_stale,
     output wire [39:0]  answer_ppn,
@@ -180,22 +177,19 @@ always @(posedge clk)
         entry_cross <= (entry_cross & ~alloc_onehot) | ({PARK_DEPTH{park_cross}} & alloc_onehot);
 
 // WALK REQUEST
-wire [PARK_DEPTH-1:0]        group_second;
+wire [36 * PARK_DEPTH - 1:0] group_vpn_all;
 wire [44 * PARK_DEPTH - 1:0] group_answer_all;   // {stale, revoked, ok, write, ppn}
 wire [PARK_DEPTH-1:0]        request_onehot = lowest_one({{(32 - PARK_DEPTH){1'b0}}, group_request});
 wire [4:0]                   request_slot = index_of({{(32 - PARK_DEPTH){1'b0}}, request_onehot});
 reg  [31:0]                  request_key;
-reg  [35:0]                  request_first;
-reg                          request_second;
+reg  [35:0]                  request_vpn;
 
 always @(*) begin
     request_key = 32'd0;
-    request_first = 36'd0;
-    request_second = 1'b0;
+    request_vpn = 36'd0;
     for (index = 0; index < PARK_DEPTH; index = index + 1) begin
         request_key = request_key | ({32{request_onehot[index]}} & entry_desc[index][31:0]);
-        request_first = request_first | ({36{request_onehot[index]}} & entry_desc[index][79:44]);
-        request_second = request_second | (request_onehot[index] & group_second[index]);
+        request_vpn = request_vpn | ({36{request_onehot[index]}} & group_vpn_all[36 * index +: 36]);
     end
 end
 
@@ -215,7 +209,7 @@ always @(posedge clk)
     if (request_load) begin
         walk_req_tag <= request_slot;
         walk_req_key <= request_key;
-        walk_req_vpn <= request_first + {35'd0, request_second};
+        walk_req_vpn <= request_vpn;
     end
 
 assign walk_sent = walk_req_valid & walk_req_ready;
@@ -229,7 +223,7 @@ generate
         reg [4:0]  group;
         reg [2:0]  group_state;
         reg        stale;
-        reg        second;
+        reg [35:0] vpn;
         reg        revoked;
         reg        ok;
         reg        permission;
@@ -286,7 +280,7 @@ generate
 
         always @(posedge clk)
             if (creates_here)
-                second <= park_second;
+                vpn <= park_vpn;
 
         always @(posedge clk)
             if (response_valid & response_onehot[slot]) begin
@@ -303,9 +297,8 @@ generate
         assign group_busy[slot] = group_state != GROUP_NONE;
         assign group_request[slot] = group_state == GROUP_REQ;
         assign group_answered[slot] = group_state == GROUP_ANSWER;
-        assign group_match[slot] = (group_state != GROUP_NONE) & (key == park_desc[31:0]) &
-                                   (entry_desc[slot][79:44] == (second ? park_vpn_prev : park_vpn));
-        assign group_second[slot] = second;
+        assign group_match[slot] = (group_state != GROUP_NONE) & (key == park_desc[31:0]) & (vpn == park_vpn);
+        assign group_vpn_all[36 * slot +: 36] = vpn;
         assign group_answer_all[44 * slot +: 44] = {stale, revoked, ok, permission, ppn};
         assign response_onehot[slot] = response_tag == slot;
     end
@@ -352,27 +345,23 @@ assign replay_doomed = |(doomed & candidate_onehot);
 // ANSWER SELECTION
 reg  [43:0]           answer_fields;
 reg  [31:0]           answer_key_pick;
-reg  [35:0]           answer_first_pick;
-reg                   answer_second_pick;
+reg  [35:0]           answer_vpn_pick;
 
 always @(*) begin
     answer_fields = 44'd0;
     answer_key_pick = 32'd0;
-    answer_first_pick = 36'd0;
-    answer_second_pick = 1'b0;
+    answer_vpn_pick = 36'd0;
     for (index = 0; index < PARK_DEPTH; index = index + 1) begin
         answer_fields = answer_fields | ({44{answer_onehot[index]}} & group_answer_all[44 * index +: 44]);
         answer_key_pick = answer_key_pick | ({32{answer_onehot[index]}} & entry_desc[index][31:0]);
-        answer_first_pick = answer_first_pick | ({36{answer_onehot[index]}} & entry_desc[index][79:44]);
-        answer_second_pick = answer_second_pick | (answer_onehot[index] & group_second[index]);
+        answer_vpn_pick = answer_vpn_pick | ({36{answer_onehot[index]}} & group_vpn_all[36 * index +: 36]);
     end
 end
 
 assign answer_valid = |group_answered;
 assign answer_group = index_of({{(32 - PARK_DEPTH){1'b0}}, answer_onehot});
 assign answer_key = answer_key_pick;
-assign answer_first = answer_first_pick;
-assign answer_second = answer_second_pick;
+assign answer_vpn = answer_vpn_pick;
 assign answer_stale = answer_fields[43];
 assign answer_revoked = answer_fields[42];
 assign answer_ok = answer_fields[41];

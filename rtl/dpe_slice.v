@@ -100,7 +100,7 @@ dpe_slice_bist u_bist (
     .bist_data     (bist_data),
     .bist_check    (bist_check),
     .bist_expect   (bist_expect),
-    .bist_mismatch ({table_mismatch, cache_mismatch[3:2], cache_mismatch[1:0]})
+    .bist_mismatch ({table_mismatch, cache_mismatch})
 );
 
 // INTAKE
@@ -192,8 +192,7 @@ wire        page1_write;
 wire        answer_valid;
 wire [4:0]  answer_group;
 wire [31:0] answer_key;
-wire [35:0] answer_first;
-wire        answer_second;
+wire [35:0] answer_vpn;
 wire        answer_ok;
 wire        answer_stale;
 wire        check_revoked;
@@ -239,8 +238,7 @@ dpe_xlate_cache u_xlate_cache (
     .answer_valid    (answer_valid),
     .answer_group    (answer_group),
     .answer_key      (answer_key),
-    .answer_first    (answer_first),
-    .answer_second   (answer_second),
+    .answer_vpn      (answer_vpn),
     .answer_ok       (answer_ok),
     .answer_stale    (answer_stale),
     .answer_ppn      (answer_ppn),
@@ -279,8 +277,6 @@ wire [4:0]   park_slot;
 wire [137:0] park_desc;
 wire         park_cross;
 wire [35:0]  park_vpn;
-wire [35:0]  park_vpn_prev;
-wire         park_second;
 wire         leave_valid;
 wire [4:0]   leave_slot;
 wire         count_in_valid;
@@ -320,8 +316,6 @@ dpe_addr_split u_addr_split (
     .park_desc        (park_desc),
     .park_cross       (park_cross),
     .park_vpn         (park_vpn),
-    .park_vpn_prev    (park_vpn_prev),
-    .park_second      (park_second),
     .leave_valid      (leave_valid),
     .leave_slot       (leave_slot),
     .count_in_valid   (count_in_valid),
@@ -355,8 +349,6 @@ dpe_park_buffer #(
     .park_desc      (park_desc),
     .park_cross     (park_cross),
     .park_vpn       (park_vpn),
-    .park_vpn_prev  (park_vpn_prev),
-    .park_second    (park_second),
     .leave_valid    (leave_valid),
     .leave_slot     (leave_slot),
     .park_free      (park_free),
@@ -383,8 +375,7 @@ dpe_park_buffer #(
     .answer_valid   (answer_valid),
     .answer_group   (answer_group),
     .answer_key     (answer_key),
-    .answer_first   (answer_first),
-    .answer_second  (answer_second),
+    .answer_vpn     (answer_vpn),
     .answer_ok      (answer_ok),
     .answer_stale   (answer_stale),
     .answer_ppn     (answer_ppn),

@@ -24,8 +24,7 @@ module dpe_xlate_cache (
     input  wire        answer_valid,
     input  wire [4:0]  answer_group,
     input  wire [31:0] answer_key,
-    input  wire [35:0] answer_first,    // leader's first page; the walk is for answer_second ? +1 : +0
-    input  wire        answer_second,
+    input  wire [35:0] answer_vpn,
     input  wire        answer_ok,
     input  wire        answer_stale,
     input  wire        answer_revoked,
@@ -89,8 +88,6 @@ reg [2:0]  fill_state;
 reg [4:0]  fill_group;
 reg [31:0] fill_key;
 reg [35:0] fill_vpn;
-reg [35:0] fill_first;
-reg        fill_second;
 reg        fill_own0;
 reg        fill_own1;
 reg [39:0] fill_ppn;
@@ -108,7 +105,6 @@ reg        fill_duplicate;
 wire [3:0] fill_way_hit;
 
 wire       fill_bank = fill_vpn[0];
-wire       fill_next_bank = (fill_state == FILL_EVAL) ? fill_first[0] ^ fill_second : fill_bank;
 wire [5:0] fill_set = fill_vpn[6:1];
 wire       fill_owns = (fill_state == FILL_READ) | (fill_state == FILL_CHECK) | (fill_state == FILL_ANCHOR) |
                        (fill_state == FILL_WRITE);
@@ -142,8 +138,7 @@ always @(posedge clk)
     if (fill_state == FILL_IDLE) begin
         fill_group <= answer_group;
         fill_key <= answer_key;
-        fill_first <= answer_first;
-        fill_second <= answer_second;
+        fill_vpn <= answer_vpn;
         fill_ppn <= answer_ppn;
         fill_permission <= answer_write;
         fill_ok <= answer_ok;
@@ -152,10 +147,8 @@ always @(posedge clk)
     end
 
 always @(posedge clk)
-    if (fill_state == FILL_EVAL) begin
+    if (fill_state == FILL_EVAL)
         fill_fail <= !fill_ok | (!fill_stale & fill_revoked);
-        fill_vpn <= fill_first + {35'd0, fill_second};
-    end
 
 // Bank ownership from flops, because it gates every lookup issue.
 always @(posedge clk)
@@ -163,8 +156,8 @@ always @(posedge clk)
         fill_own0 <= 1'b0;
         fill_own1 <= 1'b0;
     end else begin
-        fill_own0 <= ((fill_state == FILL_EVAL) & fill_install | fill_owns & (fill_state != FILL_WRITE)) & !fill_next_bank;
-        fill_own1 <= ((fill_state == FILL_EVAL) & fill_install | fill_owns & (fill_state != FILL_WRITE)) & fill_next_bank;
+        fill_own0 <= ((fill_state == FILL_EVAL) & fill_install | fill_owns & (fill_state != FILL_WRITE)) & !fill_bank;
+        fill_own1 <= ((fill_state == FILL_EVAL) & fill_install | fill_owns & (fill_state != FILL_WRITE)) & fill_bank;
     end
 
 assign answer_take = fill_start;
