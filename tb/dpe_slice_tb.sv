@@ -154,6 +154,7 @@ module dpe_slice_tb;
   bit [67:0]   held_pages [$];
   xlate_t      rev_old_table [bit [67:0]];
   int          walk_log [bit [67:0]];
+  bit [67:0]   walk_sequence [$];
 
   string       test_name;
   int unsigned seed;
@@ -527,6 +528,7 @@ module dpe_slice_tb;
       walk_log[{key, vpn}]++;
     else
       walk_log[{key, vpn}] = 1;
+    walk_sequence.push_back({key, vpn});
     w = new();
     w.tag          = tag;
     w.key          = key;
@@ -1029,16 +1031,24 @@ module dpe_slice_tb;
   endtask
 
   // revocation handshake
-  task automatic revoke(bit [31:0] key, bit [15:0] gen, bit reregister, int hold = 3);
-    longint limit;
+  task automatic start_revocation(bit [31:0] key, bit [15:0] gen, bit reregister);
     revocation_started(key, gen, reregister);
     rev_key_request = key;
     rev_gen_request = gen;
     rev_request     = 1'b1;
+  endtask
+
+  task automatic revoke(bit [31:0] key, bit [15:0] gen, bit reregister, int hold = 3);
+    start_revocation(key, gen, reregister);
+    finish_revocation(hold);
+  endtask
+
+  task automatic finish_revocation(int hold);
+    longint limit;
     limit = cycle + 20000;
     while (rev_ack !== 1'b1) begin
       if (cycle > limit) begin
-        error($sformatf("no rev_ack for the revocation of key %h", key));
+        error($sformatf("no rev_ack for the revocation of key %h", rev_key_request));
         finish_run();
       end
       @(cycle_event);
@@ -1317,12 +1327,18 @@ module dpe_slice_tb;
       walks_forbidden = 1'b0;
     end
 
-    // crossing fills
+    // crossing fills, first page first
     for (int v = 0; v < 4; v++) begin
       a = set_vpn(5, 50 + v, 0);
       map(key, a);
       map(key, a + 36'd1);
+      walk_sequence.delete();
       send_packet(key, a, 4000, 400, 3, 6'd1, id);
+      if (v % 2)
+        send_packet(key, a, 100, 400, 3, 6'd1, id);
+      wait_idle();
+      if (walk_sequence.size() != 2 || walk_sequence[0] != {key, a} || walk_sequence[1] != {key, a + 36'd1})
+        error("a crossing packet with both pages cold did not walk its first page and then its second");
       send_packet(key, a + 36'd1, 100, 400, 3, 6'd1, id);
       wait_idle();
       walks_forbidden = 1'b1;
@@ -1384,10 +1400,10 @@ module dpe_slice_tb;
     key = 32'hD2D2_0002;
     open_entry(4, 6'd33, 32'hFFFF_0000);
     combo = 0;
-    for (int delay = 0; delay < 4; delay++) begin
+    for (int delay = 0; delay < 10; delay++) begin
       walk_delay_min = delay;
       walk_delay_max = delay;
-      for (int gap = 0; gap < 6; gap++) begin
+      for (int gap = 0; gap < 10; gap++) begin
         page = set_vpn(1 + combo / 64, combo % 64, combo % 2);
         map(key, page);
         send_packet(key, page, 0, 1000, 4, 6'd33, id);
@@ -1741,6 +1757,21 @@ module dpe_slice_tb;
     send_packet(key_c, 36'h700, 0, 100, 50, 6'd2, id);
     wait_idle();
 
+    // rev_ack waits for held writes
+    warm_pages(key_a, first, 4, 50, 6'd2);
+    wr_block = 1'b1;
+    for (int n = 0; n < 6; n++)
+      send_in_range(key_a, first, 4, 50, 6'd2, id);
+    wait_stream();
+    wait_cycles(20);
+    start_revocation(key_a, key_gen[key_a], 1'b1);
+    wait_cycles(150);
+    if (rev_ack === 1'b1)
+      error("rev_ack while write commands of earlier packets were held back");
+    wr_block = 1'b0;
+    finish_revocation(2);
+    wait_idle();
+
     // back-to-back revocations
     walk_delay_min = 2;
     walk_delay_max = 20;
@@ -1850,10 +1881,7 @@ module dpe_slice_tb;
       if (round == 1) begin
         wr_block = 1'b1;
         wait_cycles(20);
-        revocation_started(key, key_gen[key], 1'b1);
-        rev_key_request = key;
-        rev_gen_request = key_gen[key] - 16'd1;
-        rev_request     = 1'b1;
+        start_revocation(key, key_gen[key], 1'b1);
         wait_cycles(5);
       end
       walks_before = walks_of(key, first);
