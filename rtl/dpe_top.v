@@ -174,6 +174,7 @@ dpe_write_merge u_write_merge (
     .clk          (clk),
     .rst_n        (rst_east_n),
     .ports_enable (ports_enable),
+    .in_valid     (slice_in_valid),
     .wr_valid     (slice_wr_valid),
     .wr_cmd       (slice_wr_cmd),
     .wr_ready     (slice_wr_ready),

@@ -3,6 +3,7 @@ module dpe_write_merge (
     input  wire          clk,
     input  wire          rst_n,
     input  wire          ports_enable,  // low from the assertion of rst_n
+    input  wire [7:0]    in_valid,      // descriptors entering the slices
     input  wire [7:0]    wr_valid,
     input  wire [1199:0] wr_cmd,
     output wire [7:0]    wr_ready,
@@ -17,11 +18,11 @@ module dpe_write_merge (
 );
 
 localparam COLUMN_DEPTH = 8;
-localparam COLUMN_BITS  = 3;            // pointer width
+localparam COLUMN_BITS  = 3;            // count width less one
 
 // COLUMN QUEUES
-// Column c holds slices c and c + 4. Both slices can push in the same cycle,
-// so wr_ready is only given while two entries are free.
+// Column c holds slices c and c + 4. One of the two gets wr_ready in a cycle,
+// so the queue has a single write port and needs no select per entry.
 wire [3:0]  column_valid;
 wire [3:0]  column_last;
 wire [3:0]  column_take;
@@ -32,56 +33,91 @@ wire [COLUMN_BITS:0] column_count [0:3];
 genvar c;
 generate
     for (c = 0; c < 4; c = c + 1) begin : g_column
-        wire [149:0] cmd_a = wr_cmd[c*150 +: 150];
-        wire [149:0] cmd_b = wr_cmd[(c+4)*150 +: 150];
-        wire         push_a;
-        wire         push_b;
-        wire [COLUMN_BITS-1:0] slot_b;
-        wire [COLUMN_BITS:0]   count_next;
-        wire [149:0]           head;
+        wire [149:0]          cmd_a = wr_cmd[c*150 +: 150];
+        wire [149:0]          cmd_b = wr_cmd[(c+4)*150 +: 150];
+        wire                  push_a;
+        wire                  push_b;
+        wire                  push;
+        wire [149:0]          cmd_in;
+        wire [COLUMN_BITS:0]  count_next;
+        wire                  room_next;
+        wire                  waiting_a;
+        wire                  waiting_b;
+        wire                  grant_b;
+        reg  [149:0]          head;
 
-        reg  [149:0]           entry [0:COLUMN_DEPTH-1];
-        reg  [COLUMN_BITS-1:0] write_ptr;
-        reg  [COLUMN_BITS-1:0] read_ptr;
-        reg  [COLUMN_BITS:0]   count;
-        reg          ready_q;
-        reg          second;        // first segment of the head has left
-        reg  [31:0]  second_buf;
+        reg  [149:0]             entry [0:COLUMN_DEPTH-1];
+        reg  [COLUMN_DEPTH-1:0]  write_select;   // one-hot
+        reg  [COLUMN_DEPTH-1:0]  read_select;    // one-hot
+        reg  [COLUMN_BITS:0]     count;
+        reg                      ready_a;
+        reg                      ready_b;
+        reg                      last_b;         // slice c + 4 made the last push
+        reg                      recent_b;       // slice c + 4 took the last descriptor
+        reg                      second;         // first segment of the head has left
+        reg  [31:0]              second_buf;
 
-        assign push_a = wr_valid[c] & ready_q;
-        assign push_b = wr_valid[c+4] & ready_q;
-        assign slot_b = write_ptr + push_a;
+        assign push_a = wr_valid[c] & ready_a;
+        assign push_b = wr_valid[c+4] & ready_b;
+        assign push   = push_a | push_b;
+        assign cmd_in = ready_b ? cmd_b : cmd_a;
 
-        integer e;
+        integer write_index;
+        integer read_index;
+
         always @(posedge clk)
-            for (e = 0; e < COLUMN_DEPTH; e = e + 1)
-                if (push_a && write_ptr == e[COLUMN_BITS-1:0])
-                    entry[e] <= cmd_a;
-                else if (push_b && slot_b == e[COLUMN_BITS-1:0])
-                    entry[e] <= cmd_b;
+            for (write_index = 0; write_index < COLUMN_DEPTH; write_index = write_index + 1)
+                if (push && write_select[write_index])
+                    entry[write_index] <= cmd_in;
 
-        assign count_next = count + push_a + push_b - column_pop[c];
+        always @(*) begin
+            head = 150'd0;
+            for (read_index = 0; read_index < COLUMN_DEPTH; read_index = read_index + 1)
+                head = head | ({150{read_select[read_index]}} & entry[read_index]);
+        end
+
+        // Ready for the next cycle
+        // A slice whose command was not taken still holds it, so it goes
+        // first and two waiting slices alternate. With none waiting, ready goes
+        // to the slice that took the last descriptor, so that an isolated hit
+        // does not wait a cycle here.
+        assign count_next = count + push - column_pop[c];
+        assign room_next  = count_next != COLUMN_DEPTH;
+        assign waiting_a  = wr_valid[c] & ~push_a;
+        assign waiting_b  = wr_valid[c+4] & ~push_b;
+        assign grant_b    = waiting_a & waiting_b ? ~last_b
+                          : waiting_a | waiting_b ? waiting_b
+                          : recent_b;
 
         always @(posedge clk)
             if (!rst_n) begin
-                write_ptr <= 0;
-                read_ptr  <= 0;
-                count     <= 0;
-                ready_q   <= 1'b0;
+                write_select <= 1;
+                read_select  <= 1;
+                count        <= 0;
+                ready_a      <= 1'b0;
+                ready_b      <= 1'b0;
+                last_b       <= 1'b0;
+                recent_b     <= 1'b0;
             end else begin
-                write_ptr <= write_ptr + push_a + push_b;
-                read_ptr  <= read_ptr + column_pop[c];
-                count     <= count_next;
-                ready_q   <= count_next <= COLUMN_DEPTH - 2;
+                if (push)
+                    write_select <= {write_select[COLUMN_DEPTH-2:0], write_select[COLUMN_DEPTH-1]};
+                if (column_pop[c])
+                    read_select <= {read_select[COLUMN_DEPTH-2:0], read_select[COLUMN_DEPTH-1]};
+                if (push)
+                    last_b <= push_b;
+                if (in_valid[c] ^ in_valid[c+4])
+                    recent_b <= in_valid[c+4];
+                count   <= count_next;
+                ready_a <= room_next & ~grant_b;
+                ready_b <= room_next & grant_b;
             end
 
-        assign wr_ready[c]   = ready_q;
-        assign wr_ready[c+4] = ready_q;
+        assign wr_ready[c]   = ready_a;
+        assign wr_ready[c+4] = ready_b;
 
         // Head write
         // The second segment is written at ppn1 * 4096 from buf + len0. The sum
         // is formed while the first segment leaves.
-        assign head = entry[read_ptr];
         assign column_valid[c] = count != 0;
         assign column_last[c]  = second | (head[149:137] == 13'd0);
         assign column_pop[c]   = column_take[c] & column_last[c];

@@ -13,14 +13,19 @@ module dpe_xbar (
 );
 
 // RECEIVE BUFFERS
-reg  [159:0] head_desc  [0:3];
-reg  [159:0] spare_desc [0:3];
-reg  [3:0]   head_valid;
-reg  [3:0]   spare_valid;
+// Two slots per port, written in place. older names the slot that came first
+// while both are full, and a pop may take either slot.
+reg  [159:0] slot0_desc [0:3];
+reg  [159:0] slot1_desc [0:3];
+reg  [3:0]   slot0_valid;
+reg  [3:0]   slot1_valid;
+reg  [3:0]   older;
 reg  [3:0]   ready_q;
 wire [3:0]   push;
-wire [3:0]   pop_head;
-wire [3:0]   pop_spare;
+wire [3:0]   pop;
+wire [3:0]   offer_valid;
+wire [3:0]   offer_slot;
+wire [2:0]   offer_slice [0:3];
 
 assign desc_ready = ready_q & {4{ports_enable}};
 assign push = desc_valid & desc_ready;
@@ -28,59 +33,52 @@ assign push = desc_valid & desc_ready;
 genvar p;
 generate
     for (p = 0; p < 4; p = p + 1) begin : g_port
-        wire [159:0] data_in = desc_data[p*160 +: 160];
-        wire         shift;
-        wire         load_head;
-        wire         load_spare;
-        wire         head_next;
-        wire         spare_next;
+        wire [159:0] data_in    = desc_data[p*160 +: 160];
+        wire         push_slot1 = slot0_valid[p];
+        wire         slot0_next;
+        wire         slot1_next;
 
-        // push never meets a full buffer, because ready is low while spare_valid is set
-        assign shift      = pop_head[p] & spare_valid[p];
-        assign load_head  = shift | (push[p] & (~head_valid[p] | pop_head[p]));
-        assign load_spare = push[p] & head_valid[p] & ~pop_head[p];
-        assign head_next  = spare_valid[p] | push[p] | (head_valid[p] & ~pop_head[p]);
-        assign spare_next = head_valid[p] & ~pop_head[p] & ~pop_spare[p] & (spare_valid[p] | push[p]);
+        assign slot0_next = (slot0_valid[p] & ~(pop[p] & ~offer_slot[p])) | (push[p] & ~push_slot1);
+        assign slot1_next = (slot1_valid[p] & ~(pop[p] & offer_slot[p])) | (push[p] & push_slot1);
 
         always @(posedge clk)
-            if (load_head)
-                head_desc[p] <= shift ? spare_desc[p] : data_in;
+            if (push[p] & ~push_slot1)
+                slot0_desc[p] <= data_in;
 
         always @(posedge clk)
-            if (load_spare)
-                spare_desc[p] <= data_in;
+            if (push[p] & push_slot1)
+                slot1_desc[p] <= data_in;
 
         always @(posedge clk)
             if (!rst_n) begin
-                head_valid[p]  <= 1'b0;
-                spare_valid[p] <= 1'b0;
+                slot0_valid[p] <= 1'b0;
+                slot1_valid[p] <= 1'b0;
+                older[p]       <= 1'b0;
                 ready_q[p]     <= 1'b0;
             end else begin
-                head_valid[p]  <= head_next;
-                spare_valid[p] <= spare_next;
-                ready_q[p]     <= ~spare_next;
+                slot0_valid[p] <= slot0_next;
+                slot1_valid[p] <= slot1_next;
+                if (push[p])
+                    older[p] <= ~push_slot1;
+                ready_q[p] <= ~(slot0_next & slot1_next);
             end
-    end
-endgenerate
 
-// OFFERS
-// Each port offers its head, or the second entry when the head's slice is not
-// ready and the second goes to another slice. Order is only kept per slice, so
-// the bypass lets one full slice stall a port without starving the others.
-wire [3:0] offer_valid;
-wire [3:0] offer_spare;
-wire [2:0] offer_slice [0:3];
+        // Offer
+        // The port offers its older descriptor, or the newer one when the
+        // older one's slice is not ready and the newer goes to another slice.
+        // Order is only kept per slice, so one full slice does not hold up a
+        // port's traffic to the others.
+        wire       head_slot   = slot1_valid[p] & (~slot0_valid[p] | older[p]);
+        wire [2:0] slice0      = slot0_desc[p][82:80];
+        wire [2:0] slice1      = slot1_desc[p][82:80];
+        wire [2:0] head_slice  = head_slot ? slice1 : slice0;
+        wire [2:0] spare_slice = head_slot ? slice0 : slice1;
+        wire       head_ok     = (slot0_valid[p] | slot1_valid[p]) & in_ready[head_slice];
+        wire       spare_ok    = slot0_valid[p] & slot1_valid[p] & in_ready[spare_slice] & (spare_slice != head_slice);
 
-generate
-    for (p = 0; p < 4; p = p + 1) begin : g_offer
-        wire [2:0] head_slice  = head_desc[p][82:80];
-        wire [2:0] spare_slice = spare_desc[p][82:80];
-        wire       head_ok     = head_valid[p] & in_ready[head_slice];
-        wire       spare_ok    = spare_valid[p] & in_ready[spare_slice] & (spare_slice != head_slice);
-
-        assign offer_spare[p] = ~head_ok & spare_ok;
         assign offer_valid[p] = head_ok | spare_ok;
-        assign offer_slice[p] = offer_spare[p] ? spare_slice : head_slice;
+        assign offer_slot[p]  = head_ok ? head_slot : ~head_slot;
+        assign offer_slice[p] = head_ok ? head_slice : spare_slice;
     end
 endgenerate
 
@@ -108,7 +106,6 @@ endfunction
 
 reg  [1:0] last_port [0:7];
 wire [3:0] grant     [0:7];
-wire [3:0] pop;
 
 genvar s;
 generate
@@ -130,8 +127,6 @@ generate
 endgenerate
 
 assign pop = grant[0] | grant[1] | grant[2] | grant[3] | grant[4] | grant[5] | grant[6] | grant[7];
-assign pop_head  = pop & ~offer_spare;
-assign pop_spare = pop & offer_spare;
 
 // TRANSPORT REGISTERS
 // One per port at the west end. The descriptor and a one-hot slice select run
@@ -143,7 +138,7 @@ generate
     for (p = 0; p < 4; p = p + 1) begin : g_transport
         always @(posedge clk)
             if (pop[p])
-                transport_desc[p] <= offer_spare[p] ? spare_desc[p] : head_desc[p];
+                transport_desc[p] <= offer_slot[p] ? slot1_desc[p] : slot0_desc[p];
 
         always @(posedge clk)
             if (!rst_n)
@@ -175,19 +170,19 @@ endgenerate
 // WAKE REQUESTS
 generate
     for (s = 0; s < 8; s = s + 1) begin : g_pending
-        wire [3:0] in_head;
-        wire [3:0] in_spare;
+        wire [3:0] in_slot0;
+        wire [3:0] in_slot1;
 
-        assign in_head[0]  = head_valid[0] & (head_desc[0][82:80] == s);
-        assign in_head[1]  = head_valid[1] & (head_desc[1][82:80] == s);
-        assign in_head[2]  = head_valid[2] & (head_desc[2][82:80] == s);
-        assign in_head[3]  = head_valid[3] & (head_desc[3][82:80] == s);
-        assign in_spare[0] = spare_valid[0] & (spare_desc[0][82:80] == s);
-        assign in_spare[1] = spare_valid[1] & (spare_desc[1][82:80] == s);
-        assign in_spare[2] = spare_valid[2] & (spare_desc[2][82:80] == s);
-        assign in_spare[3] = spare_valid[3] & (spare_desc[3][82:80] == s);
+        assign in_slot0[0] = slot0_valid[0] & (slot0_desc[0][82:80] == s);
+        assign in_slot0[1] = slot0_valid[1] & (slot0_desc[1][82:80] == s);
+        assign in_slot0[2] = slot0_valid[2] & (slot0_desc[2][82:80] == s);
+        assign in_slot0[3] = slot0_valid[3] & (slot0_desc[3][82:80] == s);
+        assign in_slot1[0] = slot1_valid[0] & (slot1_desc[0][82:80] == s);
+        assign in_slot1[1] = slot1_valid[1] & (slot1_desc[1][82:80] == s);
+        assign in_slot1[2] = slot1_valid[2] & (slot1_desc[2][82:80] == s);
+        assign in_slot1[3] = slot1_valid[3] & (slot1_desc[3][82:80] == s);
 
-        assign pending[s] = (|in_head) | (|in_spare) | in_valid[s];
+        assign pending[s] = (|in_slot0) | (|in_slot1) | in_valid[s];
     end
 endgenerate
 
