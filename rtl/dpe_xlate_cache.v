@@ -267,8 +267,9 @@ always @(posedge clk)
 always @(posedge clk)
     sweep_set_last <= sweep_set;
 
-wire [3:0] sweep_match0;
-wire [3:0] sweep_match1;
+
+wire [3:0] key_match0;
+wire [3:0] key_match1;
 
 // VALID BITS AND REPLACEMENT ORDER
 wire [511:0] valid_all;             // bank, set, way
@@ -290,7 +291,7 @@ generate
                 else if (bist_mode)
                     valid <= 4'd0;
                 else if (sweep_here)
-                    valid <= valid & ~(bank ? sweep_match1 : sweep_match0);
+                    valid <= valid & ~(bank ? key_match1 : key_match0);
                 else if (fill_here)
                     valid <= valid | fill_victim_onehot;
 
@@ -336,10 +337,17 @@ wire [60:0] anchor_probe = {anchor_vpn[35:7], anchor_key};
 wire [60:0] fill_next_probe = (fill_state == FILL_READ) ? fill_probe : anchor_probe;
 wire        fill_loads = (fill_state == FILL_READ) | (fill_state == FILL_CHECK);
 
+// The sweep compares keys only, on the key half of the same comparators.
 always @(posedge clk) begin
     lookup_vpn_next <= issue_vpn_next;
-    probe0 <= (fill_loads & !fill_bank) ? fill_next_probe : {issue_bank_vpn0[35:7], issue_key};
-    probe1 <= (fill_loads & fill_bank) ? fill_next_probe : {issue_bank_vpn1[35:7], issue_key};
+    if (fill_loads & !fill_bank)
+        probe0 <= fill_next_probe;
+    else
+        probe0 <= {issue_bank_vpn0[35:7], sweep_read ? sweep_key : issue_key};
+    if (fill_loads & fill_bank)
+        probe1 <= fill_next_probe;
+    else
+        probe1 <= {issue_bank_vpn1[35:7], sweep_read ? sweep_key : issue_key};
 end
 
 always @(posedge clk)
@@ -385,12 +393,12 @@ wire [40:0] way_data1 [0:3];
 genvar way;
 generate
     for (way = 0; way < 4; way = way + 1) begin : g_way
-        assign way_hit0[way] = lookup_valid0[way] & (tag_rdata0[64 * way +: 61] == probe0);
-        assign way_hit1[way] = lookup_valid1[way] & (tag_rdata1[64 * way +: 61] == probe1);
+        assign key_match0[way] = tag_rdata0[64 * way +: 32] == probe0[31:0];
+        assign key_match1[way] = tag_rdata1[64 * way +: 32] == probe1[31:0];
+        assign way_hit0[way] = lookup_valid0[way] & key_match0[way] & (tag_rdata0[64 * way + 32 +: 29] == probe0[60:32]);
+        assign way_hit1[way] = lookup_valid1[way] & key_match1[way] & (tag_rdata1[64 * way + 32 +: 29] == probe1[60:32]);
         assign way_data0[way] = way_hit0[way] ? data_rdata0[64 * way +: 41] : 41'd0;
         assign way_data1[way] = way_hit1[way] ? data_rdata1[64 * way +: 41] : 41'd0;
-        assign sweep_match0[way] = tag_rdata0[64 * way +: 32] == sweep_key;
-        assign sweep_match1[way] = tag_rdata1[64 * way +: 32] == sweep_key;
     end
 endgenerate
 
