@@ -101,15 +101,13 @@ wire [39:0]   slice_bist_fail;
 // rst_n is synchronized once and then piped along the spine. The top units
 // leave reset in the same cycle as the slice pins, so no port comes up before
 // the slices. ports_enable drops the port handshakes as soon as rst_n asserts.
+// Synthesis merges rst_slice_n and rst_unit_n into one flop, so any spread of
+// the last stage over the floorplan is left to the flow.
 wire       rst_sync_n;
 wire       csr_rst_sync_n;
-reg        rst_spine_n;
-reg  [3:0] rst_column_n;
+reg  [1:0] rst_pipe_n;
 reg  [7:0] rst_slice_n;
-reg        rst_west_n;
-reg        rst_east_n;
-reg        rst_north_n;
-reg        rst_south_n;
+reg        rst_unit_n;          // the top's own units
 reg  [1:0] rst_settle_n;        // keeps the slices awake a little past reset
 wire       ports_enable;
 
@@ -128,21 +126,17 @@ dpe_reset_sync u_csr_rst_sync (
 );
 
 always @(posedge clk) begin
-    rst_spine_n  <= rst_sync_n;
-    rst_column_n <= {4{rst_spine_n}};
-    rst_slice_n  <= {rst_column_n, rst_column_n};
-    rst_west_n   <= rst_column_n[0];
-    rst_north_n  <= rst_column_n[1];
-    rst_south_n  <= rst_column_n[2];
-    rst_east_n   <= rst_column_n[3];
-    rst_settle_n <= {rst_settle_n[0], rst_south_n};
+    rst_pipe_n   <= {rst_pipe_n[0], rst_sync_n};
+    rst_slice_n  <= {8{rst_pipe_n[1]}};
+    rst_unit_n   <= rst_pipe_n[1];
+    rst_settle_n <= {rst_settle_n[0], rst_unit_n};
 end
 
 assign ports_enable = rst_sync_n;
 
 // The clk side of the register port is also held from the assertion itself,
 // so that an acknowledge about to cross to csr_clk is withdrawn early.
-wire rst_register_n = rst_south_n & rst_sync_n;
+wire rst_register_n = rst_unit_n & rst_sync_n;
 
 // RECEIVE PORTS AND CROSSBAR
 wire [7:0] desc_pending;
@@ -150,7 +144,7 @@ wire [3:0] desc_ready;
 
 dpe_xbar u_xbar (
     .clk          (clk),
-    .rst_n        (rst_west_n),
+    .rst_n        (rst_unit_n),
     .ports_enable (ports_enable),
     .desc_valid   ({desc3_valid, desc2_valid, desc1_valid, desc0_valid}),
     .desc_data    ({desc3_data, desc2_data, desc1_data, desc0_data}),
@@ -172,7 +166,7 @@ wire [1:0] drain_done;
 
 dpe_write_merge u_write_merge (
     .clk          (clk),
-    .rst_n        (rst_east_n),
+    .rst_n        (rst_unit_n),
     .ports_enable (ports_enable),
     .in_valid     (slice_in_valid),
     .wr_valid     (slice_wr_valid),
@@ -191,7 +185,7 @@ dpe_write_merge u_write_merge (
 // WALKER PORT
 dpe_walk_arb u_walk_arb (
     .clk             (clk),
-    .rst_n           (rst_north_n),
+    .rst_n           (rst_unit_n),
     .ports_enable    (ports_enable),
     .slice_req_valid (slice_walk_req_valid),
     .slice_req_key   (slice_walk_req_key),
@@ -262,7 +256,7 @@ dpe_csr u_csr (
 
 dpe_revoke_ctrl u_revoke_ctrl (
     .clk         (clk),
-    .rst_n       (rst_south_n),
+    .rst_n       (rst_unit_n),
     .start       (rev_start),
     .start_key   (rev_start_key),
     .start_gen   (rev_start_gen),
@@ -322,7 +316,7 @@ endgenerate
 
 dpe_sync #(.WIDTH(8)) u_bist_start_sync (
     .clk   (clk),
-    .rst_n (rst_south_n),
+    .rst_n (rst_unit_n),
     .d     (segment_start),
     .q     (slice_bist_start)
 );
@@ -339,7 +333,7 @@ dpe_sync #(.WIDTH(8)) u_bist_done_sync (
 // WAKE
 // An ungated flop per slice, set one cycle ahead of every descriptor,
 // operation, revocation and BIST run so that a sleeping slice adds no latency.
-wire reset_wake = ~(rst_sync_n & rst_spine_n & (&rst_column_n) & (&rst_slice_n) & (&rst_settle_n));
+wire reset_wake = ~(rst_sync_n & (&rst_pipe_n) & (&rst_slice_n) & (&rst_settle_n));
 
 always @(posedge clk)
     slice_wake <= {8{reset_wake | rev_start | rev_busy}} | desc_pending | ctl_wake | slice_bist_start;
