@@ -662,9 +662,13 @@ module dpe_top_tb;
         rev_serial[request.key] = 0;
       request.rev_serial = rev_serial[request.key];
       checks++;
-      foreach (walks[i])
+      foreach (walks[i]) begin
         if (walks[i].tag == request.tag)
           fail($sformatf("walk tag 0x%0h reused while its walk is in flight", request.tag));
+        else if (walks[i].tag[7:5] == slice && walks[i].key == request.key && walks[i].vpn == request.vpn &&
+                 walks[i].rev_serial == request.rev_serial)
+          fail($sformatf("slice %0d walks key 0x%0h page 0x%0h twice at once", slice, request.key, request.vpn));
+      end
       if (!page_sent(slice, request.key, request.vpn))
         fail($sformatf("slice %0d walks key 0x%0h page 0x%0h, which no packet of it touches", slice,
                        request.key, request.vpn));
@@ -762,6 +766,7 @@ module dpe_top_tb;
   bit req_before;
   bit [31:0] rdata_before;
   longint csr_ack_cycle;
+  longint rev_op_ack_cycle;
 
   always @(posedge csr_clk) begin
     if (!csr_rst_n)
@@ -900,6 +905,7 @@ module dpe_top_tb;
       handle_written[index] = 0;
     end
     if (action == CSR_REVOKE) begin
+      rev_op_ack_cycle = cycle;
       model.revoke_all(model.reg_rev_key, model.reg_rev_gen);
       // The acknowledgement also says that every earlier revocation has completed
       complete_revocations(rev_keys.size() - 1);
@@ -1079,6 +1085,14 @@ module dpe_top_tb;
     out = tdo;
   endtask
 
+  task automatic tap_idle_step(input bit mode);
+    bit out;
+    tap_step(mode, 1'b0, out);
+    checks++;
+    if (out)
+      fail("tdo high outside Shift-IR and Shift-DR");
+  endtask
+
   // Shifts also run in one process of their own
   bit tap_pending;
   bit tap_request_ir;
@@ -1095,22 +1109,22 @@ module dpe_top_tb;
       tap_result = 128'd0;
       if (tap_request_reset) begin
         repeat (5)
-          tap_step(1'b1, 1'b0, out);
-        tap_step(1'b0, 1'b0, out);
+          tap_idle_step(1'b1);
+        tap_idle_step(1'b0);
       end else begin
         // One idle clock first, so a shift also starts from Test-Logic-Reset
-        tap_step(1'b0, 1'b0, out);
-        tap_step(1'b1, 1'b0, out);
+        tap_idle_step(1'b0);
+        tap_idle_step(1'b1);
         if (tap_request_ir)
-          tap_step(1'b1, 1'b0, out);
-        tap_step(1'b0, 1'b0, out);
-        tap_step(1'b0, 1'b0, out);
+          tap_idle_step(1'b1);
+        tap_idle_step(1'b0);
+        tap_idle_step(1'b0);
         for (int i = 0; i < tap_request_length; i++) begin
           tap_step(i == tap_request_length - 1, tap_request_data[i], out);
           tap_result[i] = out;
         end
-        tap_step(1'b1, 1'b0, out);
-        tap_step(1'b0, 1'b0, out);
+        tap_idle_step(1'b1);
+        tap_idle_step(1'b0);
       end
       tap_pending = 1'b0;
     end
@@ -1309,6 +1323,7 @@ module dpe_top_tb;
     csr_abort = 1'b0;
     csr_timeout = 400;
     csr_ack_cycle = 0;
+    rev_op_ack_cycle = 0;
     csr_reset_edges = 0;
     clk_reset_edges = 0;
     ack_before = 1'b0;
@@ -1511,6 +1526,7 @@ module dpe_top_tb;
 
   task automatic test_reset_clk();
     bit [31:0] key;
+    bit [31:0] status;
     int gen;
     int walks_before [SLICES];
     longint release_cycle;
@@ -1530,7 +1546,14 @@ module dpe_top_tb;
                  $urandom_range(3) == 0 ? fresh_page() : WARM_VPN + $urandom_range(1),
                  page_offset, random_length(page_offset));
       end
-    tick(150);
+    tick(100);
+
+    // A revocation held up by host port 0
+    host_hold[0] = 1'b1;
+    tick(50);
+    revoke(32'h0DEA_D002, 1);
+    csr_read(REG_STATUS, status);
+    expect_equal("STATUS[0] before the reset", status[0], 1);
 
     // Reset in mid-traffic, with a register write made during it
     rst_n = 1'b0;
@@ -1544,6 +1567,7 @@ module dpe_top_tb;
     join_none
     tick(60);
     rst_n = 1'b1;
+    host_hold[0] = 1'b0;
     release_cycle = cycle;
     wait (reset_write_cycle >= 0);
     checks++;
@@ -1554,7 +1578,8 @@ module dpe_top_tb;
     check_packets();
     check_all_counters();
 
-    // Handles closed, the write carried out, an open works
+    // No revocation left, handles closed, the write carried out, an open works
+    expect_idle();
     check_handle(0, 1);
     csr_expect(REG_HANDLE);
     csr_write(REG_LENGTH, 5000);
@@ -1824,6 +1849,7 @@ module dpe_top_tb;
     bit [31:0] status;
     int gen;
     int writes_before;
+    longint request_cycle;
     open_all(1, 1);
     warm_all(2);
 
@@ -1853,7 +1879,19 @@ module dpe_top_tb;
       csr_read(REG_STATUS, status);
       expect_equal("STATUS[0] with writes of the revoked key held", status[0], 1);
     end
-    host_hold[0] = 1'b0;
+
+    // A second revocation is acknowledged only once the first has completed
+    request_cycle = cycle;
+    fork
+      begin
+        tick(250);
+        checks++;
+        if (rev_op_ack_cycle > request_cycle)
+          fail("second REV_OP acknowledged while the first revocation waits for held writes");
+        host_hold[0] = 1'b0;
+      end
+    join_none
+    revoke(32'h0DEA_D001, 1);
     wait_revocation();
     checks++;
     if (watch_writes == 0)
