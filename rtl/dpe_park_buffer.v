@@ -1,6 +1,6 @@
 // Parking buffer: missed packets, walk groups and their answers, replay selection and the anchor.
 module dpe_park_buffer #(
-    parameter PARK_DEPTH = 16
+    parameter PARK_DEPTH = 8
 ) (
     input  wire         clk,
     input  wire         rst_n,

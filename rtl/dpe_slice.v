@@ -1,6 +1,6 @@
 // Direct data placement slice: lookup, bound check and write command generation for one slice.
 module dpe_slice #(
-    parameter PARK_DEPTH = 16
+    parameter PARK_DEPTH = 8
 ) (
     input  wire         clk,
     input  wire         rst_n,
