@@ -1,0 +1,76 @@
+read_db $::env(DPE_BUILD)/2_macros.odb
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+
+# PORT ORDER
+# West to east along the spine edge: descriptor in, control and revocation,
+# clock, reset and test, walker, write out.
+set groups {
+    {in_*}
+    {ctl_* rev_*}
+    {clk rst_n wake busy test_mode scan_* bist_*}
+    {walk_*}
+    {wr_*}
+}
+
+proc port_key {name} {
+    if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+        return [list $base $bit]
+    }
+    return [list $name -1]
+}
+
+proc compare_ports {a b} {
+    lassign [port_key $a] a_base a_bit
+    lassign [port_key $b] b_base b_bit
+    set order [string compare $a_base $b_base]
+    if {$order != 0} {
+        return $order
+    }
+    return [expr {$a_bit - $b_bit}]
+}
+
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    lappend ports [$bterm getName]
+}
+
+set ordered {}
+foreach patterns $groups {
+    set members {}
+    foreach name $ports {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend members $name
+                break
+            }
+        }
+    }
+    lappend ordered {*}[lsort -command compare_ports $members]
+}
+if {[llength $ordered] != [llength $ports] || [llength [lsort -unique $ordered]] != [llength $ports]} {
+    error "every port must fall in exactly one pin group"
+}
+
+# SPINE EDGE
+# Pins are spread evenly over the core width on the spine edge, one M5 track each.
+set pitch [expr {([$core xMax] - [$core xMin]) / double([llength $ordered] + 1)}]
+if {$::env(DPE_PIN_EDGE) eq "bottom"} {
+    set edge_y [$die yMin]
+} else {
+    set edge_y [$die yMax]
+}
+set count 0
+foreach name $ordered {
+    incr count
+    set x [expr {([$core xMin] + $count * $pitch) / $dbu}]
+    place_pin -pin_name $name -layer $::env(DPE_PIN_LAYER) -location [list $x [expr {$edge_y / double($dbu)}]] \
+        -pin_size {0.024 0.192} -force_to_die_boundary
+}
+puts "[llength $ordered] pins on the $::env(DPE_PIN_EDGE) edge, [format %.3f [expr {$pitch / $dbu}]] um apart"
+
+write_db $::env(DPE_BUILD)/3_pins.odb

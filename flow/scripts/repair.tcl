@@ -1,0 +1,32 @@
+source flow/scripts/common.tcl
+read_db $::env(DPE_BUILD)/7_chains.odb
+read_libraries
+read_constraints
+check_constrained
+set_wire_parasitics
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# TIMING REPAIR
+# Setup is repaired against the slow corner. Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_design_area
+report_checks -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 -unique_paths_to_endpoint \
+    -fields {fanout capacitance slew} > $::env(DPE_BUILD)/placed_setup.rpt
+
+write_db $::env(DPE_BUILD)/placed.odb
