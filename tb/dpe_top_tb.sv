@@ -1097,6 +1097,8 @@ module dpe_top_tb;
   bit tap_pending;
   bit tap_request_ir;
   bit tap_request_reset;
+  bit tap_request_raw;
+  bit [127:0] tap_request_mode;
   bit [127:0] tap_request_data;
   int tap_request_length;
   bit [127:0] tap_result;
@@ -1107,7 +1109,12 @@ module dpe_top_tb;
       bit out;
       wait (tap_pending);
       tap_result = 128'd0;
-      if (tap_request_reset) begin
+      if (tap_request_raw) begin
+        for (int i = 0; i < tap_request_length; i++) begin
+          tap_step(tap_request_mode[i], tap_request_data[i], out);
+          tap_result[i] = out;
+        end
+      end else if (tap_request_reset) begin
         repeat (5)
           tap_idle_step(1'b1);
         tap_idle_step(1'b0);
@@ -1132,8 +1139,21 @@ module dpe_top_tb;
 
   task automatic tap_shift(input bit ir, input bit reset, input bit [127:0] data_in, input int length,
                            output bit [127:0] data_out);
+    tap_request_raw = 1'b0;
     tap_request_ir = ir;
     tap_request_reset = reset;
+    tap_request_data = data_in;
+    tap_request_length = length;
+    tap_pending = 1'b1;
+    wait (!tap_pending);
+    data_out = tap_result;
+  endtask
+
+  // Any TMS and TDI sequence, from Run-Test/Idle
+  task automatic tap_raw(input bit [127:0] mode, input bit [127:0] data_in, input int length,
+                         output bit [127:0] data_out);
+    tap_request_raw = 1'b1;
+    tap_request_mode = mode;
     tap_request_data = data_in;
     tap_request_length = length;
     tap_pending = 1'b1;
@@ -1555,13 +1575,13 @@ module dpe_top_tb;
     csr_read(REG_STATUS, status);
     expect_equal("STATUS[0] before the reset", status[0], 1);
 
-    // Reset in mid-traffic, with a register write made during it
+    // Reset in mid-traffic, with a handle open requested during it
     rst_n = 1'b0;
     tick(4);
     reset_write_cycle = -1;
     fork
       begin
-        csr_write(REG_HANDLE, handle_make(3, 9, 7), 1000);
+        csr_write(REG_HANDLE_OP, HANDLE_OP_OPEN, 1000);
         reset_write_cycle = csr_ack_cycle;
       end
     join_none
@@ -1572,18 +1592,19 @@ module dpe_top_tb;
     wait (reset_write_cycle >= 0);
     checks++;
     if (reset_write_cycle < release_cycle)
-      fail("register write made during rst_n acknowledged before the reset ended");
+      fail("handle open requested during rst_n acknowledged before the reset ended");
     wait_ready();
     drain();
     check_packets();
     check_all_counters();
 
-    // No revocation left, handles closed, the write carried out, an open works
+    // No revocation left, registers and handles reset, the open carried out on the reset registers
     expect_idle();
-    check_handle(0, 1);
     csr_expect(REG_HANDLE);
-    csr_write(REG_LENGTH, 5000);
-    csr_write(REG_HANDLE_OP, HANDLE_OP_OPEN);
+    csr_expect(REG_LENGTH);
+    check_handle(0, 1);
+    check_handle(0, 0);
+    open_handle(3, 9, 7, 5000);
     check_handle(3, 9);
 
     // Translations invalid
@@ -1777,6 +1798,23 @@ module dpe_top_tb;
       expect_equal($sformatf("bypass data of instruction %4b", other_codes[i]), out[23:1], pattern[22:0]);
     end
 
+    // IDCODE read in two parts through Pause-DR and Exit2-DR
+    tap_instruction(IR_IDCODE);
+    tap_raw(41'b01100000000000000000000001001000000000001, 128'd0, 41, out);
+    expect_equal("IDCODE through Pause-DR", {out[38:17], out[12:3]}, IDCODE_VALUE);
+    expect_equal("tdo in Exit1-DR, Pause-DR and Exit2-DR", out[16:13], 0);
+
+    // BYPASS loaded in two parts through Pause-IR
+    tap_raw(13'b0110010100011, 128'h630, 13, out);
+    expect_equal("instruction captured through Pause-IR", {out[10:9], out[5:4]}, 4'b0001);
+    pattern = {$urandom, $urandom, $urandom, $urandom};
+    tap_dr(pattern, 16, out);
+    expect_equal("bypass after an instruction loaded through Pause-IR", out[15:1], pattern[14:0]);
+
+    // Capture-IR straight to Update-IR loads the captured 0001
+    tap_raw(6'b011011, 128'd0, 6, out);
+    expect_idcode("after an empty instruction scan");
+
     // Segment select reads back, and Test-Logic-Reset clears it
     tap_instruction(IR_SEGSEL);
     tap_dr(128'hA5, 8, out);
@@ -1784,6 +1822,11 @@ module dpe_top_tb;
     expect_equal("segment select read back", out[7:0], 8'hA5);
     tap_dr(128'h3C, 8, out);
     expect_equal("segment select read back", out[7:0], 8'h5A);
+
+    // Capture-DR straight to Update-DR keeps the selection
+    tap_raw(5'b01101, 128'd0, 5, out);
+    tap_dr(128'h00, 8, out);
+    expect_equal("segment select after an empty scan", out[7:0], 8'h3C);
     tap_reset();
     tap_instruction(IR_SEGSEL);
     tap_dr(128'h00, 8, out);
