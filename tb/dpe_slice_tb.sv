@@ -1211,6 +1211,8 @@ module dpe_slice_tb;
     if (cycle < window_end)
       error("hit stream ended before the measuring window");
     $display("FIGURE hit_accepts_per_1000_cycles %0d", window_transfers);
+    if (window_transfers < 1000)
+      error("back-to-back hits did not enter one a cycle");
 
     // write back-pressure
     wr_block = 1'b1;
@@ -1282,6 +1284,27 @@ module dpe_slice_tb;
     model.count(0, CNT_PARKED);
     if (walks_of(key, vpn[1]) != walks_before + 1)
       error("the page filled longest ago was not replaced");
+    check_counters();
+
+    // every set of both banks, ways replaced in fill order
+    walk_delay_min = 0;
+    walk_delay_max = 3;
+    for (int tag = 8; tag < 16; tag++) begin
+      for (int set = 0; set < 64; set++)
+        for (int bank = 0; bank < 2; bank++) begin
+          map(key, set_vpn(tag, set, bank));
+          send_packet(key, set_vpn(tag, set, bank), 8 * tag, 64, 3, 6'd1, id);
+        end
+      wait_idle();
+      model.count(0, CNT_PARKED, 128);
+    end
+    walks_forbidden = 1'b1;
+    for (int tag = 12; tag < 16; tag++)
+      for (int set = 0; set < 64; set++)
+        for (int bank = 0; bank < 2; bank++)
+          send_packet(key, set_vpn(tag, set, bank), 1024, 64, 3, 6'd1, id);
+    wait_idle();
+    walks_forbidden = 1'b0;
     check_counters();
 
     // two fills to one set
@@ -1770,6 +1793,36 @@ module dpe_slice_tb;
       error("rev_ack while write commands of earlier packets were held back");
     wr_block = 1'b0;
     finish_revocation(2);
+    wait_idle();
+
+    // full buffer of one key at the revocation
+    map_range(key_a, 36'hA00, 16);
+    for (int n = 0; n < 16; n++)
+      hold_page(key_a, 36'hA00 + 36'(n));
+    parked.delete();
+    for (int n = 0; n < 16; n++) begin
+      send_packet(key_a, 36'hA00 + 36'(n), 0, 100, 50, 6'd2, id);
+      parked.push_back(id);
+    end
+    wait_cycles(300);
+    foreach (parked[i])
+      if (held_walks(key_a, 36'hA00 + 36'(i)) != 0)
+        expect_fail(parked[i]);
+    revoke(key_a, key_gen[key_a], 1'b1, 1);
+    for (int n = 0; n < 16; n++)
+      release_walks(key_a, 36'hA00 + 36'(n));
+    wait_idle();
+
+    // full buffer waiting on revoked generations
+    map_range(key_c, 36'hB00, 16);
+    revoke(key_c, key_gen[key_c], 1'b0, 0);
+    for (int n = 0; n < 16; n++) begin
+      hold_page(key_c, 36'hB00 + 36'(n));
+      send_packet(key_c, 36'hB00 + 36'(n), 0, 100, 50, 6'd2, id);
+    end
+    wait_cycles(300);
+    for (int n = 0; n < 16; n++)
+      release_walks(key_c, 36'hB00 + 36'(n));
     wait_idle();
 
     // back-to-back revocations
