@@ -17,8 +17,8 @@ module dpe_write_merge (
     output wire [1:0]    drain_done     // valid from the cycle after drain_start
 );
 
-localparam COLUMN_DEPTH = 8;
-localparam COLUMN_BITS  = 3;            // count width less one
+localparam COLUMN_DEPTH = 16;
+localparam COLUMN_BITS  = 4;            // count width less one
 
 // COLUMN QUEUES
 // Column c holds slices c and c + 4. One of the two gets wr_ready in a cycle,
