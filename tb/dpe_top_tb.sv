@@ -200,12 +200,12 @@ module dpe_top_tb;
   int answer_gen [bit [67:0]];
   bit walk_hold [bit [67:0]];
 
-  // Revocations issued and not yet seen complete
+  // Revocations not yet seen complete
   bit [31:0] rev_keys [$];
   int rev_gens [$];
   longint rev_times [$];
 
-  // The kind of a page follows from its VPN, so random traffic needs no table
+  // Page kind coded in the VPN
   function automatic int page_kind(input bit [35:0] vpn);
     if (vpn[35:34] == 2'b10)
       return FAULT;
@@ -239,7 +239,7 @@ module dpe_top_tb;
                      current_gen(key));
   endfunction
 
-  // A new registration of the key moves all its pages to new PPNs
+  // New registration of a key
   function automatic void register_key(input bit [31:0] key, input int gen);
     key_gen[key] = gen;
     foreach (model.page_table[index])
@@ -290,12 +290,12 @@ module dpe_top_tb;
   int order_queue [PORTS][SLICES][$];
   int outstanding[$];
 
-  // Counts since the last clk-domain reset, compared with the slice counters
+  // Counts since the last rst_n
   int slice_accepted [SLICES];
   int slice_placed [SLICES];
   int slice_walks [SLICES];
 
-  // Bytes that left the host ports for each entry since its last open
+  // Bytes written per entry
   bit [31:0] handle_written [SLICES*ENTRIES];
   int handle_serial [SLICES*ENTRIES];
   int serial_count;
@@ -309,7 +309,7 @@ module dpe_top_tb;
     return warm_time.exists(index) && cycle >= warm_time[index];
   endfunction
 
-  // Queue one descriptor at a receive port; the payload address carries the packet number
+  // The payload address carries the packet number.
   function automatic Packet send(input int port, input int slice, input int entry, input int epoch,
                                  input bit [31:0] key, input bit [35:0] vpn, input bit [11:0] page_offset,
                                  input int length, input bit [15:0] rsvd = 16'd0, input int forced = 0);
@@ -386,7 +386,7 @@ module dpe_top_tb;
   bit walk_shuffle;
   int rev_serial [bit [31:0]];
 
-  // Writes of one key and generation after a point in time, for the revocation tests
+  // Revoked generation write watch
   bit [31:0] watch_key;
   int watch_gen;
   longint watch_from;
@@ -412,7 +412,7 @@ module dpe_top_tb;
     drive_walker();
   end
 
-  // The first edge after rst_n falls still shows flop outputs from before it
+  // Skip the first edge after rst_n falls, which still shows flop outputs from before it.
   function automatic void check_reset_outputs();
     if (!rst_n && reset_edges >= 2) begin
       for (int port = 0; port < PORTS; port++)
@@ -495,7 +495,7 @@ module dpe_top_tb;
       end
   endfunction
 
-  // Return the generation a segment was written with, after checking its page
+  // Page check, returns the generation
   function automatic int check_page(input Packet p, input bit [39:0] ppn, input bit [35:0] vpn);
     int gen;
     gen = ppn[39:24];
@@ -540,7 +540,7 @@ module dpe_top_tb;
     if (port != host_port_of(p.slice))
       fail($sformatf("packet %0d of slice %0d written on host port %0d", p.id, p.slice, port));
 
-    // Segment order, then the whole command against the model with the PPN the write used
+    // Segment order and full command
     segment = payload[12:0] != 0;
     if (segment != p.writes) begin
       fail($sformatf("packet %0d: segment %0d written after %0d writes of %0d", p.id, segment, p.writes, p.segments));
@@ -572,7 +572,7 @@ module dpe_top_tb;
     end
   endfunction
 
-  // Hits of one port to one slice must leave in their order
+  // Order of hits per port and slice
   function automatic void check_order(input Packet p);
     checks++;
     while (order_queue[p.port][p.slice].size() != 0) begin
@@ -640,7 +640,7 @@ module dpe_top_tb;
         if (walks[i].presented) begin
           Walk done_walk;
           done_walk = walks[i];
-          // A translation counts as cached a while after its answer, once the fill has surely been written
+          // Count the page as cached only 48 cycles after the answer, when the fill has surely been written.
           if (walk_rsp_ok && walk_rsp_write && rev_serial[done_walk.key] == done_walk.rev_serial &&
               walk_rsp_gen > floor_of(done_walk.key))
             warm_time[{done_walk.tag[7:5], done_walk.key, done_walk.vpn}] = cycle + 48;
@@ -681,7 +681,7 @@ module dpe_top_tb;
     end
   endfunction
 
-  // Answer one due walk at a time, in random order
+  // Answer due walks in random order
   function automatic void drive_walker();
     int choice;
     int due_count;
@@ -714,7 +714,7 @@ module dpe_top_tb;
     end
   endfunction
 
-  // Everything in the clk domain is lost with rst_n, and the walker is reset with it
+  // State lost with rst_n
   always @(negedge rst_n)
     if (armed) begin
       life++;
@@ -741,7 +741,7 @@ module dpe_top_tb;
       rev_times.delete();
     end
 
-  // Drop finished packets now and then to keep the searches short
+  // Prune finished packets
   function automatic void prune_outstanding();
     int keep [$];
     foreach (outstanding[i])
@@ -750,7 +750,7 @@ module dpe_top_tb;
     outstanding = keep;
   endfunction
 
-  // Resume after the engine has sampled the edge and before it drives
+  // Resume after the engine has sampled the edge and before it drives.
   task automatic tick(input int count = 1);
     repeat (count) @(posedge clk);
     #(skew_ns / 2.0);
@@ -794,7 +794,8 @@ module dpe_top_tb;
     rdata_before = csr_rdata;
   end
 
-  // The handshake runs in one process and callers only post a request, which keeps the compiled code small
+  // Run the handshake in one process and let callers post requests, because Verilator inlines
+  // every task call and the bench would take minutes to compile.
   bit csr_pending;
   bit csr_request_write;
   bit [5:0] csr_request_address;
@@ -876,7 +877,7 @@ module dpe_top_tb;
     csr_access(1'b0, address, 32'd0, data, timeout);
   endtask
 
-  // Read a register and compare the bits the model defines
+  // Read against the model
   task automatic csr_expect(input bit [5:0] address);
     bit [31:0] data;
     bit [31:0] care;
@@ -889,7 +890,7 @@ module dpe_top_tb;
   int watch_index;
   bit [31:0] written_at_ack;
 
-  // Every acknowledged write also goes to the model's register map
+  // Mirror writes into the model
   function automatic void csr_acked(input bit write, input bit [5:0] address, input bit [31:0] data);
     csr_action_e action;
     int index;
@@ -907,7 +908,7 @@ module dpe_top_tb;
     if (action == CSR_REVOKE) begin
       rev_op_ack_cycle = cycle;
       model.revoke_all(model.reg_rev_key, model.reg_rev_gen);
-      // The acknowledgement also says that every earlier revocation has completed
+      // The acknowledgement also says that every earlier revocation has completed.
       complete_revocations(rev_keys.size() - 1);
       if (rev_times.size() != 0)
         rev_times[rev_times.size() - 1] = cycle;
@@ -938,7 +939,7 @@ module dpe_top_tb;
     csr_write(REG_REV_OP, 32'd1);
   endtask
 
-  // Poll STATUS until no revocation is in progress
+  // Poll until revocations complete
   task automatic wait_revocation(input int polls = 200);
     bit [31:0] status;
     int count;
@@ -974,7 +975,7 @@ module dpe_top_tb;
     csr_write(REG_HANDLE_OP, HANDLE_OP_READ, timeout);
   endtask
 
-  // State and length against the model, bytes placed against what left the host ports
+  // Handle read check
   task automatic check_handle(input int slice, input int entry);
     bit [31:0] placed;
     read_handle(slice, entry);
@@ -997,7 +998,7 @@ module dpe_top_tb;
     csr_read(REG_COUNT, value);
   endtask
 
-  // Placed, failed and walks are exact; parked only when the caller knows it
+  // Parked is exact only when the caller knows it.
   task automatic check_counters(input int slice, input int parked = -1);
     bit [31:0] value;
     read_counter(slice, CNT_PLACED, value);
@@ -1022,7 +1023,7 @@ module dpe_top_tb;
       check_counters(slice);
   endtask
 
-  // Wait until every queued packet is in, every placed packet is out and the walker is idle
+  // Wait for quiet ports and walker
   task automatic drain(input int limit = 20000);
     int quiet;
     int waited;
@@ -1047,7 +1048,7 @@ module dpe_top_tb;
       fail("traffic did not drain");
   endtask
 
-  // Every packet has had the outcome it was given
+  // Final packet outcomes
   task automatic check_packets();
     int missing;
     missing = 0;
@@ -1093,7 +1094,7 @@ module dpe_top_tb;
       fail("tdo high outside Shift-IR and Shift-DR");
   endtask
 
-  // Shifts also run in one process of their own
+  // TAP shift process
   bit tap_pending;
   bit tap_request_ir;
   bit tap_request_reset;
@@ -1119,7 +1120,7 @@ module dpe_top_tb;
           tap_idle_step(1'b1);
         tap_idle_step(1'b0);
       end else begin
-        // One idle clock first, so a shift also starts from Test-Logic-Reset
+        // Start with an idle clock, so that a shift also works from Test-Logic-Reset.
         tap_idle_step(1'b0);
         tap_idle_step(1'b1);
         if (tap_request_ir)
@@ -1149,7 +1150,7 @@ module dpe_top_tb;
     data_out = tap_result;
   endtask
 
-  // Any TMS and TDI sequence, from Run-Test/Idle
+  // Raw TMS and TDI sequence
   task automatic tap_raw(input bit [127:0] mode, input bit [127:0] data_in, input int length,
                          output bit [127:0] data_out);
     tap_request_raw = 1'b1;
@@ -1183,7 +1184,7 @@ module dpe_top_tb;
     expect_equal($sformatf("IDCODE %s", when), out[31:0], IDCODE_VALUE);
   endtask
 
-  // BIST chain: slice 0 nearest to tdo, a selected segment shifts fail[0] first, then done and start
+  // BIST chain
   bit [7:0] start_bits;
 
   function automatic int bist_length(input bit [7:0] select);
@@ -1194,7 +1195,7 @@ module dpe_top_tb;
     return length;
   endfunction
 
-  // One BIST scan that leaves start set on the selected slices or clears it
+  // One BIST scan
   task automatic bist_shift(input bit [7:0] select, input bit start, output bit [7:0] done,
                             output bit [39:0] fail_bits);
     bit [127:0] data_in;
@@ -1215,7 +1216,7 @@ module dpe_top_tb;
         position += 1;
       end
 
-    // The marker comes out after exactly the chain length
+    // Chain length check
     tap_dr(data_in, length + 8, data_out);
     expect_equal($sformatf("BIST chain length marker for select 0x%02h", select), data_out[length +: 8], marker);
 
@@ -1235,7 +1236,7 @@ module dpe_top_tb;
         position += 1;
       end
 
-    // Starting a slice closes its handles and drops its translations
+    // Model the start of a run
     for (int slice = 0; slice < SLICES; slice++)
       if (select[slice]) begin
         if (start && !start_bits[slice]) begin
@@ -1253,7 +1254,7 @@ module dpe_top_tb;
     tap_dr({120'd0, select}, 8, out);
   endtask
 
-  // Run BIST on the selected slices through the TAP and expect a pass
+  // Full BIST run
   task automatic run_bist(input bit [7:0] select);
     bit [7:0] done;
     bit [39:0] fail_bits;
@@ -1399,7 +1400,7 @@ module dpe_top_tb;
     return model.handles[slice][entry].epoch;
   endfunction
 
-  // One packet per page fills the translations of a slice
+  // Warm the translations
   function automatic void warm_pages(input int slice, input int entry, input bit [31:0] key,
                                      input bit [35:0] vpn, input int pages);
     for (int page = 0; page < pages; page++)
@@ -1449,7 +1450,7 @@ module dpe_top_tb;
       fail("walk answers not taken");
   endtask
 
-  // Poll STATUS until the masked slices are no longer busy
+  // Poll slice busy bits
   task automatic wait_not_busy(input bit [7:0] mask, input int polls = 400);
     bit [31:0] status;
     int count;
@@ -1476,7 +1477,7 @@ module dpe_top_tb;
     end
   endfunction
 
-  // Keep every port busy with hits to the chosen slices until feeding stops
+  // Background hits
   task automatic feed(input bit [7:0] slices);
     feeding = 1'b1;
     fork
@@ -1489,7 +1490,7 @@ module dpe_top_tb;
     join_none
   endtask
 
-  // TEST: WORKLOAD
+  // WORKLOAD TEST
   task automatic test_workload();
     int worst;
     int walks_before;
@@ -1499,7 +1500,7 @@ module dpe_top_tb;
     open_all(1, 1);
     warm_all(2);
 
-    // Isolated hits from every port to every slice
+    // Isolated hits
     worst = 0;
     walks_before = walks_total;
     for (int port = 0; port < PORTS; port++)
@@ -1517,7 +1518,7 @@ module dpe_top_tb;
     expect_equal("walks during the isolated hits", walks_total, walks_before);
     $display("FIGURE hit_latency_cycles %0d", worst);
 
-    // Sustained hits over all slices, measured once the queues have filled
+    // Sustained hits
     writes_before = host_write_count;
     for (int port = 0; port < PORTS; port++)
       random_hits(port, 1400, 8'hFF);
@@ -1541,7 +1542,7 @@ module dpe_top_tb;
     expect_idle();
   endtask
 
-  // TEST: RST_N ALONE
+  // RST_N ALONE TEST
   longint reset_write_cycle;
 
   task automatic test_reset_clk();
@@ -1553,7 +1554,7 @@ module dpe_top_tb;
     open_all(1, 1);
     warm_all(3);
 
-    // Hits and misses on every port, none on the third page
+    // Mixed traffic, third page untouched
     host_rate = 70;
     walk_delay_max = 40;
     for (int port = 0; port < PORTS; port++)
@@ -1568,14 +1569,14 @@ module dpe_top_tb;
       end
     tick(100);
 
-    // A revocation held up by host port 0
+    // Revocation held by host0
     host_hold[0] = 1'b1;
     tick(50);
     revoke(32'h0DEA_D002, 1);
     csr_read(REG_STATUS, status);
     expect_equal("STATUS[0] before the reset", status[0], 1);
 
-    // Reset in mid-traffic, with a handle open requested during it
+    // rst_n in mid-traffic
     rst_n = 1'b0;
     tick(4);
     reset_write_cycle = -1;
@@ -1598,7 +1599,7 @@ module dpe_top_tb;
     check_packets();
     check_all_counters();
 
-    // No revocation left, registers and handles reset, the open carried out on the reset registers
+    // State after the reset
     expect_idle();
     csr_expect(REG_HANDLE);
     csr_expect(REG_LENGTH);
@@ -1638,7 +1639,7 @@ module dpe_top_tb;
     expect_idle();
   endtask
 
-  // TEST: CSR_RST_N ALONE
+  // CSR_RST_N ALONE TEST
   task automatic test_reset_csr();
     bit [31:0] placed;
     longint request_cycle;
@@ -1647,7 +1648,7 @@ module dpe_top_tb;
     open_all(1, 1);
     warm_all(2);
 
-    // Slice 0 writes held while the other host port keeps moving
+    // Host0 held, host1 moving
     host_hold[0] = 1'b1;
     p = send(0, 0, 1, 1, slice_key(0), WARM_VPN, 12'h010, 700);
     first_length = p.length;
@@ -1656,7 +1657,7 @@ module dpe_top_tb;
     feed(8'b1100_1100);
     tick(80);
 
-    // A handle read waits for the held writes
+    // Handle read waits
     csr_write(REG_LENGTH, 32'h5A5A_0001);
     csr_write(REG_HANDLE, handle_make(0, 1, 1));
     request_cycle = cycle;
@@ -1686,7 +1687,7 @@ module dpe_top_tb;
       end
     join_none
 
-    // An access in the first cycle after the reset
+    // Access right after the reset
     csr_timeout = 1000;
     csr_expect(REG_ID);
     csr_timeout = 400;
@@ -1694,7 +1695,7 @@ module dpe_top_tb;
     feeding = 1'b0;
     drain();
 
-    // The read completed on the clk side without an acknowledgement
+    // Read completed without acknowledgement
     void'(model.csr_write(REG_HANDLE_OP, HANDLE_OP_READ));
     csr_expect(REG_LENGTH);
     csr_expect(REG_HANDLE_STATE);
@@ -1711,7 +1712,7 @@ module dpe_top_tb;
     expect_idle();
   endtask
 
-  // TEST: TRST_N ALONE
+  // TRST_N ALONE TEST
   task automatic test_reset_tap();
     bit [127:0] out;
     bit [7:0] done;
@@ -1721,7 +1722,7 @@ module dpe_top_tb;
     warm_all(2);
     feed(8'hF0);
 
-    // BIST on slices 0 to 3, with the TAP reset in the middle of it
+    // trst_n during BIST
     tap_reset();
     select_slices(8'h0F);
     tap_instruction(IR_BIST);
@@ -1734,13 +1735,13 @@ module dpe_top_tb;
     for (int slice = 0; slice < SLICES; slice++)
       in_bist[slice] = 1'b0;
 
-    // Access in the first tck cycle after the reset
+    // Access right after trst_n
     expect_idcode("after trst_n");
     tap_instruction(IR_SEGSEL);
     tap_dr(128'h0F, 8, out);
     expect_equal("segment select after trst_n", out[7:0], 0);
 
-    // Start bits cleared and the result lost
+    // Start bits cleared
     tap_instruction(IR_BIST);
     bist_shift(8'h0F, 1'b0, done, fail_bits);
     expect_equal("BIST done after trst_n", done, 0);
@@ -1758,7 +1759,7 @@ module dpe_top_tb;
       expect_equal($sformatf("slice %0d walks after the stopped run", slice), slice_walks[slice],
                    walks_before[slice] + 1);
 
-    // A full run afterwards still passes
+    // Full run afterwards
     run_bist(8'h0F);
     wait_not_busy(8'h0F);
 
@@ -1769,7 +1770,7 @@ module dpe_top_tb;
     expect_idle();
   endtask
 
-  // TEST: TAP
+  // TAP TEST
   task automatic test_tap();
     bit [127:0] out;
     bit [127:0] pattern;
@@ -1780,7 +1781,7 @@ module dpe_top_tb;
     int walks_before [SLICES];
     int polls;
 
-    // IDCODE after trst_n and after five TMS=1 clocks
+    // IDCODE after both resets
     expect_idcode("after trst_n");
     tap_instruction(IR_BYPASS);
     tap_reset();
@@ -1788,7 +1789,7 @@ module dpe_top_tb;
     tap_instruction(IR_IDCODE);
     expect_idcode("with IDCODE loaded");
 
-    // BYPASS, and every other code behaves the same
+    // BYPASS and unused codes
     other_codes = '{IR_BYPASS, 4'b0000, 4'b0111, 4'b1010, 4'b0100, 4'b1110};
     foreach (other_codes[i]) begin
       tap_instruction(other_codes[i]);
@@ -1798,24 +1799,24 @@ module dpe_top_tb;
       expect_equal($sformatf("bypass data of instruction %4b", other_codes[i]), out[23:1], pattern[22:0]);
     end
 
-    // IDCODE read in two parts through Pause-DR and Exit2-DR
+    // IDCODE through Pause-DR
     tap_instruction(IR_IDCODE);
     tap_raw(41'b01100000000000000000000001001000000000001, 128'd0, 41, out);
     expect_equal("IDCODE through Pause-DR", {out[38:17], out[12:3]}, IDCODE_VALUE);
     expect_equal("tdo in Exit1-DR, Pause-DR and Exit2-DR", out[16:13], 0);
 
-    // BYPASS loaded in two parts through Pause-IR
+    // BYPASS through Pause-IR
     tap_raw(13'b0110010100011, 128'h630, 13, out);
     expect_equal("instruction captured through Pause-IR", {out[10:9], out[5:4]}, 4'b0001);
     pattern = {$urandom, $urandom, $urandom, $urandom};
     tap_dr(pattern, 16, out);
     expect_equal("bypass after an instruction loaded through Pause-IR", out[15:1], pattern[14:0]);
 
-    // Capture-IR straight to Update-IR loads the captured 0001
+    // Capture-IR straight to Update-IR loads the captured 0001 (IDCODE).
     tap_raw(6'b011011, 128'd0, 6, out);
     expect_idcode("after an empty instruction scan");
 
-    // Segment select reads back, and Test-Logic-Reset clears it
+    // Segment select
     tap_instruction(IR_SEGSEL);
     tap_dr(128'hA5, 8, out);
     tap_dr(128'h5A, 8, out);
@@ -1823,7 +1824,7 @@ module dpe_top_tb;
     tap_dr(128'h3C, 8, out);
     expect_equal("segment select read back", out[7:0], 8'h5A);
 
-    // Capture-DR straight to Update-DR keeps the selection
+    // Empty segment select scan
     tap_raw(5'b01101, 128'd0, 5, out);
     tap_dr(128'h00, 8, out);
     expect_equal("segment select after an empty scan", out[7:0], 8'h3C);
@@ -1832,7 +1833,7 @@ module dpe_top_tb;
     tap_dr(128'h00, 8, out);
     expect_equal("segment select after five TMS=1 clocks", out[7:0], 0);
 
-    // BIST on some slices, with a TMS reset during the run
+    // BIST with a TMS reset
     open_all(1, 1);
     warm_all(1);
     select = 8'b1001_0110;
@@ -1845,7 +1846,7 @@ module dpe_top_tb;
     select_slices(select);
     tap_instruction(IR_BIST);
 
-    // A handle operation to a slice in BIST does nothing
+    // Handle open during BIST
     csr_write(REG_HANDLE, handle_make(1, 9, 3));
     csr_write(REG_LENGTH, 1234);
     csr_write(REG_HANDLE_OP, HANDLE_OP_OPEN);
@@ -1864,7 +1865,7 @@ module dpe_top_tb;
     check_handle(1, 1);
     check_handle(0, 1);
 
-    // Selected slices lost their translations, the others kept theirs
+    // Translations after BIST
     for (int slice = 0; slice < SLICES; slice++) begin
       if (select[slice])
         open_handle(slice, 1, 2, OPEN_LENGTH);
@@ -1886,7 +1887,7 @@ module dpe_top_tb;
     expect_idle();
   endtask
 
-  // TEST: REVOCATION WITH QUEUED WRITES
+  // REVOCATION WITH QUEUED WRITES TEST
   task automatic test_revoke_queued();
     bit [31:0] key;
     bit [31:0] status;
@@ -1896,7 +1897,7 @@ module dpe_top_tb;
     open_all(1, 1);
     warm_all(2);
 
-    // Host port 0 held with writes of the key queued
+    // Revoked writes held
     key = slice_key(0);
     host_hold[0] = 1'b1;
     writes_before = host_port_writes[0];
@@ -1923,7 +1924,7 @@ module dpe_top_tb;
       expect_equal("STATUS[0] with writes of the revoked key held", status[0], 1);
     end
 
-    // A second revocation is acknowledged only once the first has completed
+    // Second revocation waits
     request_cycle = cycle;
     fork
       begin
@@ -1947,7 +1948,7 @@ module dpe_top_tb;
     expect_idle();
   endtask
 
-  // TEST: SLOW WALK ACROSS REVOCATIONS
+  // SLOW WALK ACROSS REVOCATIONS TEST
   task automatic test_revoke_slow_walk();
     bit [31:0] key;
     bit [31:0] other;
@@ -1962,7 +1963,7 @@ module dpe_top_tb;
     walk_delay_min = 1;
     walk_delay_max = 4;
 
-    // A walk held while its key is revoked, then another key
+    // Held walk across two revocations
     vpn = fresh_page();
     walk_hold[{key, vpn}] = 1'b1;
     walks_before = slice_walks[5];
@@ -1976,7 +1977,7 @@ module dpe_top_tb;
     revoke(other, current_gen(other) - 1);
     wait_revocation();
 
-    // The late answer carries the newer generation and still must not be installed
+    // The late answer carries the newer generation and still must not be installed.
     walk_hold.delete({key, vpn});
     wait_walker_idle();
     tick(40);
@@ -1985,7 +1986,7 @@ module dpe_top_tb;
     drain();
     expect_equal("slice 5 walks after the late answer", slice_walks[5], walks_before + 1);
 
-    // An answer with a revoked generation fails its packets and is not installed
+    // Answer of a revoked generation
     vpn = fresh_page();
     answer_gen[{key, vpn}] = gen;
     walks_before = slice_walks[5];
@@ -1997,7 +1998,7 @@ module dpe_top_tb;
     drain();
     expect_equal("slice 5 walks after a revoked answer", slice_walks[5], walks_before + 2);
 
-    // Two revocations of the same key while a walk of it is held
+    // Same key revoked twice
     vpn = fresh_page();
     walk_hold[{other, vpn}] = 1'b1;
     walks_before = slice_walks[2];
@@ -2020,7 +2021,7 @@ module dpe_top_tb;
     expect_idle();
   endtask
 
-  // TEST: TWO REVOCATIONS IN A ROW
+  // TWO REVOCATIONS IN A ROW TEST
   task automatic test_revoke_twice();
     bit [31:0] first_key;
     bit [31:0] second_key;
@@ -2046,7 +2047,7 @@ module dpe_top_tb;
       revoke(second_key, second_gen);
       wait_revocation();
 
-      // Every slice must have dropped both keys
+      // Both keys dropped everywhere
       for (int slice = 0; slice < SLICES; slice++) begin
         walks_before[slice] = slice_walks[slice];
         send_one(slice % PORTS, slice, 1, 1, second_key, WARM_VPN, 12'h0C0, 128);
@@ -2064,7 +2065,7 @@ module dpe_top_tb;
     expect_idle();
   endtask
 
-  // TEST: HANDLES
+  // HANDLES TEST
   task automatic test_handles();
     bit [31:0] key;
     bit [31:0] placed;
@@ -2076,7 +2077,7 @@ module dpe_top_tb;
     warm_all(3);
     key = slice_key(2);
 
-    // Bound and count, all hits from one port
+    // Bound and count
     open_handle(2, 5, 3, 10000);
     check_handle(2, 5);
     send_one(2, 2, 5, 3, key, WARM_VPN, 12'h000, 2000);
@@ -2101,7 +2102,7 @@ module dpe_top_tb;
     drain();
     check_handle(2, 5);
 
-    // Read and close with packets parked on a walk
+    // Read and close with parked packets
     vpn = fresh_page();
     walk_hold[{key, vpn}] = 1'b1;
     walks_before = slice_walks[2];
@@ -2115,7 +2116,7 @@ module dpe_top_tb;
     drain();
     check_handle(2, 5);
 
-    // Reopen with packets of the old epoch parked
+    // Reopen with parked packets
     open_handle(2, 5, 5, 50000);
     vpn = fresh_page();
     walk_hold[{key, vpn}] = 1'b1;
@@ -2131,7 +2132,7 @@ module dpe_top_tb;
     drain();
     check_handle(2, 5);
 
-    // A read is acknowledged only after the writes it counts have left
+    // Read waits for its writes
     host_hold[1] = 1'b1;
     for (int n = 0; n < 6; n++)
       send_one(2, 2, 5, 6, key, WARM_VPN + n % 2, 12'h100, 200 + 10 * n);
@@ -2182,7 +2183,7 @@ module dpe_top_tb;
     csr_write(REG_HANDLE_OP, code);
   endtask
 
-  // TEST: REGISTERS AND COUNTERS
+  // REGISTERS AND COUNTERS TEST
   task automatic test_registers();
     bit [31:0] key;
     bit [5:0] unmapped [8];
@@ -2190,7 +2191,7 @@ module dpe_top_tb;
     csr_expect(REG_ID);
     expect_idle();
 
-    // Write masks, read-only registers ignore writes
+    // Write masks
     mapped = '{REG_ID, REG_STATUS, REG_HANDLE, REG_LENGTH, REG_PLACED, REG_HANDLE_STATE, REG_REV_KEY,
                REG_REV_GEN, REG_COUNT_SEL, REG_COUNT};
     foreach (mapped[i])
@@ -2205,7 +2206,7 @@ module dpe_top_tb;
     foreach (mapped[i])
       csr_expect(mapped[i]);
 
-    // Unmapped addresses read zero and write nothing
+    // Unmapped addresses
     unmapped = '{6'h07, 6'h0B, 6'h0E, 6'h0F, 6'h10, 6'h1F, 6'h2A, 6'h3F};
     foreach (unmapped[i]) begin
       csr_write(unmapped[i], 32'hFFFF_FFFF);
@@ -2215,7 +2216,7 @@ module dpe_top_tb;
       csr_expect(mapped[i]);
     expect_idle();
 
-    // Counters on slice 6, one packet of each kind and each alone
+    // Counters on slice 6
     open_all(1, 1);
     key = slice_key(6);
     send_one(0, 6, 1, 1, key, WARM_VPN, 12'h000, 64);
@@ -2245,7 +2246,7 @@ module dpe_top_tb;
       drain();
     end
 
-    // A packet that crosses from a cached page into one without write permission
+    // Crossing into a read-only page
     send_one(0, 6, 1, 1, key, 36'h3_FFFF_FFFF, 12'h000, 64);
     drain();
     tick(60);
@@ -2260,7 +2261,7 @@ module dpe_top_tb;
         check_counters(slice, 0);
     check_handle(6, 1);
 
-    // Each slice counts only its own packets
+    // Counts per slice
     for (int slice = 0; slice < SLICES; slice++)
       if (slice != 6)
         for (int n = 0; n <= slice; n++)
@@ -2273,7 +2274,7 @@ module dpe_top_tb;
     expect_idle();
   endtask
 
-  // TEST: MIXED RANDOM TRAFFIC
+  // MIXED RANDOM TRAFFIC TEST
   task automatic test_mixed();
     bit [31:0] keys [4];
     open_all(1, 1);
@@ -2338,7 +2339,8 @@ module dpe_top_tb;
   bit test_start;
   bit test_end;
 
-  // Each test runs in its own process, which keeps every compiled coroutine small
+  // Run each test in its own process, because one coroutine that holds every test takes
+  // minutes to compile.
   initial begin
     wait (test_start);
     if (test_name == "workload") begin
