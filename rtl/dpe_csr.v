@@ -2,6 +2,7 @@
 module dpe_csr (
     input  wire         csr_clk,
     input  wire         csr_rst_n,      // from the csr_clk reset synchronizer
+    input  wire         core_rst_n,     // rst_n through a csr_clk reset synchronizer
     input  wire         csr_req,
     input  wire         csr_we,
     input  wire [5:0]   csr_addr,
@@ -73,7 +74,9 @@ dpe_sync u_ack_sync (
 
 assign csr_ack = ack_q & csr_rst_n;
 
-// A request is only taken once the clk side has dropped the last acknowledge
+// A request is only taken once the clk side has dropped the last acknowledge.
+// An acknowledge still crossing when rst_n asserts is ignored, and the clk
+// side carries the request out again after its reset.
 always @(posedge csr_clk)
     if (!csr_rst_n) begin
         port_state <= PORT_IDLE;
@@ -85,7 +88,7 @@ always @(posedge csr_clk)
             port_state <= PORT_WAIT;
         end
     end else if (port_state == PORT_WAIT) begin
-        if (ack_sync) begin
+        if (ack_sync && core_rst_n) begin
             req_level  <= 1'b0;
             ack_q      <= 1'b1;
             port_state <= PORT_ACK;
@@ -103,7 +106,7 @@ always @(posedge csr_clk)
     end
 
 always @(posedge csr_clk)
-    if (port_state == PORT_WAIT && ack_sync)
+    if (port_state == PORT_WAIT && ack_sync && core_rst_n)
         csr_rdata <= op_rdata;
 
 // CLK SIDE HANDSHAKE

@@ -105,6 +105,7 @@ wire [39:0]   slice_bist_fail;
 // the last stage over the floorplan is left to the flow.
 wire       rst_sync_n;
 wire       csr_rst_sync_n;
+wire       core_rst_csr_n;      // rst_n seen from csr_clk
 reg  [1:0] rst_pipe_n;
 reg  [7:0] rst_slice_n;
 reg        rst_unit_n;          // the top's own units
@@ -123,6 +124,13 @@ dpe_reset_sync u_csr_rst_sync (
     .rst_in_n  (csr_rst_n),
     .test_mode (test_mode),
     .rst_out_n (csr_rst_sync_n)
+);
+
+dpe_reset_sync u_core_rst_csr_sync (
+    .clk       (csr_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_csr_n)
 );
 
 always @(posedge clk) begin
@@ -223,6 +231,7 @@ wire        rev_busy;
 dpe_csr u_csr (
     .csr_clk        (csr_clk),
     .csr_rst_n      (csr_rst_sync_n),
+    .core_rst_n     (core_rst_csr_n),
     .csr_req        (csr_req),
     .csr_we         (csr_we),
     .csr_addr       (csr_addr),
