@@ -40,8 +40,7 @@ if {$mode eq "shift"} {
 }
 
 # PORT LOADS
-set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # SPINE INTERFACE
@@ -52,6 +51,7 @@ set outside [at_mean_arrival clk]
 set input_delay [expr {0.60 * $clk_period}]
 set output_delay [expr {0.70 * $clk_period}]
 
+set data_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $input_delay $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max $output_delay [all_outputs]
