@@ -363,11 +363,9 @@ module dpe_top_tb;
   int reset_edges;
   int ready_cycles;
   bit taken [PORTS];
-  bit port_pause [PORTS];
   int desc_rate;
   bit host_hold [HOSTS];
   int host_rate;
-  bit order_check;
 
   class Walk;
     bit [7:0] tag;
@@ -383,7 +381,6 @@ module dpe_top_tb;
   int walk_delay_min;
   int walk_delay_max;
   int walk_ready_rate;
-  bit walk_shuffle;
   int rev_serial [bit [31:0]];
 
   // Revoked generation write watch
@@ -468,7 +465,7 @@ module dpe_top_tb;
   function automatic void drive_receive();
     for (int port = 0; port < PORTS; port++)
       if (!desc_valid[port] || taken[port]) begin
-        if (port_queue[port].size() != 0 && !port_pause[port] && $urandom_range(99) < desc_rate) begin
+        if (port_queue[port].size() != 0 && $urandom_range(99) < desc_rate) begin
           desc_valid[port] = 1'b1;
           desc_data[port] = packets[port_queue[port][0]].desc;
         end else begin
@@ -560,7 +557,7 @@ module dpe_top_tb;
       fail($sformatf("packet %0d segment %0d: host command 0x%0h, expected 0x%0h", p.id, segment, command,
                      expected[segment]));
 
-    if (order_check && p.hit)
+    if (p.hit)
       check_order(p);
     p.writes++;
     if (p.writes == p.segments) begin
@@ -698,7 +695,7 @@ module dpe_top_tb;
     foreach (walks[i])
       if (!walks[i].presented && walks[i].due <= cycle && !walk_hold.exists({walks[i].key, walks[i].vpn})) begin
         due_count++;
-        if (choice < 0 || (walk_shuffle && $urandom_range(due_count - 1) == 0))
+        if (choice < 0 || $urandom_range(due_count - 1) == 0)
           choice = i;
       end
     if (choice >= 0) begin
@@ -1035,7 +1032,7 @@ module dpe_top_tb;
       waited++;
       busy = walks.size() != 0 || host_valid[0] || host_valid[1];
       for (int port = 0; port < PORTS; port++)
-        if (port_queue[port].size() != 0 && !port_pause[port])
+        if (port_queue[port].size() != 0)
           busy = 1'b1;
       foreach (outstanding[i])
         if (packets[outstanding[i]].outcome == PLACE &&
@@ -1060,7 +1057,7 @@ module dpe_top_tb;
         if (missing <= 5)
           fail($sformatf("packet %0d to slice %0d from port %0d was not written", p.id, p.slice, p.port));
       end
-      if (!p.accepted && !port_pause[p.port]) begin
+      if (!p.accepted) begin
         missing++;
         if (missing <= 5)
           fail($sformatf("packet %0d was never accepted at port %0d", p.id, p.port));
@@ -1337,8 +1334,6 @@ module dpe_top_tb;
     walk_delay_min = 2;
     walk_delay_max = 12;
     walk_ready_rate = 100;
-    walk_shuffle = 1'b1;
-    order_check = 1'b1;
     answer_taken = 1'b0;
     csr_lock = 1'b0;
     csr_abort = 1'b0;
@@ -1361,10 +1356,8 @@ module dpe_top_tb;
     host_write_count = 0;
     walks_total = 0;
     csr_accesses = 0;
-    for (int port = 0; port < PORTS; port++) begin
+    for (int port = 0; port < PORTS; port++)
       taken[port] = 1'b0;
-      port_pause[port] = 1'b0;
-    end
     for (int port = 0; port < HOSTS; port++) begin
       host_hold[port] = 1'b0;
       host_port_writes[port] = 0;
