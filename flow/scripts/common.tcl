@@ -1,9 +1,9 @@
 proc read_libraries {} {
     define_corners slow fast
-    foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    foreach lib $::env(DPE_SLOW_LIBS) {
         read_liberty -corner slow $lib
     }
-    foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    foreach lib $::env(DPE_FAST_LIBS) {
         read_liberty -corner fast $lib
     }
 }

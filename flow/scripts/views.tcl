@@ -1,0 +1,22 @@
+source flow/scripts/common.tcl
+read_db $::env(DPE_BUILD)/placed.odb
+
+# One corner a session, so that each view keeps its own clock-to-output.
+set corner $::env(DPE_VIEW_CORNER)
+foreach lib $::env(DPE_[string toupper $corner]_LIBS) {
+    read_liberty $lib
+}
+read_constraints
+set_wire_parasitics
+
+# write_timing_model would add the clock port's driving cell to every arc, so
+# the clock is driven ideally here.
+set_drive 0 [get_ports clk]
+estimate_parasitics -placement
+
+file mkdir $::env(DPE_BUILD)/views
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
+    $::env(DPE_BUILD)/views/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "typical"} {
+    write_abstract_lef -bloat_occupied_layers $::env(DPE_BUILD)/views/$::env(DESIGN_NAME).lef
+}
