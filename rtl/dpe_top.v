@@ -1,4 +1,4 @@
-// Illinois-DPE top level: eight placement slices with their shared receive, write, walker and register paths.
+// Illinois-DPE top level: eight placement slices with the receive, write, walker and register paths around them.
 module dpe_top (
     input  wire         clk,
     input  wire         rst_n,
