@@ -103,7 +103,7 @@ wire [63:0] word = bypass ? last_word : table_rdata;
 // the previous count-stage operation is bypassed.
 reg [127:0] open;
 reg [127:0] loaded;
-reg [5:0]   epoch [0:127];
+wire [767:0] epoch_all;
 
 function [127:0] decode;
     input [6:0] entry;
@@ -132,7 +132,7 @@ always @(*) begin
     for (index = 0; index < 128; index = index + 1) begin
         read_open = read_open | (read_select[index] & open[index]);
         read_loaded = read_loaded | (read_select[index] & loaded[index]);
-        read_epoch = read_epoch | ({6{read_select[index]}} & epoch[index]);
+        read_epoch = read_epoch | ({6{read_select[index]}} & epoch_all[6 * index +: 6]);
     end
 end
 
@@ -203,10 +203,18 @@ always @(posedge clk)
         open <= open & ~write_select;
     end
 
-always @(posedge clk)
-    for (index = 0; index < 128; index = index + 1)
-        if (open_op & write_select[index])
-            epoch[index] <= count_epoch;
+genvar position;
+generate
+    for (position = 0; position < 128; position = position + 1) begin : g_epoch
+        reg [5:0] epoch;
+
+        always @(posedge clk)
+            if (open_op & write_select[position])
+                epoch <= count_epoch;
+
+        assign epoch_all[6 * position +: 6] = epoch;
+    end
+endgenerate
 
 // COUNTERS
 // Events are registered before they are added, and a read adds the one still pending.

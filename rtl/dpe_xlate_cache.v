@@ -57,13 +57,13 @@ module dpe_xlate_cache (
     output wire [3:0]  bist_mismatch   // {data1, data0, tag1, tag0}
 );
 
-localparam FILL_IDLE  = 3'd0;
-localparam FILL_EVAL  = 3'd1;
-localparam FILL_READ  = 3'd2;
-localparam FILL_CHECK = 3'd3;
+localparam FILL_IDLE   = 3'd0;
+localparam FILL_EVAL   = 3'd1;
+localparam FILL_READ   = 3'd2;
+localparam FILL_CHECK  = 3'd3;
 localparam FILL_ANCHOR = 3'd4;
-localparam FILL_WRITE = 3'd5;
-localparam FILL_CLOSE = 3'd6;
+localparam FILL_WRITE  = 3'd5;
+localparam FILL_CLOSE  = 3'd6;
 
 // One-hot set select, from two predecoded halves.
 function [63:0] decode;
@@ -267,8 +267,7 @@ always @(posedge clk)
 always @(posedge clk)
     sweep_set_last <= sweep_set;
 
-
-wire [3:0] key_match0;
+wire [3:0] key_match0;              // key half of the lookup comparators
 wire [3:0] key_match1;
 
 // VALID BITS AND REPLACEMENT ORDER
