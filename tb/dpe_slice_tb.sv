@@ -1241,6 +1241,8 @@ module dpe_slice_tb;
   // FILLS
   task automatic test_fills();
     bit [31:0] key;
+    bit [31:0] other;
+    bit [31:0] owner;
     bit [35:0] vpn [6];
     bit [35:0] a;
     bit [35:0] b;
@@ -1305,6 +1307,41 @@ module dpe_slice_tb;
           send_packet(key, set_vpn(tag, set, bank), 1024, 64, 3, 6'd1, id);
     wait_idle();
     walks_forbidden = 1'b0;
+    check_counters();
+
+    // revocation sweep over sets with mixed ways
+    other = 32'h0F0F_0002;
+    revoke(key, key_gen[key], 1'b1, 0);
+    for (int round = 0; round < 4; round++) begin
+      for (int set = 0; set < 64; set++)
+        for (int bank = 0; bank < 2; bank++) begin
+          owner = ((set % 2 == 0) == (round < 2)) ? key : other;
+          map(owner, set_vpn(20 + round, set, bank));
+          send_packet(owner, set_vpn(20 + round, set, bank), 0, 64, 3, 6'd1, id);
+        end
+      wait_idle();
+      model.count(0, CNT_PARKED, 128);
+    end
+    revoke(key, key_gen[key], 1'b1, 0);
+    revoke(32'h0F0F_0003, 16'd1, 1'b0, 0);
+    walks_forbidden = 1'b1;
+    for (int round = 0; round < 4; round++)
+      for (int set = 0; set < 64; set++)
+        for (int bank = 0; bank < 2; bank++)
+          if ((set % 2 == 0) != (round < 2))
+            send_packet(other, set_vpn(20 + round, set, bank), 512, 64, 3, 6'd1, id);
+    wait_idle();
+    walks_forbidden = 1'b0;
+    walks_before = walks_total;
+    for (int round = 0; round < 4; round++)
+      for (int set = 0; set < 64; set++)
+        for (int bank = 0; bank < 2; bank++)
+          if ((set % 2 == 0) == (round < 2))
+            send_packet(key, set_vpn(20 + round, set, bank), 1024, 64, 3, 6'd1, id);
+    wait_idle();
+    model.count(0, CNT_PARKED, 256);
+    if (walks_total != walks_before + 256)
+      error($sformatf("%0d walks after the revocation of a key with 256 cached pages", walks_total - walks_before));
     check_counters();
 
     // two fills to one set
@@ -1689,6 +1726,18 @@ module dpe_slice_tb;
     release_walks(key, page);
     wait_idle();
     read_entry(40);
+    check_counters();
+
+    // every entry, epochs differing between entries e and e + 64
+    walks_forbidden = 1'b1;
+    for (int entry = 0; entry < 128; entry++) begin
+      open_entry(7'(entry), 6'(entry * 5 + (entry / 64) * 11), 32'd10000 + 32'(entry));
+      send_packet(key, first + 36'(entry % 8), 0, entry + 1, 7'(entry), 6'(entry * 5 + (entry / 64) * 11), id);
+    end
+    for (int entry = 0; entry < 128; entry++)
+      read_entry(7'(entry));
+    wait_idle();
+    walks_forbidden = 1'b0;
     check_counters();
   endtask
 
