@@ -59,7 +59,11 @@ expect_pipeline-answered-unmarked = revoked translation installed
 # MUTANTS
 
 MUTANTS = \
+	messages-tag-taken-busy \
+	messages-answer-kept \
+	messages-top-idle-early \
 	messages-revocation-frees-walks \
+	messages-answered-walks-unmarked \
 	messages-lookup-during-sweep \
 	messages-waiting-only-failed \
 	messages-ack-before-drain \
@@ -74,8 +78,21 @@ MUTANTS = \
 	pipeline-no-intake-space \
 	pipeline-stranded-liveness
 
+edits_messages-tag-taken-busy = -e 's/          if !allocated & groups\[t\].state = GROUP_FREE then/          if !allocated then/'
+expect_messages-tag-taken-busy = walk tag reused while its walk is in flight
+
+edits_messages-answer-kept = -e '/^  rule "slice takes a walk answer"/,/^  end;/{/undefine channel\[t\];/d;/channel\[t\].state := CHANNEL_EMPTY;/d}' \
+	-e '/^invariant "walk in flight without its group"/,/^  end;$$/d'
+expect_messages-answer-kept = walk answer for a tag with no walk in flight
+
+edits_messages-top-idle-early = -e 's/(top_rev = TOP_WAIT_RELEASE & !rev_ack)/(top_rev = TOP_WAIT_RELEASE)/'
+expect_messages-top-idle-early = rev_ack raised with no revocation
+
 edits_messages-revocation-frees-walks = -e 's/          groups\[t\].stale := true;/          clear_group(t);/'
 expect_messages-revocation-frees-walks = walk in flight without its group
+
+edits_messages-answered-walks-unmarked = -e 's/        if STALE_MARK then/        if STALE_MARK \& groups[t].state = GROUP_WALK then/'
+expect_messages-answered-walks-unmarked = walks marked
 
 edits_messages-lookup-during-sweep = -e '/SLOT_REPLAY) & slice_rev != REV_SWEEP/s/ & slice_rev != REV_SWEEP//'
 expect_messages-lookup-during-sweep = packet placed through a revoked translation
@@ -86,7 +103,7 @@ expect_messages-waiting-only-failed = parked packets failed
 edits_messages-ack-before-drain = -e 's/slice_rev = REV_DRAIN & !(output.valid & output.before_revocation)/slice_rev = REV_DRAIN/'
 expect_messages-ack-before-drain = rev_ack before packets past lookup left
 
-edits_messages-sweep-skipped = -e '/^rule "sweep"/,/^end;/{/cache\[rev_key\]\[p\]/d}'
+edits_messages-sweep-skipped = -e '/^rule "sweep"/,/^end;/{/cache\[revoking_key\]\[p\]/d}'
 expect_messages-sweep-skipped = revoked translation cached after the sweep
 
 edits_messages-no-tag-not-woken = -e '/if slots\[s\].state = SLOT_NO_TAG then/,+2d'

@@ -87,8 +87,8 @@ var
   kept: array [KeepIndex] of Kept;
   output: Output;
   slice_rev: SliceRevState;
-  rev_key: Key;
-  rev_gen: Gen;
+  revoking_key: Key;
+  revoking_gen: Gen;
   rev_ack: boolean;
 
   -- WALKER
@@ -98,6 +98,8 @@ var
   -- TOP
   top_rev: TopRevState;
   rev_valid: boolean;
+  rev_key: Key;
+  rev_gen: Gen;
   table_pending: array [Key] of boolean;
   table_removal: array [Key] of boolean;
 
@@ -179,9 +181,11 @@ begin
   undefine output;
   output.valid := false;
   slice_rev := REV_IDLE;
+  undefine revoking_key;
+  undefine revoking_gen;
+  rev_ack := false;
   undefine rev_key;
   undefine rev_gen;
-  rev_ack := false;
   top_rev := TOP_IDLE;
   rev_valid := false;
   for k: Key do
@@ -421,6 +425,8 @@ var
   position: KeepIndex;
 begin
   if rev_valid then
+    revoking_key := rev_key;
+    revoking_gen := rev_gen;
     revoked[rev_key].any := true;
     revoked[rev_key].gen := rev_gen;
 
@@ -461,6 +467,8 @@ begin
   elsif slice_rev = REV_ACKED then
     rev_ack := false;
     slice_rev := REV_IDLE;
+    undefine revoking_key;
+    undefine revoking_gen;
   else
     error "rev_valid fell before rev_ack";
   end;
@@ -471,8 +479,8 @@ rule "sweep"
 ==>
 begin
   for p: Page do
-    undefine cache[rev_key][p];
-    cache[rev_key][p].valid := false;
+    undefine cache[revoking_key][p];
+    cache[revoking_key][p].valid := false;
   end;
   slice_rev := REV_DRAIN;
 end;
@@ -490,7 +498,7 @@ end;
 invariant "rev_ack before the key's parked packets failed"
   rev_ack ->
     forall s: Slot do
-      !(slots[s].state != SLOT_FREE & slots[s].state != SLOT_NEW & slots[s].before_revocation & slots[s].key = rev_key)
+      !(slots[s].state != SLOT_FREE & slots[s].state != SLOT_NEW & slots[s].before_revocation & slots[s].key = revoking_key)
     end;
 
 -- Dropped with the marking switch, so that the data checks meet the stale answer
@@ -506,7 +514,7 @@ invariant "rev_ack before packets past lookup left"
 invariant "revoked translation cached after the sweep"
   slice_rev != REV_IDLE & slice_rev != REV_SWEEP ->
     forall p: Page do
-      !(cache[rev_key][p].valid & cache[rev_key][p].gen <= rev_gen)
+      !(cache[revoking_key][p].valid & cache[revoking_key][p].gen <= revoking_gen)
     end;
 
 invariant "parked packet with nothing to wake it"

@@ -156,10 +156,10 @@ begin
   return exists g: Entry do groups[g].state = GROUP_FILL end;
 end;
 
--- The sweep waits for a fill write, then owns both banks for its read
+-- Lookups wait from the acceptance until the sweep has read both banks
 function sweeping(): boolean;
 begin
-  return rev_state = REV_SWEEP & !filling();
+  return rev_state = REV_PENDING | rev_state = REV_SWEEP;
 end;
 
 -- Bank read or written by the fill engine at the coming edge
@@ -649,6 +649,7 @@ ruleset present: boolean; accept: boolean; answer: AnswerChoice; ok: boolean; re
       end;
       next_rev_state := REV_SWEEP;
     case REV_SWEEP:
+      -- A fill write takes this edge, so the sweep reads at the next one
       if !filling() then
         next_rev_state := REV_CLEAR;
       end;
