@@ -412,8 +412,10 @@ The models found these rules wrong or incomplete as written.
 - The admission rule counts the descriptors between the slice pins and the tag
   compare. With a ready latency of one cycle, the descriptor that `in_ready` of the
   current cycle still allows is not yet at the pins, so the parking buffer can
-  overflow by one (`pipeline-admission-as-written`). The count must include it.
-- The plan marks misses in flight for replay only at the fill's write. A group
+  overflow by one (`pipeline-admission-as-written`). The count must include it,
+  or the check must be made where a new descriptor leaves the intake buffer
+  instead of on `in_ready`.
+- The DR2 fix marks misses in flight for replay only at the fill's write. A group
   also closes on a fault, a stale answer, a revoked generation and a dropped fill,
   and a packet that parks in that cycle is stranded
   (`pipeline-mark-at-fill-only`). The interface specification states neither
