@@ -128,7 +128,13 @@ translation, generation already revoked           fail
 fault                                             fail
 ================================================  ================================
 
-Every answer closes its group and frees its tag. A translation already present in
+Every answer closes its group and frees its tag. At every close, whatever the
+answer, each packet between its tag read and the parking buffer that missed on the
+same (key, VPN) is marked to replay, so no miss in flight is stranded. A miss joins
+an open group of its (key, VPN) even when that group's walk is stale, and then
+replays on the answer and walks again if it misses. A miss that finds no free
+group, because tags are still held by walks whose packets a revocation failed,
+parks without one and replays when any group closes. A translation already present in
 the set when its fill is written is not written twice, and its waiting packets
 replay. A fill replaces an invalid way of its set first, otherwise the way filled
 longest ago. The translations of one parked packet, the anchor, are never chosen.
@@ -142,9 +148,16 @@ Revocation
 
 A revocation carries a key and a generation. It removes every cached translation
 of the key, fails every parked packet of the key, and marks every walk of the key
-still in flight, so that its answer is not installed. It is complete when every
-slice has done this and every host write of a packet placed before it has left the
-host ports. After completion no host write of the revoked key leaves the block,
+still in flight, so that its answer is not installed. A walk that has been
+answered but whose translation is not yet written counts as in flight. Lookups in
+a slice wait from the acceptance of a revocation until the sweep has read the
+key's sets. A revocation is complete when every slice has done this and every host
+write of a packet placed before it has left the host ports.
+
+Software must change the walker's table before it raises a revocation, so that a
+walk that starts after the revocation is accepted returns a newer generation or a
+fault. The slice keeps the last four revocations only to cover walks that read the
+table just before the change. After completion no host write of the revoked key leaves the block,
 unless its walk returned a newer generation.
 
 Handle operations
@@ -396,7 +409,8 @@ Slice handshakes
   raise valid in a cycle only if the matching ready was high in the cycle before,
   and the slice takes every descriptor or operation so presented. This lets the top
   arbitrate at the west end of the spine on a one-way path from the slice's ready
-  flop. With both readies high, one descriptor can enter each cycle.
+  flop. The parking admission count includes the descriptor that the previous
+  cycle's `in_ready` still allows. With both readies high, one descriptor can enter each cycle.
 - `wr_valid`, `wr_ready` and `walk_req_valid`, `walk_req_ready` are plain
   valid/ready links. The slice holds valid and the command until the transfer.
   The walk tag is the request's group index, below `PARK_DEPTH`.
