@@ -156,8 +156,9 @@ write of a packet placed before it has left the host ports.
 
 Software must change the walker's table before it raises a revocation, so that a
 walk that starts after the revocation is accepted returns a newer generation or a
-fault. The slice keeps the last four revocations only to cover walks that read the
-table just before the change. After completion no host write of the revoked key leaves the block,
+fault. With that order the stale marks alone keep revoked translations out, and the
+generation check against the last four revocations guards against a walker whose
+table lags the software's change. After completion no host write of the revoked key leaves the block,
 unless its walk returned a newer generation.
 
 Handle operations
