@@ -16,6 +16,7 @@ function-top:
 
 # PROTOCOL MODELS
 model:
+	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
 	$(MAKE) -C model
 
 -include flow/Makefile.inc

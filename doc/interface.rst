@@ -139,9 +139,9 @@ the set when its fill is written is not written twice, and its waiting packets
 replay. A fill replaces an invalid way of its set first, otherwise the way filled
 longest ago. The translations of one parked packet, the anchor, are never chosen.
 The anchor passes to the next parked entry in index order when its packet leaves
-the buffer, so every parked packet becomes the anchor in turn. Without this, two
-groups of packets that cross pages in the same sets can evict each other's
-translations forever.
+the buffer, so every parked packet becomes the anchor in turn. Without this, packets that
+cross pages in one pair of sets, more of them than the ways can hold, can evict
+each other's translations forever.
 
 Revocation
 ----------
