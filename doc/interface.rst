@@ -125,7 +125,7 @@ answer                                            waiting packets
 translation, installed                            replay
 translation, walk in flight across a revocation   replay, and walk again on a miss
 translation, generation already revoked           fail
-fault                                             fail
+fault, stale or not                               fail
 ================================================  ================================
 
 Every answer closes its group and frees its tag. At every close, whatever the
@@ -346,14 +346,17 @@ counter  counts
 =======  ===================================
 0        packets placed
 1        packets failed
-2        packets parked on a miss
+2        parks on a miss, a replay that misses again included
 3        walks requested
 =======  ===================================
 
 Slice ports (`dpe_slice`)
 -------------------------
 
-The slice's inputs and outputs are registered at its pins, except `wake`.
+The slice's inputs and outputs are registered at its pins. The exceptions are
+`wake`, which goes straight to the root clock gate, and `wr_ready` and
+`walk_req_ready`, which also steer the load of the output registers that they
+acknowledge.
 
 ==================  ===  =====  ================================================================
 port                dir  width  description
@@ -364,7 +367,7 @@ port                dir  width  description
 `busy`              out  1      the slice needs its clock, see below
 `in_valid`          in   1      descriptor valid
 `in_desc`           in   160    descriptor
-`in_ready`          out  1      from a flop; low in reset and in BIST
+`in_ready`          out  1      from a flop; low from two cycles after `rst_n` falls, and in BIST
 `wr_valid`          out  1      write command valid
 `wr_cmd`            out  150    slice write command
 `wr_ready`          in   1      top accepts the command
@@ -388,7 +391,7 @@ port                dir  width  description
 `ctl_entry`         in   7      handle entry; for a counter read, [1:0] the counter
 `ctl_epoch`         in   6      epoch for open
 `ctl_length`        in   32     message length for open
-`ctl_ready`         out  1      from a flop; low in reset and in BIST
+`ctl_ready`         out  1      from a flop; as `in_ready`
 `ctl_rsp_valid`     out  1      one-cycle pulse when the operation is done
 `ctl_rsp_open`      out  1      read: open bit
 `ctl_rsp_epoch`     out  6      read: epoch
@@ -416,6 +419,8 @@ Slice handshakes
   valid/ready links. The slice holds valid and the command until the transfer.
   The walk tag is the request's group index, below `PARK_DEPTH`.
 
+- A descriptor and a handle operation that arrive in the same cycle are ordered
+  descriptor first.
 - `ctl_rsp_valid` for an operation comes after the write commands of every packet
   that reached the count stage before it have been taken on `wr_valid`, `wr_ready`.
   The top accepts one response a cycle and sends a slice one operation at a time.
@@ -427,8 +432,11 @@ Slice handshakes
   high.
 - BIST is a level handshake. A rise of `bist_start` starts a March C- on all five
   macros, `bist_done` rises at the end with `bist_fail` valid, and both hold until
-  `bist_start` falls. BIST overwrites the macros, so the slice closes every handle
-  and invalidates every translation when it starts. `in_ready` and `ctl_ready` are
+  `bist_start` falls. BIST overwrites the macros, so while it runs every handle is
+  closed, every translation invalid and every walk in flight stale. Parked packets
+  and packets issued during BIST fail and are counted, and a handle operation is
+  answered and does nothing. A handle read after BIST returns zero length, count
+  and epoch. `in_ready` and `ctl_ready` are
   low from the start until `bist_start` falls.
 - `busy` is high while any pipeline stage holds a packet or operation, a packet is
   parked, a walk is in flight, a write command or operation response waits,
