@@ -185,7 +185,9 @@ all its data written.
 Reset
 -----
 
-Each clock domain has its own reset. A reset of one domain alone does this:
+Each clock domain has its own reset. Each reset must be held low for at least
+four cycles of its own clock and of `csr_clk`, so that a handshake already
+crossing between domains is cut off. A reset of one domain alone does this:
 
 ============  =================================================================
 reset         effect
@@ -236,7 +238,7 @@ port              dir  width    description
 ================  ===  =======  ===========================================================
 `descN_valid`     in   1        descriptor valid
 `descN_data`      in   160      descriptor
-`descN_ready`     out  1        from a flop; low in reset
+`descN_ready`     out  1        from a flop, gated low by the synchronized reset
 ================  ===  =======  ===========================================================
 
 A descriptor goes to the slice named by its handle bits [2:0]. Each port keeps the
@@ -256,7 +258,9 @@ port              dir  width    description
 Slices 0 to 3 form columns with slices 4 to 7 (column c holds slices c and c + 4).
 Host port 0 takes columns 0 and 1 and host port 1 columns 2 and 3. Both writes of a
 two-segment packet leave on the same port, the first segment first. Writes of one
-slice leave in the order of their packets.
+slice leave in the order of their packets. Each port can issue a write every
+cycle, but only from its own columns, so it idles while they hold nothing. Both
+ports stay busy only while traffic is spread over the slices of both halves.
 
 Walker port
 ~~~~~~~~~~~
@@ -334,7 +338,9 @@ address  name            access  description
 0x0D     `COUNT`         RO      the counter fetched by the last write of `COUNT_SEL`
 =======  ==============  ======  ==============================================================
 
-A write of `HANDLE_OP` with another value, or a handle operation whose handle
+Write-only registers read zero. A write of `COUNT_SEL` that names a slice in BIST
+stores the selection, fetches nothing and leaves `COUNT` unchanged. A write of
+`HANDLE_OP` with another 32-bit value, or a handle operation whose handle
 names a slice in BIST, is acknowledged and does nothing. A write of `REV_OP` while a
 revocation is in progress is acknowledged when the earlier one has completed and
 the new one has started. Revocation progress is read from `STATUS` [0].
@@ -393,7 +399,7 @@ port                dir  width  description
 `ctl_length`        in   32     message length for open
 `ctl_ready`         out  1      from a flop; as `in_ready`
 `ctl_rsp_valid`     out  1      one-cycle pulse when the operation is done
-`ctl_rsp_open`      out  1      read: open bit
+`ctl_rsp_open`      out  1      read: open bit (every `ctl_rsp_*` field is valid only with `ctl_rsp_valid`)
 `ctl_rsp_epoch`     out  6      read: epoch
 `ctl_rsp_length`    out  32     read: message length
 `ctl_rsp_placed`    out  32     read: bytes placed; counter read: the counter
