@@ -81,22 +81,25 @@ Latency
 
 A hit must take at most 11 cycles from the cycle in which the descriptor handshake
 completes at a `desc` port to the cycle in which its write is valid at a `host`
-port. We use 10:
+port. It takes 9:
 
-=====  =====================================================================
-cycle  register loaded at the end of the cycle
-=====  =====================================================================
-0      receive skid buffer (handshake cycle)
-1      transport register at the west end (arbitration)
-2      slice intake buffer (transport along the spine, 4:1 select)
-3      lookup stage, SRAM and handle-table addresses latched
-4      translation (SRAM read, tag compare, way select)
-5      address split and permission
-6      count stage and slice output register
-7      column merge queue
-8      port arbitration
-9      host output register, `hostN_valid` high in cycle 10
-=====  =====================================================================
+=====  ==================================================================  ======================
+cycle  work                                                                register loaded
+=====  ==================================================================  ======================
+0      `descN` handshake                                                   receive slot
+1      arbitration at the west end on the slice's `in_ready` flop          transport register
+2      transport along the spine, 4:1 select at the slice pins             slice pin register
+3      intake choice and decode, SRAM and handle-table addresses           lookup stage
+4      SRAM read, tag compare, way select                                  split stage
+5      address split and permission, handle-table read                     count stage
+6      bound check and count update, write command formed                  slice output register
+7      `wr_valid` taken by the column queue                                column queue
+8      port arbitration and transport east                                 host output register
+9      `hostN_valid` high
+=====  ==================================================================  ======================
+
+The slice's own part is 5 cycles from its `in_valid` transfer to `wr_valid`. The
+two spare cycles cover a slower spine if placement needs another register.
 
 The top raises a slice's `wake` as soon as a descriptor for it sits in a receive
 buffer, so the root gate is open before the descriptor reaches the slice.
