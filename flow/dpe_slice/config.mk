@@ -25,10 +25,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 export SYNTH_SCRIPT = flow/synth/synth.tcl
 
 # FLOORPLAN
-# Sized for 54% on the placed slice, which measured 14,127 um2 of cells, taps
-# and macros on the first outline.
-export DIE_AREA = 0 0 134.244 201.366
-export CORE_AREA = 1.08 1.08 133.164 200.286
+# Sized for 54% on the placed slice, which measured 12,468 um2 of cells, taps
+# and macros with PARK_DEPTH = 8.
+export DIE_AREA = 0 0 126.252 189.378
+export CORE_AREA = 1.08 1.08 125.172 188.298
 export DPE_UTILIZATION = 54
 export DPE_UTILIZATION_TOLERANCE = 2
 export DPE_ASPECT = 1.5

@@ -19,10 +19,27 @@ proc read_constraints {} {
 }
 
 # Unconstrained endpoints, unclocked registers, missing port delays and loops.
+# An input without a delay passes when a set_max_delay bounds its paths, as for
+# an asynchronous reset.
 proc check_constrained {} {
     tee -quiet -variable log {check_setup -verbose}
-    if {[string trim $log] ne ""} {
-        puts $log
+    set problems {}
+    set section ""
+    foreach line [split $log \n] {
+        if {[string match Warning:* $line]} {
+            set section $line
+            continue
+        }
+        set name [string trim $line]
+        if {$name eq ""} continue
+        if {[string match "*missing set_input_delay*" $section] &&
+            [llength [find_timing_paths -from [get_ports $name] -path_delay max]]} {
+            continue
+        }
+        lappend problems "$section $name"
+    }
+    if {[llength $problems]} {
+        puts [join $problems \n]
         error "check_setup is not clean"
     }
 }
@@ -31,4 +48,104 @@ proc set_wire_parasitics {} {
     source $::env(SET_RC_TCL)
     # Clock nets are routed on M5 (19 ohm/um), not the platform's 51 ohm/um average.
     set_wire_rc -clock -layer M5
+}
+
+# Every macro inside the core, on the manufacturing grid and clear of the others.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "[$inst getName] lies outside the core"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            error "[$inst getName] is off the manufacturing grid"
+        }
+        foreach other $macros {
+            if {$other eq $inst} continue
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                error "[$inst getName] overlaps [$other getName]"
+            }
+        }
+        puts [format "%-40s %-4s %9.3f %9.3f" [$inst getName] [$inst getOrient] \
+            [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]
+    }
+}
+
+# Every supply pin on a supply net of its kind, and each grid in one piece.
+proc check_supply {} {
+    set unconnected {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $unconnected]} {
+        puts [join [lrange $unconnected 0 19] \n]
+        error "[llength $unconnected] supply pins are not on a supply net"
+    }
+    foreach net_name {VDD VSS} {
+        if {[check_power_grid -net $net_name -floorplanning] != 1} {
+            error "$net_name grid is not in one piece"
+        }
+    }
+}
+
+# Ports sort by name, then by bit.
+proc port_key {name} {
+    if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+        return [list $base $bit]
+    }
+    return [list $name -1]
+}
+
+proc compare_ports {a b} {
+    lassign [port_key $a] a_base a_bit
+    lassign [port_key $b] b_base b_bit
+    set order [string compare $a_base $b_base]
+    if {$order != 0} {
+        return $order
+    }
+    return [expr {$a_bit - $b_bit}]
+}
+
+# Signal ports matching each pattern group in turn, each port once, bits in order.
+proc ports_matching {groups} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            lappend names [$bterm getName]
+        }
+    }
+    set ordered {}
+    foreach patterns $groups {
+        set members {}
+        foreach name $names {
+            if {[lsearch -exact $ordered $name] >= 0} continue
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    lappend members $name
+                    break
+                }
+            }
+        }
+        lappend ordered {*}[lsort -command compare_ports $members]
+    }
+    return $ordered
 }

@@ -1,3 +1,4 @@
+source flow/scripts/common.tcl
 read_db $::env(DPE_BUILD)/3_pins.odb
 
 set block [ord::get_db_block]
@@ -36,26 +37,6 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# SUPPLY PIN CHECK
-set unconnected {}
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        set type [[$iterm getMTerm] getSigType]
-        if {$type ni {POWER GROUND}} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne $type} {
-            lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
-        }
-    }
-}
-if {[llength $unconnected]} {
-    puts [join [lrange $unconnected 0 19] \n]
-    error "[llength $unconnected] supply pins are not on a supply net"
-}
-foreach net_name {VDD VSS} {
-    if {[check_power_grid -net $net_name -floorplanning] != 1} {
-        error "$net_name grid is not in one piece"
-    }
-}
+check_supply
 
 write_db $::env(DPE_BUILD)/4_grid.odb

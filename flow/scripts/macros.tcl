@@ -1,3 +1,4 @@
+source flow/scripts/common.tcl
 read_db $::env(DPE_BUILD)/1_floorplan.odb
 
 set block [ord::get_db_block]
@@ -62,32 +63,6 @@ $table setLocation [expr {[$core xMax] - [[$table getMaster] getWidth]}] \
     [expr {[$core yMin] + round($::env(DPE_HANDLE_TABLE_RAISE) * $dbu)}]
 $table setPlacementStatus FIRM
 
-# LEGALITY
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros $inst
-    }
-}
-set grid [[ord::get_db_tech] getManufacturingGrid]
-foreach inst $macros {
-    set box [$inst getBBox]
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        error "[$inst getName] lies outside the core"
-    }
-    if {[$box xMin] % $grid || [$box yMin] % $grid} {
-        error "[$inst getName] is off the manufacturing grid"
-    }
-    foreach other $macros {
-        if {$other eq $inst} continue
-        set other_box [$other getBBox]
-        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
-            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-            error "[$inst getName] overlaps [$other getName]"
-        }
-    }
-    puts [format "%-40s %-4s %9.3f %9.3f" [$inst getName] [$inst getOrient] \
-        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-}
+check_macros
 
 write_db $::env(DPE_BUILD)/2_macros.odb

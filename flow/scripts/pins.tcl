@@ -1,3 +1,4 @@
+source flow/scripts/common.tcl
 read_db $::env(DPE_BUILD)/2_macros.odb
 
 set block [ord::get_db_block]
@@ -16,48 +17,14 @@ set groups {
     {wr_*}
 }
 
-proc port_key {name} {
-    if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
-        return [list $base $bit]
-    }
-    return [list $name -1]
-}
-
-proc compare_ports {a b} {
-    lassign [port_key $a] a_base a_bit
-    lassign [port_key $b] b_base b_bit
-    set order [string compare $a_base $b_base]
-    if {$order != 0} {
-        return $order
-    }
-    return [expr {$a_bit - $b_bit}]
-}
-
-set ports {}
-foreach bterm [$block getBTerms] {
-    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-    lappend ports [$bterm getName]
-}
-
-set ordered {}
-foreach patterns $groups {
-    set members {}
-    foreach name $ports {
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                lappend members $name
-                break
-            }
-        }
-    }
-    lappend ordered {*}[lsort -command compare_ports $members]
-}
-if {[llength $ordered] != [llength $ports] || [llength [lsort -unique $ordered]] != [llength $ports]} {
-    error "every port must fall in exactly one pin group"
+set ordered [ports_matching $groups]
+set ports [ports_matching {*}]
+if {[llength $ordered] != [llength $ports]} {
+    error "[expr {[llength $ports] - [llength $ordered]}] ports fall in no pin group"
 }
 
 # SPINE EDGE
-# Pins are spread evenly over the core width on the spine edge, one M5 track each.
+# Pins are spread evenly over the core width on the spine edge.
 set pitch [expr {([$core xMax] - [$core xMin]) / double([llength $ordered] + 1)}]
 if {$::env(DPE_PIN_EDGE) eq "bottom"} {
     set edge_y [$die yMin]

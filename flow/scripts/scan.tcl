@@ -9,21 +9,48 @@ if {$scan_enable eq "NULL"} {
 }
 
 # CLOCK GATES
-# Every gate's test enable must come straight from scan_en so that all gates open in shift.
+# Every gate's test enable must come from scan_en so that all gates open in
+# shift. Synthesis ties the test enable of the gates it adds low.
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm SE] getNet]
-    if {$net ne $scan_enable} {
-        error "[$inst getName]/SE is not on scan_en"
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    set tie ""
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+                set tie [$iterm getInst]
+            }
+        }
+    }
+    if {$tie eq ""} {
+        error "[$inst getName]/SE is neither on scan_en nor tied low"
+    }
+    $test_enable connect $scan_enable
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
     }
 }
 
 # SCAN FLOPS
 # DFFHQNxN becomes SDFHxN of the same drive and Vt. Both store D and drive QN,
 # so the function is unchanged while SE is low.
+set excluded {}
+if {[info exists ::env(DPE_SCAN_EXCLUDE)]} {
+    set excluded $::env(DPE_SCAN_EXCLUDE)
+}
 set swapped 0
 set unscannable {}
 foreach inst [$block getInsts] {
+    set skip 0
+    foreach pattern $excluded {
+        if {[string match $pattern [$inst getName]]} {
+            set skip 1
+        }
+    }
+    if {$skip} continue
     set master_name [[$inst getMaster] getName]
     if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
         set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]

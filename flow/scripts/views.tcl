@@ -8,6 +8,13 @@ foreach lib $::env(DPE_[string toupper $corner]_LIBS) {
 }
 read_constraints
 set_wire_parasitics
+set_dont_use $::env(DONT_USE_CELLS)
+
+# A trial clock tree, kept only in this session, gives the views a real
+# insertion delay. Without it the placed slice's unbuffered clock net reads as
+# a tree path of 20 ns.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
 
 # write_timing_model would add the clock port's driving cell to every arc, so
 # the clock is driven ideally here.
