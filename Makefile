@@ -20,6 +20,7 @@ model:
 	$(MAKE) -C model
 
 -include flow/Makefile.inc
+-include flow/Makefile.backend.inc
 
 # CI
 test: ci
