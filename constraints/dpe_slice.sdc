@@ -48,11 +48,20 @@ set_load 4 [all_outputs]
 # within 30% of it, from the mean clock arrival at the slice registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_delay [expr {0.60 * $clk_period}]
-set output_delay [expr {0.70 * $clk_period}]
-
-set data_inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max $input_delay $data_inputs
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ne "wake"} {
+        lappend data_inputs $port
+    }
+}
+set_input_delay {*}$outside -max [expr {0.60 * $clk_period}] $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max $output_delay [all_outputs]
+set_output_delay {*}$outside -max [expr {0.70 * $clk_period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# WAKE
+# wake is checked at the root clock gate, which sees the clock ahead of the
+# slice's tree (about 400 ps at SS), so the top launches it from a flop beside
+# the slice and it arrives within 25% of the period.
+set_input_delay {*}$outside -max [expr {0.25 * $clk_period}] [get_ports wake]
+set_input_delay {*}$outside -min 0 [get_ports wake]
