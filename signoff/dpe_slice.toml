@@ -9,10 +9,13 @@ gds = "build/dpe_slice/final.gds"
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
+# Run-time copies without internal power, because power.macro_mw is added on top
+lib = "build/dpe_slice/macro_liberty/fakeram7_64x256.lib"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+lib = "build/dpe_slice/macro_liberty/fakeregfile_128x64.lib"
 
 [[mode]]
 name = "func"
