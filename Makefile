@@ -3,7 +3,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 SIGNOFF := signoff run -j $(THREADS)
 
-.PHONY: all ci test function-slice function-top early-slice early-top model signoff clean
+.PHONY: all ci test function-slice function-top mutants-slice mutants-top model clean
 
 all: ci
 
@@ -13,6 +13,12 @@ function-slice:
 
 function-top:
 	$(SIGNOFF) signoff/dpe_top.toml --only lock,design,bench --out build/ci/function-top
+
+mutants-slice:
+	$(SIGNOFF) signoff/dpe_slice.toml --only mutants --out build/ci/mutants-slice
+
+mutants-top:
+	$(SIGNOFF) signoff/dpe_top.toml --only mutants --out build/ci/mutants-top
 
 # PROTOCOL MODELS
 model:

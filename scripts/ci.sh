@@ -1,29 +1,51 @@
 #!/usr/bin/env bash
-# Runs every CI step, prints one line per step and a closing count.
+# CI steps in two lanes that run side by side: the function checks and the flow.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci/logs
 
-steps=(
-    "function-slice"
-    "function-top"
-)
+function_steps=(function-slice function-top mutants-slice mutants-top)
+flow_steps=(slice-place slice-check slice-check-fails slice-early top-synth top-early)
+
+run_lane() {
+    local lane=$1
+    shift
+    local step log start result
+    for step in "$@"; do
+        log="build/ci/logs/${step}.log"
+        start=$(date +%s)
+        if make --no-print-directory "$step" >"$log" 2>&1; then
+            result=PASS
+        else
+            result=FAIL
+        fi
+        echo "${step} ${result} $(( $(date +%s) - start ))" >>"build/ci/${lane}.results"
+    done
+}
+
+rm -f build/ci/*.results
+run_lane function "${function_steps[@]}" &
+run_lane flow "${flow_steps[@]}" &
+wait
 
 passed=0
 failed=0
-for step in "${steps[@]}"; do
-    log="build/ci/logs/${step}.log"
-    start=$(date +%s)
-    if make --no-print-directory "$step" >"$log" 2>&1; then
-        result=PASS
-        passed=$((passed + 1))
-    else
-        result=FAIL
-        failed=$((failed + 1))
-    fi
-    echo "ci: ${step} ${result} in $(( $(date +%s) - start )) s"
-    tail -n 3 "$log" | sed 's/^/    /'
+for lane in function flow; do
+    while read -r step result seconds; do
+        echo "ci: ${step} ${result} in ${seconds} s"
+        tail -n 4 "build/ci/logs/${step}.log" | sed 's/^/    /'
+        if [ "$result" = PASS ]; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+        fi
+    done <"build/ci/${lane}.results"
 done
 
+expected=$(( ${#function_steps[@]} + ${#flow_steps[@]} ))
+if [ $((passed + failed)) -ne "$expected" ]; then
+    echo "ci: $((passed + failed)) of ${expected} steps reported"
+    failed=$((failed + expected - passed - failed))
+fi
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
