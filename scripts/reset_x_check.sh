@@ -86,7 +86,7 @@ run() {
 
     # Icarus skips the edge-sensitive ifnone arcs of the kit's ICG models with a
     # "sorry" message. These are timing only and are left out of the listing.
-    if ! iverilog -g2012 -o "$out/$name.vvp" -s "reset_x_$name" "tests/cases/reset_x_$name.v" "$@" \
+    if ! timeout 600 iverilog -g2012 -o "$out/$name.vvp" -s "reset_x_$name" "tests/cases/reset_x_$name.v" "$@" \
             "${libraries[@]}" >"$out/$name.compile.log" 2>&1; then
         grep -v "sorry: ifnone" "$out/$name.compile.log" | head -20
         echo "reset_x: $name ($source) FAIL, compile error, see $out/$name.compile.log"

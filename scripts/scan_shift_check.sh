@@ -110,7 +110,7 @@ done
 for file in tests/cases/scan_shift_slice.v models/fakeram7_64x256.v models/fakeregfile_128x64.v; do
     [ -f "$file" ] || fail "$file is missing"
 done
-iverilog -g2012 -o "$out/scan_shift.vvp" -s scan_shift_slice tests/cases/scan_shift_slice.v "$netlist" \
+timeout 600 iverilog -g2012 -o "$out/scan_shift.vvp" -s scan_shift_slice tests/cases/scan_shift_slice.v "$netlist" \
     "${libraries[@]}" >"$out/compile.log" 2>&1 || fail "compile error, see $out/compile.log"
 
 timeout 900 vvp -n "$out/scan_shift.vvp" "${plusargs[@]}" >"$out/simulation.log" 2>&1

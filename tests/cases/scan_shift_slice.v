@@ -119,12 +119,13 @@ initial begin
             if (cycle >= length[chain]) begin
                 checked[chain] = checked[chain] + 1;
                 expected = pattern_bit(chain, cycle - length[chain]) ^ (length[chain] & 1);
-                if (observed !== 1'b0 && observed !== 1'b1)
-                    unknown[chain] = unknown[chain] + 1;
-                else if (observed !== expected) begin
-                    if (mismatches[chain] < 5)
+                if (observed !== expected) begin
+                    if (mismatches[chain] + unknown[chain] < 5)
                         $display("scan_shift: chain %0d cycle %0d scan_out %b, expected %b", chain, cycle, observed, expected);
-                    mismatches[chain] = mismatches[chain] + 1;
+                    if (observed === 1'b0 || observed === 1'b1)
+                        mismatches[chain] = mismatches[chain] + 1;
+                    else
+                        unknown[chain] = unknown[chain] + 1;
                 end
             end
             scan_in[chain] = pattern_bit(chain, cycle);
