@@ -1881,60 +1881,86 @@ module dpe_top_tb;
   endtask
 
   // REVOCATION WITH QUEUED WRITES TEST
+  task automatic poll_revocation(output bit busy);
+    bit [31:0] status;
+    int pending;
+    pending = rev_keys.size();
+    csr_read(REG_STATUS, status);
+    busy = status[0];
+    if (!busy)
+      complete_revocations(pending);
+  endtask
+
   task automatic test_revoke_queued();
     bit [31:0] key;
-    bit [31:0] status;
+    bit busy;
     int gen;
+    int port;
     int writes_before;
     longint request_cycle;
     open_all(1, 1);
     warm_all(2);
 
-    // Revoked writes held
-    key = slice_key(0);
-    host_hold[0] = 1'b1;
-    writes_before = host_port_writes[0];
-    for (int n = 0; n < 24; n++) begin
-      Packet p;
-      p = send(n % 2, 0, 1, 1, key, WARM_VPN + n % 2, 12'h100, 200 + n, 16'd0, EITHER);
-    end
-    feed(8'b1100_1100);
-    tick(150);
-    expect_equal("host0 writes while held", host_port_writes[0], writes_before);
+    for (int round = 0; round <= SLICES; round++) begin
+      int slice;
+      slice = round % SLICES;
 
-    gen = current_gen(key);
-    register_key(key, gen + 1);
-    watch_key = key;
-    watch_gen = gen;
-    watch_writes = 0;
-    revoke(key, gen);
-    watch_from = cycle;
-
-    // STATUS[0] stays set while they wait
-    for (int n = 0; n < 4; n++) begin
-      tick(60);
-      csr_read(REG_STATUS, status);
-      expect_equal("STATUS[0] with writes of the revoked key held", status[0], 1);
-    end
-
-    // Second revocation waits
-    request_cycle = cycle;
-    fork
-      begin
-        tick(250);
-        checks++;
-        if (rev_op_ack_cycle > request_cycle)
-          fail("second REV_OP acknowledged while the first revocation waits for held writes");
-        host_hold[0] = 1'b0;
+      // Revoked writes held
+      key = slice_key(slice);
+      port = host_port_of(slice);
+      host_hold[port] = 1'b1;
+      writes_before = host_port_writes[port];
+      for (int n = 0; n < 24; n++) begin
+        Packet p;
+        p = send(n % PORTS, slice, 1, 1, key, WARM_VPN + n % 2, 12'h100, 200 + n, 16'd0, EITHER);
       end
-    join_none
-    revoke(32'h0DEA_D001, 1);
-    wait_revocation();
-    checks++;
-    if (watch_writes == 0)
-      fail("no write of the revoked generation was waiting at the revocation");
-    feeding = 1'b0;
-    drain();
+      tick(150);
+      expect_equal($sformatf("host%0d writes while held", port), host_port_writes[port], writes_before);
+
+      gen = current_gen(key);
+      register_key(key, gen + 1);
+      watch_key = key;
+      watch_gen = gen;
+      watch_writes = 0;
+      revoke(key, gen);
+      watch_from = cycle;
+
+      // STATUS[0] stays set while they wait
+      for (int n = 0; n < 2; n++) begin
+        tick(60);
+        poll_revocation(busy);
+        expect_equal("STATUS[0] with writes of the revoked key held", busy, 1);
+      end
+
+      if (round == SLICES) begin
+        // Second revocation waits
+        request_cycle = cycle;
+        fork
+          begin
+            tick(250);
+            checks++;
+            if (rev_op_ack_cycle > request_cycle)
+              fail("second REV_OP acknowledged while the first revocation waits for held writes");
+            host_hold[port] = 1'b0;
+          end
+        join_none
+        revoke(32'h0DEA_D001, 1);
+      end else begin
+        // Release a few writes at a time, so that an early completion leaves old writes behind
+        for (int burst = 0; burst < 8 && busy; burst++) begin
+          host_hold[port] = 1'b0;
+          tick(3);
+          host_hold[port] = 1'b1;
+          poll_revocation(busy);
+        end
+        host_hold[port] = 1'b0;
+      end
+      wait_revocation();
+      checks++;
+      if (watch_writes == 0)
+        fail($sformatf("no write of the revoked generation was waiting in slice %0d", slice));
+      drain();
+    end
 
     check_packets();
     check_all_counters();
@@ -1946,6 +1972,8 @@ module dpe_top_tb;
     bit [31:0] key;
     bit [31:0] other;
     bit [35:0] vpn;
+    bit [35:0] held [5];
+    int slice_before [SLICES];
     int gen;
     int walks_before;
     Packet p;
@@ -1979,7 +2007,12 @@ module dpe_top_tb;
     drain();
     expect_equal("slice 5 walks after the late answer", slice_walks[5], walks_before + 1);
 
-    // Answer of a revoked generation
+    // Answer of a revoked generation, its revocation the oldest of the four kept
+    for (int other_key = 3; other_key <= 4; other_key++) begin
+      register_key(32'h0DEA_D000 + other_key, 2);
+      revoke(32'h0DEA_D000 + other_key, 1);
+      wait_revocation();
+    end
     vpn = fresh_page();
     answer_gen[{key, vpn}] = gen;
     walks_before = slice_walks[5];
@@ -2009,6 +2042,37 @@ module dpe_top_tb;
     drain();
     expect_equal("slice 2 walks after the late answer", slice_walks[2], walks_before + 2);
 
+    // Five walks held in every slice across a revocation
+    key = 32'h5EED_0002;
+    for (int page = 0; page < 5; page++) begin
+      held[page] = fresh_page();
+      walk_hold[{key, held[page]}] = 1'b1;
+    end
+    walks_before = walks_total;
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int page = 0; page < 5; page++)
+        p = send((slice + page) % PORTS, slice, 1, 1, key, held[page], 12'h000, 64, 16'd0, FAIL);
+    for (int waited = 0; waited < 1000 && walks_total < walks_before + 5 * SLICES; waited++)
+      tick();
+    expect_equal("walks held across the revocation", walks_total, walks_before + 5 * SLICES);
+    gen = current_gen(key);
+    register_key(key, gen + 1);
+    revoke(key, gen);
+    wait_revocation();
+    for (int page = 0; page < 5; page++)
+      walk_hold.delete({key, held[page]});
+    wait_walker_idle();
+    tick(40);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_before[slice] = slice_walks[slice];
+      for (int page = 0; page < 5; page++)
+        send_one((slice + page + 1) % PORTS, slice, 1, 1, key, held[page], 12'h100, 64);
+    end
+    drain();
+    for (int slice = 0; slice < SLICES; slice++)
+      expect_equal($sformatf("slice %0d walks after the late answers", slice), slice_walks[slice],
+                   slice_before[slice] + 5);
+
     check_packets();
     check_all_counters();
     expect_idle();
@@ -2025,8 +2089,8 @@ module dpe_top_tb;
     first_key = 32'h7E57_0001;
     second_key = 32'h7E57_0002;
     for (int slice = 0; slice < SLICES; slice++) begin
-      warm_pages(slice, 1, first_key, WARM_VPN, 1);
-      warm_pages(slice, 1, second_key, WARM_VPN, 1);
+      warm_pages(slice, 1, first_key, WARM_VPN, 6);
+      warm_pages(slice, 1, second_key, WARM_VPN, 6);
     end
     drain();
     tick(60);
@@ -2043,13 +2107,15 @@ module dpe_top_tb;
       // Both keys dropped everywhere
       for (int slice = 0; slice < SLICES; slice++) begin
         walks_before[slice] = slice_walks[slice];
-        send_one(slice % PORTS, slice, 1, 1, second_key, WARM_VPN, 12'h0C0, 128);
-        send_one((slice + 1) % PORTS, slice, 1, 1, first_key, WARM_VPN, 12'h0C0, 128);
+        for (int page = 0; page < 6; page++) begin
+          send_one((slice + page) % PORTS, slice, 1, 1, second_key, WARM_VPN + page, 12'h0C0, 128);
+          send_one((slice + page + 1) % PORTS, slice, 1, 1, first_key, WARM_VPN + page, 12'h0C0, 128);
+        end
       end
       drain();
       for (int slice = 0; slice < SLICES; slice++)
         expect_equal($sformatf("slice %0d walks after two revocations", slice), slice_walks[slice],
-                     walks_before[slice] + 2);
+                     walks_before[slice] + 12);
       tick(60);
     end
 
@@ -2164,6 +2230,20 @@ module dpe_top_tb;
     send_one(1, 2, 5, 6, key, WARM_VPN, 12'h000, 64);
     drain();
 
+    // Close on every slice
+    for (int slice = 0; slice < SLICES; slice++) begin
+      open_handle(slice, 7 + slice, 2, 1000);
+      send_one(slice % PORTS, slice, 7 + slice, 2, slice_key(slice), WARM_VPN, 12'h000, 100);
+    end
+    drain();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      close_handle(slice, 7 + slice);
+      send_one((slice + 1) % PORTS, slice, 7 + slice, 2, slice_key(slice), WARM_VPN, 12'h000, 100);
+    end
+    drain();
+    for (int slice = 0; slice < SLICES; slice++)
+      check_handle(slice, 7 + slice);
+
     check_packets();
     check_all_counters();
     check_handle(2, 5);
@@ -2270,11 +2350,15 @@ module dpe_top_tb;
   // MIXED RANDOM TRAFFIC TEST
   task automatic test_mixed();
     bit [31:0] keys [4];
-    open_all(1, 1);
-    for (int slice = 0; slice < SLICES; slice++) begin
-      open_handle(slice, 2, 5, OPEN_LENGTH);
-      open_handle(slice, 3, 9, OPEN_LENGTH);
-    end
+
+    // Every entry open except the last eight of each slice
+    csr_write(REG_LENGTH, OPEN_LENGTH);
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int entry = 0; entry < ENTRIES - 8; entry++) begin
+        csr_write(REG_HANDLE, handle_make(slice, entry, (entry * 5 + slice) % 64));
+        csr_write(REG_HANDLE_OP, HANDLE_OP_OPEN);
+      end
+
     keys = '{32'h1111_0001, 32'h2222_0002, 32'h3333_0003, 32'h4444_0004};
     host_rate = 75;
     walk_ready_rate = 80;
@@ -2293,9 +2377,9 @@ module dpe_top_tb;
         bit [15:0] rsvd;
         Packet p;
         slice = $urandom_range(SLICES - 1);
-        entry = $urandom_range(3, 1);
+        entry = $urandom_range(ENTRIES - 9);
         epoch = epoch_of(slice, entry);
-        vpn = 36'h0_0000_0100 + $urandom_range(11);
+        vpn = 36'h0_0000_0100 + ($urandom_range(1) ? $urandom_range(7) : $urandom_range(127));
         rsvd = 16'd0;
         kind = $urandom_range(99);
         if (kind < 4)
@@ -2303,7 +2387,7 @@ module dpe_top_tb;
         else if (kind < 7)
           vpn = 36'h8_0000_0300 + $urandom_range(1);
         else if (kind < 9)
-          entry = 4;
+          entry = ENTRIES - 1 - $urandom_range(7);
         else if (kind < 11)
           epoch = epoch + 1;
         else if (kind < 12)
@@ -2321,8 +2405,8 @@ module dpe_top_tb;
     check_packets();
     check_all_counters();
     for (int slice = 0; slice < SLICES; slice++)
-      for (int entry = 1; entry <= 3; entry++)
-        check_handle(slice, entry);
+      for (int n = 0; n < 3; n++)
+        check_handle(slice, $urandom_range(ENTRIES - 1));
     expect_idle();
   endtask
 
@@ -2444,7 +2528,7 @@ module dpe_top_tb;
     void'($urandom(seed));
     fork
       begin
-        #(60000.0);
+        #(400000.0);
         fail("watchdog expired");
         finish_run();
       end
