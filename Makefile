@@ -28,6 +28,26 @@ model:
 -include flow/Makefile.inc
 -include flow/Makefile.backend.inc
 
+# OWN CHECKS
+.PHONY: check-reset check-reset-netlist check-scan check-vt
+
+check-reset: $(TOP_RTL) $(SLICE_RTL) tests/cases/reset_x_top.v tests/cases/reset_x_slice.v
+	bash scripts/reset_x_check.sh
+
+check-reset-netlist: build/dpe_slice/final.v build/dpe_top/final.v tests/cases/reset_x_top.v tests/cases/reset_x_slice.v
+	bash scripts/reset_x_check.sh --slice-netlist build/dpe_slice/final.v --top-netlist build/dpe_top/final.v --out build/checks/reset_x_final
+
+check-scan: build/dpe_slice/placed.odb tests/cases/scan_shift_slice.v
+	bash scripts/scan_shift_check.sh
+
+check-vt-slice: build/dpe_slice/placed.odb
+	VT_MIX_DESIGN=build/dpe_slice/placed.odb openroad -exit -no_init -threads 1 scripts/vt_mix.tcl
+
+check-vt-top: build/dpe_top/placed.odb
+	VT_MIX_DESIGN=build/dpe_top/placed.odb openroad -exit -no_init -threads 1 scripts/vt_mix.tcl
+
+check-vt: check-vt-slice check-vt-top
+
 # CI
 test: ci
 

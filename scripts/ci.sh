@@ -4,8 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci/logs
 
-function_steps=(function-slice function-top mutants-slice mutants-top)
-flow_steps=(slice-place slice-check slice-check-fails slice-early top-synth top-early)
+function_steps=(check-reset function-slice function-top mutants-slice mutants-top)
+flow_steps=(slice-place slice-check slice-check-fails check-vt-slice slice-early top-synth top-early)
 
 run_lane() {
     local lane=$1
