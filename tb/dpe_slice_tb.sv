@@ -1737,6 +1737,18 @@ module dpe_slice_tb;
     for (int entry = 0; entry < 128; entry++)
       read_entry(7'(entry));
     wait_idle();
+
+    // complemented epochs, odd entries closed, packets after all operations
+    for (int entry = 0; entry < 128; entry++) begin
+      open_entry(7'(entry), ~6'(entry * 5 + (entry / 64) * 11), 32'd20000);
+      if (entry % 2)
+        close_entry(7'(entry));
+    end
+    for (int entry = 0; entry < 128; entry++)
+      send_packet(key, first + 36'(entry % 8), 0, 200, 7'(entry), ~6'(entry * 5 + (entry / 64) * 11), id);
+    for (int entry = 0; entry < 128; entry++)
+      read_entry(7'(entry));
+    wait_idle();
     walks_forbidden = 1'b0;
     check_counters();
   endtask
