@@ -1,0 +1,52 @@
+export DESIGN_NAME = dpe_top
+export PLATFORM = asap7
+export DPE_BUILD = build/dpe_top
+
+export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SDC_FILE = constraints/dpe_top.sdc
+
+# SLICES
+# The slice is a black box here, with the views written from the placed slice.
+export SYNTH_BLACKBOXES = dpe_slice
+export ADDITIONAL_LEFS = build/dpe_slice/views/dpe_slice.lef
+export ADDITIONAL_LIBS = build/dpe_slice/views/dpe_slice_slow.lib
+
+# CORNERS
+export DPE_SLOW_LIBS = $(WC_NLDM_LIB_FILES) build/dpe_slice/views/dpe_slice_slow.lib
+export DPE_FAST_LIBS = $(BC_NLDM_LIB_FILES) build/dpe_slice/views/dpe_slice_fast.lib
+
+# SYNTHESIS
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export SYNTH_SCRIPT = flow/synth/synth.tcl
+export DPE_CLOCK_GATE_MIN = 8
+
+# FLOORPLAN
+# Two rows of four slices (126.252 x 189.378 um) with 10.8 um channels, a
+# 70.2 um spine between the rows and a 2.16 um margin to the core.
+export DIE_AREA = 0 0 541.728 453.276
+export CORE_AREA = 2.16 2.16 539.568 451.116
+export DPE_CHANNEL = 10.8
+
+# PINS
+export DPE_PIN_LAYER_SIDE = M4
+export DPE_PIN_LAYER_END = M5
+
+# POWER
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+
+# SCAN
+# The TAP (its tdo register too), its BIST segments, the synchronizers on tck
+# and the reset synchronizers are never scanned.
+export DPE_SCAN_EXCLUDE = u_tap.* tdo* g_bist* u_bist_done_sync.* u_rst_sync.* u_csr_rst_sync.* u_core_rst_csr_sync.*
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
