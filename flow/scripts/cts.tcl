@@ -90,6 +90,11 @@ unset_case_analysis [get_ports scan_en]
 set ::env(MODE) shift
 read_constraints
 set_propagated_clock [all_clocks]
+
+# scan_en is constant in the functional mode, so its buffer tree to the 6,600
+# scan flops and the clock gate is built here.
+estimate_parasitics -placement
+repair_design
 repair_timing -hold -hold_margin 20
 
 set ::env(MODE) func

@@ -1,0 +1,53 @@
+source flow/scripts/common.tcl
+read_db $::env(DPE_BUILD)/cts.odb
+read_libraries
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_dont_use $::env(DONT_USE_CELLS)
+
+# GLOBAL ROUTE
+# Clocks stay on M4 to M6 as the platform sets them. The router stops on any
+# overflow, so a database is written only when there is none.
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $::env(DPE_BUILD)/congestion.rpt
+
+# REPAIR AT GLOBAL ROUTE
+# Wires from the router load the nets more than the placement estimate did,
+# so slew and setup are repaired again on the routed parasitics.
+estimate_parasitics -global_routing
+report_worst_slack -max
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(DPE_BUILD)/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(DPE_BUILD)/congestion_repair_timing.rpt
+check_placement -verbose
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+report_clock_skew -setup
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+set slack [open $::env(DPE_BUILD)/global_route_slack.txt w]
+puts $slack "setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
+close $slack
+
+report_checks -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 -unique_paths_to_endpoint \
+    -fields {fanout capacitance slew} > $::env(DPE_BUILD)/global_route_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 50 -endpoint_path_count 1 -unique_paths_to_endpoint \
+    > $::env(DPE_BUILD)/global_route_hold.rpt
+
+write_db $::env(DPE_BUILD)/global_route.odb
