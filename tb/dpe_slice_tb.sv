@@ -214,7 +214,6 @@ module dpe_slice_tb;
   bit [31:0]   rev_key_active;
   int          last_written_id;
   int          in_ready_low_cycles;
-  int          in_transfers;
   longint      window_start;
   longint      window_end;
   int          window_transfers;
@@ -228,7 +227,6 @@ module dpe_slice_tb;
   handle_t     op_expect;
   bit [31:0]   op_slack;
   bit [31:0]   op_count_expect;
-  bit          op_count_check;
   bit [31:0]   last_count [4];
 
   event        cycle_event;
@@ -491,6 +489,7 @@ module dpe_slice_tb;
                           desc_vpn(packets[id].desc, 0)));
         unpredict(packets[id]);
         failed_total++;
+        checked_total++;
       end
     end
     packets.delete();
@@ -632,6 +631,7 @@ module dpe_slice_tb;
       return;
     end
     op_pending = 1'b0;
+    checked_total++;
     case (op_item.op)
       OP_READ: begin
         unwritten = 0;
@@ -844,11 +844,8 @@ module dpe_slice_tb;
     end
     if (in_sent || ctl_sent)
       last_input_cycle = cycle;
-    if (in_sent) begin
-      in_transfers++;
-      if (cycle >= window_start && cycle < window_end)
-        window_transfers++;
-    end
+    if (in_sent && cycle >= window_start && cycle < window_end)
+      window_transfers++;
 
     if (checks_on && rst_n && in_ready === 1'b0 && !bist_start)
       in_ready_low_cycles++;
@@ -2164,7 +2161,6 @@ module dpe_slice_tb;
     rev_key_active = '0;
     last_written_id = 0;
     in_ready_low_cycles = 0;
-    in_transfers = 0;
     window_start = 0;
     window_end = 0;
     window_transfers = 0;
