@@ -106,16 +106,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous $inst
     }
 
-    # The RTL ties scan_out low until the chain is stitched.
+    # The RTL ties scan_out low until the chain is stitched. The port leaves
+    # that net, and the tie and buffers left driving nothing go too, so that no
+    # net keeps the port's name in the written netlist.
     set old_net [$scan_out getNet]
     $scan_out disconnect
-    if {$old_net ne "NULL" && [llength [$old_net getITerms]] + [llength [$old_net getBTerms]] <= 1} {
-        foreach iterm [$old_net getITerms] {
-            set driver [$iterm getInst]
-            if {[string match TIE* [[$driver getMaster] getName]]} {
-                odb::dbInst_destroy $driver
-            }
+    while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
+        set driver [lindex [$old_net getITerms] 0]
+        set inst [$driver getInst]
+        set master_name [[$inst getMaster] getName]
+        if {![$driver isOutputSignal] || ![regexp {^(TIE|BUF)} $master_name]} break
+        set input_net "NULL"
+        if {[string match BUF* $master_name]} {
+            set input_net [[$inst findITerm A] getNet]
         }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $old_net
+        set old_net $input_net
     }
     $scan_out connect [output_net $previous]
 }
