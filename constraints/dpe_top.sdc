@@ -27,6 +27,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# SLICE CONSTANTS
+# At PARK_DEPTH 8 the slice drives walk tag bits 4 and 3 from ties, so its
+# timing view has no arc for them. The case analysis makes the top's holding
+# flops of these bits constant instead of unconstrained.
+set_case_analysis 0 [get_pins {u_slice*/walk_req_tag[3] u_slice*/walk_req_tag[4]}]
+
 # TEST MODES
 if {$mode eq "shift"} {
     # Scan test holds test_mode high. scan_en stays free so capture paths are timed too.

@@ -37,3 +37,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after global placement"
+
+# PORT BUDGETS
+# Inputs arrive 60% of the period after the clock at the slice's registers and
+# outputs leave within 30%, from the spine timing of the top (see the plan).
+# wake reaches the root gate ahead of the slice's tree, so it gets 25%.
+[[timing.port]]
+name = ["wake"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 70.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
