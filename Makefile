@@ -29,7 +29,17 @@ model:
 -include flow/Makefile.backend.inc
 
 # OWN CHECKS
-.PHONY: check-reset check-reset-netlist check-scan check-vt
+# The floorplan check must fail on a slice with a turned SRAM and a port off the
+# spine edge.
+slice-check-fails: build/dpe_slice/placed.odb tests/cases/damage_slice.tcl
+	openroad -exit -no_init -threads 1 tests/cases/damage_slice.tcl
+	if DPE_CHECK_DB=build/ci/damaged_slice.odb $(MAKE) --no-print-directory -o build/dpe_slice/placed.odb slice-check >build/ci/damaged_slice.log 2>&1; then \
+	    echo "floorplan check passed a damaged slice"; exit 1; fi
+	grep -E '^FAIL' build/ci/damaged_slice.log
+	grep -qE '^FAIL +macro-orientation' build/ci/damaged_slice.log
+	grep -qE '^FAIL +port-edge' build/ci/damaged_slice.log
+
+.PHONY: slice-check-fails check-reset check-reset-netlist check-scan check-vt check-vt-slice check-vt-top
 
 check-reset: $(TOP_RTL) $(SLICE_RTL) tests/cases/reset_x_top.v tests/cases/reset_x_slice.v
 	bash scripts/reset_x_check.sh
