@@ -143,7 +143,10 @@ Test
 - Scan. Full scan with 16 chains. Each slice has two chains of equal length, and
   chain k is one top segment followed by chain k mod 2 of slice k/2. A lockup latch
   (DLLx1) sits where a chain leaves one clock branch for another and on any hop over
-  30 um. Chains are stitched by location after global placement. The TAP and the
+  30 um. Chains are stitched by location after global placement. The slice has 6,647
+scan flops at `PARK_DEPTH` 8, so its chains hold 3,324 and 3,323. The top has
+about 13,600 flops in `clk` and `csr_clk`, so each of its 16 segments holds about
+850, and every chain is about 4,175 flops long. The TAP and the
   reset synchronizers are not scanned, and no chain ends on a synchronizer's first
   stage.
 - BIST. Each slice tests its five macros in parallel with a March C- in 1,283
@@ -156,9 +159,12 @@ Floorplan
 A slice is 1.5:1, taller than wide, at 54% utilization, where utilization is
 standard cells, taps and macros over the core area, measured on the placed slice
 after scan insertion and placement repair. The macros take 6,505 um2 (four
-33.25 by 46.8 um SRAMs and one 8.36 by 33.6 um register file). With the plan's
-3,900 um2 of cells and 100 um2 of taps the core is 10,505 / 0.54 = 19,450 um2, so
-about 114 by 171 um. The first synthesis replaces these figures (see Sizes).
+33.25 by 46.8 um SRAMs and one 8.36 by 33.6 um register file). The plan's own
+estimate (3,900 um2 of cells and 100 um2 of taps) gave a core of about 114 by
+171 um. The first synthesis at `PARK_DEPTH` 8 has 40,805 cells, so the outline
+was sized from it: 12,422 um2 of cells, taps and macros after scan and placement
+repair over a 124.1 by 187.1 um core (23,219 um2) is 53.5%, and the die is 126.3
+by 189.4 um. The outline is frozen at RTL freeze.
 
 All slice ports lie on the edge that faces the spine, ordered west to east as
 descriptor in, control and revocation, walker and write out. The top-row slices
@@ -171,7 +177,8 @@ The top is two rows of four slices with a horizontal spine between them.
 Descriptors enter at the west end of the spine and host writes leave at the east
 end. The walker pins are on the north edge above the channel between columns 1 and
 2, and the register port, TAP and scan pins on the south edge below it. A channel
-between two slices of a row is at most 12 um. The spine carries about 1,300 long
+between two slices of a row is at most 12 um. With the slice outline above and
+10.8 um channels, the top die is 541.7 by 453.3 um. The spine carries about 1,300 long
 nets (four descriptor buses, eight write buses and the control) on M2, M4 and M6.
 At 27.8, 20.8 and 15.6 tracks per um and about a third of the tracks free for these
 nets, it needs about 1,300 / (0.33 x 64.2) = 61 um, so we plan 70 um.
@@ -198,6 +205,21 @@ ports                                                    budget      modes
 
 Every port has a BUFx2 driver and a 4 fF load. Budgets count from the mean clock
 arrival at the port registers.
+
+The slice's budgets follow from the spine. A slice is about 126 um wide, so the
+farthest slice's descriptor pins lie about 400 um along the spine from the west
+edge. Buffered wire at SS costs about 1 ps per um, so an input launched by a top
+register, carried along the spine and passed through the 4:1 select at the slice
+pins arrives about 510 ps after the clock. The slice therefore receives its inputs
+60% of the period (545 ps) after the mean clock arrival at its registers, which
+leaves it 337 ps to its pin registers. An output must reach the top's arbiter or
+queue across the same spine, so the slice delivers it within 30% of the period
+(an output delay of 636 ps), which leaves the top 609 ps. `wake` is the exception.
+Its gating check at the root gate sees the clock before the slice's tree, about
+400 ps earlier at SS, so the top launches `wake` from a flop beside each slice and
+it must arrive within 25% of the period. All budgets are fractions of the period,
+so they hold unchanged in shift. The top's scan ports, and every top port in
+shift, get 40% of the 10 ns shift period.
 
 Power
 -----
