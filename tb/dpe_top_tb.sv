@@ -409,12 +409,14 @@ module dpe_top_tb;
     drive_walker();
   end
 
-  // Skip the first edge after rst_n falls, which still shows flop outputs from before it.
+  // descN_ready is gated by the reset. The other outputs come from flops, so the first edge after rst_n
+  // falls still shows their values from before it.
   function automatic void check_reset_outputs();
-    if (!rst_n && reset_edges >= 2) begin
+    if (!rst_n && reset_edges >= 1)
       for (int port = 0; port < PORTS; port++)
         if (desc_ready[port])
           fail($sformatf("desc%0d_ready high in reset", port));
+    if (!rst_n && reset_edges >= 2) begin
       for (int port = 0; port < HOSTS; port++)
         if (host_valid[port])
           fail($sformatf("host%0d_valid high in reset", port));
@@ -890,12 +892,16 @@ module dpe_top_tb;
   // Mirror writes into the model
   function automatic void csr_acked(input bit write, input bit [5:0] address, input bit [31:0] data);
     csr_action_e action;
+    bit [31:0] count_before;
     int index;
     if (!write)
       return;
     if (address == REG_HANDLE_OP)
       written_at_ack = handle_written[watch_index];
+    count_before = model.reg_count;
     action = model.csr_write(address, data, in_bist[model.reg_handle[2:0]]);
+    if (address == REG_COUNT_SEL && in_bist[data[2:0]])
+      model.reg_count = count_before;
     index = model.reg_handle[2:0] * ENTRIES + model.reg_handle[9:3];
     if (action == CSR_OPEN) begin
       serial_count++;
@@ -1237,7 +1243,11 @@ module dpe_top_tb;
     for (int slice = 0; slice < SLICES; slice++)
       if (select[slice]) begin
         if (start && !start_bits[slice]) begin
-          model.bist_slice(slice);
+          for (int entry = 0; entry < ENTRIES; entry++) begin
+            model.handles[slice][entry] = '{open: 1'b0, known: 1'b1, epoch: 6'd0, length: 32'd0, placed: 32'd0};
+            handle_written[slice * ENTRIES + entry] = 0;
+            handle_serial[slice * ENTRIES + entry] = 0;
+          end
           forget_slice(slice);
         end
         start_bits[slice] = start;
@@ -1292,7 +1302,7 @@ module dpe_top_tb;
     repeat (8)
       @(posedge clk);
     armed = 1'b1;
-    #(45.0);
+    #(100.0);
     trst_n = 1'b1;
     @(negedge csr_clk);
     csr_rst_n = 1'b1;
@@ -1722,11 +1732,14 @@ module dpe_top_tb;
     bist_shift(8'h0F, 1'b1, done, fail_bits);
     #(137.0);
     trst_n = 1'b0;
-    #(33.0);
+    #(100.0);
     trst_n = 1'b1;
     start_bits = 8'd0;
-    for (int slice = 0; slice < SLICES; slice++)
+    for (int slice = 0; slice < SLICES; slice++) begin
       in_bist[slice] = 1'b0;
+      if (slice < 4)
+        model.bist_slice(slice);
+    end
 
     // Access right after trst_n
     expect_idcode("after trst_n");
@@ -1839,10 +1852,16 @@ module dpe_top_tb;
     select_slices(select);
     tap_instruction(IR_BIST);
 
-    // Handle open during BIST
+    // Handle open and counter fetch during BIST
     csr_write(REG_HANDLE, handle_make(1, 9, 3));
     csr_write(REG_LENGTH, 1234);
     csr_write(REG_HANDLE_OP, HANDLE_OP_OPEN);
+    csr_write(REG_COUNT_SEL, 32'h0000_0000);
+    csr_expect(REG_COUNT);
+    csr_write(REG_COUNT_SEL, 32'h0000_0031);
+    csr_expect(REG_COUNT_SEL);
+    csr_expect(REG_COUNT);
+    csr_expect(REG_HANDLE_OP);
 
     polls = 0;
     do begin
@@ -2089,8 +2108,8 @@ module dpe_top_tb;
     first_key = 32'h7E57_0001;
     second_key = 32'h7E57_0002;
     for (int slice = 0; slice < SLICES; slice++) begin
-      warm_pages(slice, 1, first_key, WARM_VPN, 6);
-      warm_pages(slice, 1, second_key, WARM_VPN, 6);
+      warm_pages(slice, 1, first_key, WARM_VPN, 32);
+      warm_pages(slice, 1, second_key, WARM_VPN, 32);
     end
     drain();
     tick(60);
@@ -2107,7 +2126,7 @@ module dpe_top_tb;
       // Both keys dropped everywhere
       for (int slice = 0; slice < SLICES; slice++) begin
         walks_before[slice] = slice_walks[slice];
-        for (int page = 0; page < 6; page++) begin
+        for (int page = 0; page < 32; page++) begin
           send_one((slice + page) % PORTS, slice, 1, 1, second_key, WARM_VPN + page, 12'h0C0, 128);
           send_one((slice + page + 1) % PORTS, slice, 1, 1, first_key, WARM_VPN + page, 12'h0C0, 128);
         end
@@ -2115,7 +2134,7 @@ module dpe_top_tb;
       drain();
       for (int slice = 0; slice < SLICES; slice++)
         expect_equal($sformatf("slice %0d walks after two revocations", slice), slice_walks[slice],
-                     walks_before[slice] + 12);
+                     walks_before[slice] + 64);
       tick(60);
     end
 
@@ -2287,6 +2306,8 @@ module dpe_top_tb;
     end
     foreach (mapped[i])
       csr_expect(mapped[i]);
+    csr_expect(REG_HANDLE_OP);
+    csr_expect(REG_REV_OP);
     expect_idle();
 
     // Counters on slice 6
@@ -2405,8 +2426,8 @@ module dpe_top_tb;
     check_packets();
     check_all_counters();
     for (int slice = 0; slice < SLICES; slice++)
-      for (int n = 0; n < 3; n++)
-        check_handle(slice, $urandom_range(ENTRIES - 1));
+      for (int entry = 0; entry < ENTRIES; entry++)
+        check_handle(slice, entry);
     expect_idle();
   endtask
 
