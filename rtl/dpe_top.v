@@ -100,9 +100,9 @@ wire [39:0]   slice_bist_fail;
 // RESETS
 // rst_n is synchronized once and then piped along the spine. The top units
 // leave reset in the same cycle as the slice pins, so no port comes up before
-// the slices. ports_enable drops the port handshakes as soon as rst_n asserts.
-// Synthesis merges rst_slice_n and rst_unit_n into one flop, so any spread of
-// the last stage over the floorplan is left to the flow.
+// the slices. The port enables drop the port handshakes as soon as rst_n
+// asserts. Synthesis merges rst_slice_n and rst_unit_n into one flop, so any
+// spread of the last stage over the floorplan is left to the flow.
 wire       rst_sync_n;
 wire       csr_rst_sync_n;
 wire       core_rst_csr_n;      // rst_n seen from csr_clk
@@ -110,7 +110,12 @@ reg  [1:0] rst_pipe_n;
 reg  [7:0] rst_slice_n;
 reg        rst_unit_n;          // the top's own units
 reg  [1:0] rst_settle_n;        // keeps the slices awake a little past reset
-wire       ports_enable;
+reg        walk_enable_q;
+reg        desc_enable_q;
+reg        host_enable_q;
+wire       walk_enable;
+wire       desc_enable;
+wire       host_enable;
 
 dpe_reset_sync u_rst_sync (
     .clk       (clk),
@@ -140,7 +145,24 @@ always @(posedge clk) begin
     rst_settle_n <= {rst_settle_n[0], rst_unit_n};
 end
 
-assign ports_enable = rst_sync_n;
+// Each port edge gates its handshakes with its own copy of the synchronized
+// reset, so that the gate sits beside the pins. The copies are chained because
+// synthesis merges flops with equal inputs. Every copy is up before rst_unit_n,
+// so the order of release is unchanged.
+always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+        walk_enable_q <= 1'b0;
+        desc_enable_q <= 1'b0;
+        host_enable_q <= 1'b0;
+    end else begin
+        walk_enable_q <= rst_sync_n;
+        desc_enable_q <= walk_enable_q;
+        host_enable_q <= desc_enable_q;
+    end
+
+assign walk_enable = test_mode ? rst_n : walk_enable_q;
+assign desc_enable = test_mode ? rst_n : desc_enable_q;
+assign host_enable = test_mode ? rst_n : host_enable_q;
 
 // The clk side of the register port is also held from the assertion itself,
 // so that an acknowledge about to cross to csr_clk is withdrawn early.
@@ -153,7 +175,7 @@ wire [3:0] desc_ready;
 dpe_xbar u_xbar (
     .clk          (clk),
     .rst_n        (rst_unit_n),
-    .ports_enable (ports_enable),
+    .ports_enable (desc_enable),
     .desc_valid   ({desc3_valid, desc2_valid, desc1_valid, desc0_valid}),
     .desc_data    ({desc3_data, desc2_data, desc1_data, desc0_data}),
     .desc_ready   (desc_ready),
@@ -175,7 +197,7 @@ wire [1:0] drain_done;
 dpe_write_merge u_write_merge (
     .clk          (clk),
     .rst_n        (rst_unit_n),
-    .ports_enable (ports_enable),
+    .ports_enable (host_enable),
     .in_valid     (slice_in_valid),
     .wr_valid     (slice_wr_valid),
     .wr_cmd       (slice_wr_cmd),
@@ -194,7 +216,7 @@ dpe_write_merge u_write_merge (
 dpe_walk_arb u_walk_arb (
     .clk             (clk),
     .rst_n           (rst_unit_n),
-    .ports_enable    (ports_enable),
+    .ports_enable    (walk_enable),
     .slice_req_valid (slice_walk_req_valid),
     .slice_req_key   (slice_walk_req_key),
     .slice_req_vpn   (slice_walk_req_vpn),

@@ -158,12 +158,11 @@ generate
 
         reg         last_high;
         reg         room_q;
-        reg         full0;
-        reg         full1;
-        reg  [96:0] out0;
-        reg  [96:0] out1;
-        wire        full0_next;
-        wire        full1_next;
+        reg  [1:0]  count;
+        reg         write_pointer;
+        reg         read_pointer;
+        reg  [96:0] entry0;
+        reg  [96:0] entry1;
 
         // Column arbiter
         assign pick_high = valid_high & (~valid_low | ~last_high);
@@ -180,34 +179,35 @@ generate
                 last_high <= pick_high;
 
         // Output buffer
-        assign host_valid[p] = full0 & ports_enable;
+        // A push only goes to the free entry and the port reads the entry
+        // named by read_pointer, so hostN_ready loads the pointer and the
+        // count and never steers the 97-bit entries.
+        assign host_valid[p] = (count != 2'd0) & ports_enable;
         assign host_pop[p]   = host_valid[p] & host_ready[p];
-        assign full0_next = full1 | host_push[p] | (full0 & ~host_pop[p]);
-        assign full1_next = full0 & ~host_pop[p] & (full1 | host_push[p]);
-        assign host_count_next[p] = {1'b0, full0_next} + {1'b0, full1_next};
+        assign host_count_next[p] = count + host_push[p] - host_pop[p];
 
         always @(posedge clk)
-            if (host_pop[p] & full1)
-                out0 <= out1;
-            else if (host_push[p] & (~full0 | host_pop[p]))
-                out0 <= write;
+            if (host_push[p] & ~write_pointer)
+                entry0 <= write;
 
         always @(posedge clk)
-            if (host_push[p] & full0 & ~host_pop[p])
-                out1 <= write;
+            if (host_push[p] & write_pointer)
+                entry1 <= write;
 
         always @(posedge clk)
             if (!rst_n) begin
-                full0  <= 1'b0;
-                full1  <= 1'b0;
-                room_q <= 1'b0;
+                count         <= 2'd0;
+                write_pointer <= 1'b0;
+                read_pointer  <= 1'b0;
+                room_q        <= 1'b0;
             end else begin
-                full0  <= full0_next;
-                full1  <= full1_next;
-                room_q <= ~full1_next;
+                count         <= host_count_next[p];
+                write_pointer <= write_pointer ^ host_push[p];
+                read_pointer  <= read_pointer ^ host_pop[p];
+                room_q        <= host_count_next[p] != 2'd2;
             end
 
-        assign host_cmd[p*97 +: 97] = out0;
+        assign host_cmd[p*97 +: 97] = read_pointer ? entry1 : entry0;
     end
 endgenerate
 

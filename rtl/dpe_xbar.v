@@ -131,13 +131,16 @@ assign pop = grant[0] | grant[1] | grant[2] | grant[3] | grant[4] | grant[5] | g
 // TRANSPORT REGISTERS
 // One per port at the west end. The descriptor and a one-hot slice select run
 // east, and the 4:1 select is placed at each slice's pins.
+// The descriptor is loaded whenever the port holds one, granted or not,
+// because only the select says whether it goes anywhere. This keeps the
+// arbitration off the load enable of the 160 bits.
 reg [159:0] transport_desc   [0:3];
 reg [7:0]   transport_select [0:3];
 
 generate
     for (p = 0; p < 4; p = p + 1) begin : g_transport
         always @(posedge clk)
-            if (pop[p])
+            if (slot0_valid[p] | slot1_valid[p])
                 transport_desc[p] <= offer_slot[p] ? slot1_desc[p] : slot0_desc[p];
 
         always @(posedge clk)

@@ -45,7 +45,7 @@ export PLACE_DENSITY = 0.55
 # SCAN
 # The TAP (its tdo register too), its BIST segments, the synchronizers on tck
 # and the reset synchronizers are never scanned.
-export DPE_SCAN_EXCLUDE = u_tap.* tdo* g_bist* u_bist_done_sync.* u_rst_sync.* u_csr_rst_sync.* u_core_rst_csr_sync.*
+export DPE_SCAN_EXCLUDE = u_tap.* tdo* g_bist* u_bist_done_sync.* u_rst_sync.* u_csr_rst_sync.* u_core_rst_csr_sync.* walk_enable_q* desc_enable_q* host_enable_q*
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
