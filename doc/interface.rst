@@ -73,6 +73,7 @@ bits       field     meaning
 =========  ========  =========================================================
 
 The second segment is written at `ppn1 * 4096` from payload address `buf + len0`.
+With one segment, `ppn1` and `len1` are zero.
 
 Packet outcome
 --------------
@@ -101,7 +102,11 @@ Translation
 -----------
 
 A slice caches translations of (key, VPN) to a physical page number (PPN) and a
-write permission. A miss sends the (key, VPN) to the page-table walker, and the
+write permission, in two banks of 4 ways by 64 sets. The bank is VPN bit 0 and
+the set VPN bits [6:1], so the two pages of a crossing packet lie in different
+banks. A descriptor that fails its format check (reserved bits, length) is not
+looked up and starts no walk. Parked packets wait in a buffer of `PARK_DEPTH`
+entries (8 in this design). A miss sends the (key, VPN) to the page-table walker, and the
 packet waits in the parking buffer until the translation is filled and it is
 replayed. Misses on one (key, VPN) share one walk. A packet that crosses a page
 boundary and misses both pages walks its first page first and the second on its
@@ -117,15 +122,16 @@ answer is one of:
 A translation is installed only when no revocation of its key was accepted while
 its walk was in flight, and its generation is newer (greater, unsigned) than that
 of every revocation of the key that the slice still keeps. The slice keeps the last
-four revocations. The outcome of an answer for the packets that wait on it:
+four revocations. The outcome of an answer for the packets that wait on it is
+given by the first row that applies:
 
 ================================================  ================================
 answer                                            waiting packets
 ================================================  ================================
-translation, installed                            replay
-translation, walk in flight across a revocation   replay, and walk again on a miss
-translation, generation already revoked           fail
 fault, stale or not                               fail
+translation, generation already revoked           fail
+translation, walk in flight across a revocation   replay, and walk again on a miss
+translation                                       installed, then replay
 ================================================  ================================
 
 Every answer closes its group and frees its tag. At every close, whatever the
@@ -345,7 +351,8 @@ names a slice in BIST, is acknowledged and does nothing. A write of `REV_OP` whi
 revocation is in progress is acknowledged when the earlier one has completed and
 the new one has started. Revocation progress is read from `STATUS` [0].
 
-Each slice has four 32-bit counters, which wrap:
+Each slice has four 32-bit counters, which wrap. `rst_n` clears them, and BIST
+keeps them, as it keeps the list of recent revocations:
 
 =======  ===================================
 counter  counts
@@ -446,6 +453,7 @@ Slice handshakes
   low from the start until `bist_start` falls.
 - `busy` is high while any pipeline stage holds a packet or operation, a packet is
   parked, a walk is in flight, a write command or operation response waits,
-  `rev_ack` is high, a revocation is being served or BIST runs. The top keeps
+  `rev_ack` is high, a revocation is being served or BIST runs, and in the cycle
+  of a `ctl_rsp_valid` pulse. The top keeps
   `wake` high during the slice's reset and for every descriptor, operation,
   revocation (until `rev_ack` is low again) and BIST run addressed to it.
