@@ -3,7 +3,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 SIGNOFF := signoff run -j $(THREADS)
 
-.PHONY: all ci test function-slice function-top mutants-slice mutants-top model clean
+.PHONY: pictures all ci test function-slice function-top mutants-slice mutants-top model clean
 
 all: ci
 
@@ -27,6 +27,14 @@ model:
 
 -include flow/Makefile.inc
 -include flow/Makefile.backend.inc
+
+# PICTURES
+# Generated: runs/*_placed.png are drawn from the placed databases by these rules.
+pictures: runs/dpe_slice_placed.png runs/dpe_top_placed.png
+
+runs/dpe_%_placed.png: build/dpe_%/placed.odb scripts/placement_picture.tcl scripts/placement_picture.py
+	PICTURE_DB=$< PICTURE_BOXES=build/dpe_$*/placed_boxes.txt openroad -exit -no_init -threads 1 scripts/placement_picture.tcl
+	python3 scripts/placement_picture.py build/dpe_$*/placed_boxes.txt $@ $(if $(filter top,$*),600,300)
 
 # OWN CHECKS
 # The floorplan check must fail on a slice with a turned SRAM and a port off the
