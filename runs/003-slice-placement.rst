@@ -12,7 +12,7 @@ Runs
 =========  =======================================  ==========  ===========  ===========
 commit     change                                   WNS (ps)    TNS (ps)     utilization
 =========  =======================================  ==========  ===========  ===========
-f83f9a1    first placement, handle table west       -75         not kept     not kept
+none       first placement, handle table west       -75         not kept     not kept
 f83f9a1    handle table beside the write-out pins   -21         -208         52%
 cc11a37    outline resized for `PARK_DEPTH` 8       -5.7        -8.4         53.5%
 =========  =======================================  ==========  ===========  ===========
@@ -43,6 +43,8 @@ compare and the way select into `count_in_command[48]`.
     ok   macro-orientation  5 of 5 face the channel                        pins toward the core centre
     ok   port-edge          641 of 641 on the bottom edge                  all on the bottom edge
     ok   scan-chains        3324 + 3323 of 6647 flops                      2 chains within 2.0%, all flops
+
+The first row was a trial of the stage scripts before their first commit.
 
 Global routing of the placed slice has no overflow, with 28.6% of the routing
 resources used (M3 at 46%). Hold is not repaired at this stage, and the clock is
