@@ -28,6 +28,9 @@ model:
 -include flow/Makefile.inc
 -include flow/Makefile.backend.inc
 
+# The slice's sign-off reads run-time copies of the macro Liberty.
+slice-early: slice-macro-liberty
+
 # PICTURES
 # Generated: runs/*_placed.png are drawn from the placed databases by these rules.
 pictures: runs/dpe_slice_placed.png runs/dpe_top_placed.png
