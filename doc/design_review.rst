@@ -39,23 +39,23 @@ Findings of the first review
      - serious
      - At the fill's write, packets between tag read and parking that missed on
        the same (key, page) are marked to replay.
-     - slice bench `test=fills` (misses one and two cycles behind a fill);
-       pipeline model
+     - slice bench `test=replays` (misses on the page just behind the first,
+       over a sweep of walker delays); pipeline model
    * - DR3
      - At reset `wake` is low and busy is random, so the slice's synchronous reset
        is never clocked, and operations sent to idle slices are never taken.
      - serious
      - `wake` comes from an ungated top flop and is held through reset and the
        reset pipeline and for every operation, revocation and BIST run.
-     - top bench `test=resets`; four-state reset run (issue of the first full
-       pass)
+     - top bench `test=reset_clk` (operations to idle slices after `rst_n`);
+       four-state reset check (`make check-reset`)
    * - DR4
      - A miss is known only at the tag compare, so with one free parking entry two
        descriptors past intake can both miss with nowhere to go.
      - serious
      - Intake takes a new descriptor only while free entries exceed the
        descriptors between the pins and the compare. A replay keeps its entry.
-     - slice bench `test=park_full`; pipeline model deadlock check
+     - slice bench `test=parking`; pipeline model deadlock check
    * - DR5
      - Two back-to-back packets of one handle both check against the old count,
        so a message is overfilled.
@@ -69,7 +69,7 @@ Findings of the first review
      - serious
      - Completion waits until every command that entered the write merge before
        the last acknowledgement has left the host ports.
-     - top bench `test=revoke`
+     - top bench `test=revoke_queued`
    * - DR7
      - A slow walk of key K returns after a revocation of K and a second one of
        another key. The slice compares with the second only and installs K's page.
@@ -77,7 +77,8 @@ Findings of the first review
      - Walks of a revoked key are marked stale, the last four revocations are
        kept for the generation check, tags stay allocated until the answer
        returns and the walker is reset with `rst_n`.
-     - slice bench `test=revoke`; top bench `test=revoke`; message model
+     - slice bench `test=stale`; top bench `test=revoke_slow_walk`; message
+       model
    * - DR8
      - The slice outline was sized without taps, hold buffers and routing growth.
      - serious
@@ -90,7 +91,7 @@ Findings of the first review
      - serious
      - Each bump is given to sign-off as several points under its pad. The split
        is 0.4% in the slice and 2.0% at the top.
-     - sign-off `ir` at both levels (first full pass)
+     - sign-off `ir` at both levels, not run yet
    * - DR10
      - The cell ceiling was read as the size check's bar.
      - minor
@@ -108,7 +109,8 @@ Findings of the first review
        random entry.
      - minor
      - Open bits in flops, cleared by reset. A packet on a closed handle fails.
-     - slice bench `test=handles`; gate simulation from random starts
+     - slice bench `test=handles`; gate simulation from random starts (not
+       run yet)
    * - DR13
      - A register-port write to an entry races a packet's read-modify-write of it.
      - minor
@@ -118,14 +120,15 @@ Findings of the first review
      - BIST done can be read ahead of a fail bit.
      - minor
      - Fail bits cross as held data qualified by the synchronized done.
-     - top bench `test=bist`; BIST run through the TAP with a fault in the last
-       march element (first full pass)
+     - top bench `test=tap` (BIST through the TAP); the run with a fault in
+       the last march element is open
    * - DR15
      - With the gates' test enable on `test_mode`, capture never exercises the
        functional enables.
      - minor
      - Test enable on `scan_en`. BIST runs with `test_mode` and `scan_en` at 0.
-     - scan shift simulation through every chain (first full pass)
+     - scan shift check through both chains of the placed slice
+       (`make check-scan`); the top's chains are not stitched yet
    * - DR16
      - The stripped macro Liberty still states leakage, about 0.13 mW a macro.
      - minor
@@ -152,7 +155,7 @@ Cases of the second reading
      - Every walker answer closes its group. A stale walk replays its packets,
        which walk again on a miss. A revoked generation or a walker fault fails
        them and frees their entries.
-     - slice bench `test=revoke`; message model
+     - slice bench `test=revoke` and `test=stale`; message model
    * - R2
      - A handle read returns a complete count while the last packet's write still
        waits in the write merge, so software reads old data.
@@ -174,14 +177,16 @@ Cases of the second reading
      - serious
      - `rev_ack` is a level. The slice stays busy while it is high, the top keeps
        `wake` high until it falls, and no revocation starts while any is high.
-     - top bench `test=revoke` (two revocations to idle slices)
+     - top bench `test=revoke_twice` (two revocations to idle slices)
    * - R5
      - Two groups of page-crossing packets in the same sets evict each other's
        translations on every round, and none ever leaves.
      - serious
      - The translations of one parked packet, the anchor, are never chosen as
        victims, and the anchor passes on in entry order.
-     - slice bench `test=crossing`; pipeline model
+     - slice bench `test=anchor`; pipeline model. The bench run does not
+       show the livelock without the rule, which the cycle model shows only
+       with one way a bank
    * - R6
      - In shift timing `scan_en` held at 1 hides the functional paths from
        `csr_clk` to `clk`, so their hold is checked in no mode while capture uses
@@ -189,4 +194,4 @@ Cases of the second reading
      - serious
      - The shift constraints leave `scan_en` free, so capture paths between the
        two clocks are timed together with the scan paths.
-     - shift-mode timing at FF (first full pass)
+     - shift-mode timing at FF in the whole sign-off run, not run yet
