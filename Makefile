@@ -3,7 +3,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 SIGNOFF := signoff run -j $(THREADS)
 
-.PHONY: pictures all ci test function-slice function-top mutants-slice mutants-top model clean
+.PHONY: top-early-synth pictures all ci test function-slice function-top mutants-slice mutants-top model clean
 
 all: ci
 
@@ -30,6 +30,11 @@ model:
 
 # The slice's sign-off reads run-time copies of the macro Liberty.
 slice-early: slice-macro-liberty
+
+# CI holds the top's constraints to its limits on the synthesized netlist, since
+# placing the top takes longer than CI's budget.
+top-early-synth: build/dpe_top/synth.v
+	signoff run signoff/dpe_top.toml --early build/dpe_top/synth.v --out build/dpe_top/signoff-early-synth -j $(THREADS)
 
 # PICTURES
 # Generated: runs/*_placed.png are drawn from the placed databases by these rules.

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci/logs
 
 function_steps=(check-reset function-slice function-top mutants-slice mutants-top)
-flow_steps=(slice-place slice-check slice-check-fails check-vt-slice slice-early top-synth top-early)
+flow_steps=(slice-place slice-check slice-check-fails check-vt-slice slice-early top-synth top-early-synth)
 
 run_lane() {
     local lane=$1
