@@ -2,6 +2,8 @@
 SHELL := /bin/bash
 THREADS ?= 4
 SIGNOFF := signoff run -j $(THREADS)
+# Mutants repeat every bench run many times, so they get the larger share of the cores.
+MUTANT_THREADS ?= 8
 
 .PHONY: top-early-synth pictures all ci test function-slice function-top mutants-slice mutants-top model clean
 
@@ -15,10 +17,10 @@ function-top:
 	$(SIGNOFF) signoff/dpe_top.toml --only lock,design,bench --out build/ci/function-top
 
 mutants-slice:
-	$(SIGNOFF) signoff/dpe_slice.toml --only mutants --out build/ci/mutants-slice
+	signoff run -j $(MUTANT_THREADS) signoff/dpe_slice.toml --only mutants --out build/ci/mutants-slice
 
 mutants-top:
-	$(SIGNOFF) signoff/dpe_top.toml --only mutants --out build/ci/mutants-top
+	signoff run -j $(MUTANT_THREADS) signoff/dpe_top.toml --only mutants --out build/ci/mutants-top
 
 # PROTOCOL MODELS
 model:
