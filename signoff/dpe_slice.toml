@@ -32,6 +32,12 @@ name = "bist"
 sdc = ["constraints/dpe_slice.sdc"]
 vars = { MODE = "bist" }
 
+# SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches, where a scan chain changes clock branch or hops over 30 um"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
