@@ -38,6 +38,17 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches, where a scan chain changes clock branch or hops over 30 um"
 
+# PORTS
+[[allow]]
+what = "constant_output"
+names = ["walk_req_tag[3]", "walk_req_tag[4]"]
+reason = "walk tags stay below PARK_DEPTH (8), so the top two bits of the 5-bit tag are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["in_desc[80]", "in_desc[81]", "in_desc[82]", "test_mode"]
+reason = "handle bits [2:0] name the slice, which the top has already decoded, and test_mode has no load because the slice has no reset synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
