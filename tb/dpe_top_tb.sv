@@ -279,6 +279,8 @@ module dpe_top_tb;
     bit accepted;
     bit dropped;
     bit hit;
+    bit ordered;
+    int overtaken_by;
     int writes;
     int life;
     longint accept_cycle;
@@ -335,6 +337,7 @@ module dpe_top_tb;
     end
     p.serial = handle_serial[slice * ENTRIES + entry];
     p.valid_cycle = -1;
+    p.overtaken_by = -1;
     packets.push_back(p);
     port_queue[port].push_back(p.id);
     return p;
@@ -457,8 +460,10 @@ module dpe_top_tb;
           outstanding.push_back(p.id);
           p.hit = p.outcome == PLACE && is_warm(p.slice, p.key, p.vpn) &&
                   (p.segments == 1 || is_warm(p.slice, p.key, p.vpn + 36'd1));
-          if (p.hit)
+          if (p.hit) begin
             order_queue[port][p.slice].push_back(p.id);
+            p.ordered = 1'b1;
+          end
         end
       end
     end
@@ -571,21 +576,29 @@ module dpe_top_tb;
     end
   endfunction
 
-  // Order of hits per port and slice
+  // Order of hits per port and slice. A packet that is overtaken is judged at its own write, because
+  // a miss shows only when its walk request leaves, which can be after the later packet's write.
   function automatic void check_order(input Packet p);
     checks++;
+    if (p.overtaken_by >= 0 && p.writes == 0)
+      fail($sformatf("packet %0d of slice %0d written before packet %0d from the same port", p.overtaken_by,
+                     p.slice, p.id));
+    if (!p.ordered)
+      return;
     while (order_queue[p.port][p.slice].size() != 0) begin
       Packet head;
       head = packets[order_queue[p.port][p.slice][0]];
       if (head.id == p.id)
         break;
-      if (head.writes != head.segments && head.hit && head.outcome == PLACE)
-        fail($sformatf("packet %0d of slice %0d written before packet %0d from the same port", p.id, p.slice,
-                       head.id));
+      if (head.writes != head.segments && head.hit && head.outcome == PLACE && head.overtaken_by < 0)
+        head.overtaken_by = p.id;
+      head.ordered = 1'b0;
       void'(order_queue[p.port][p.slice].pop_front());
     end
-    if (p.writes + 1 == p.segments && order_queue[p.port][p.slice].size() != 0)
+    if (p.writes + 1 == p.segments && order_queue[p.port][p.slice].size() != 0) begin
+      p.ordered = 1'b0;
       void'(order_queue[p.port][p.slice].pop_front());
+    end
   endfunction
 
   function automatic void forget_hits(input int slice, input bit [31:0] key, input bit [35:0] vpn,
@@ -2097,44 +2110,38 @@ module dpe_top_tb;
     expect_idle();
   endtask
 
-  // TWO REVOCATIONS IN A ROW TEST
-  task automatic test_revoke_twice();
-    bit [31:0] first_key;
-    bit [31:0] second_key;
-    int first_gen;
-    int second_gen;
+  // REVOCATIONS IN A ROW TEST
+  task automatic test_revoke_row();
+    bit [31:0] keys [4];
     int walks_before [SLICES];
     open_all(1, 1);
-    first_key = 32'h7E57_0001;
-    second_key = 32'h7E57_0002;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      warm_pages(slice, 1, first_key, WARM_VPN, 32);
-      warm_pages(slice, 1, second_key, WARM_VPN, 32);
-    end
+    keys = '{32'h7E57_0001, 32'h7E57_0002, 32'h7E57_0003, 32'h7E57_0004};
+    for (int slice = 0; slice < SLICES; slice++)
+      foreach (keys[k])
+        warm_pages(slice, 1, keys[k], WARM_VPN, 128);
     drain();
     tick(60);
 
     for (int round = 0; round < 2; round++) begin
-      first_gen = current_gen(first_key);
-      second_gen = current_gen(second_key);
-      register_key(first_key, first_gen + 1);
-      register_key(second_key, second_gen + 1);
-      revoke(first_key, first_gen);
-      revoke(second_key, second_gen);
+      foreach (keys[k]) begin
+        int gen;
+        gen = current_gen(keys[k]);
+        register_key(keys[k], gen + 1);
+        revoke(keys[k], gen);
+      end
       wait_revocation();
 
-      // Both keys dropped everywhere
+      // Every slice dropped every page of every key
       for (int slice = 0; slice < SLICES; slice++) begin
         walks_before[slice] = slice_walks[slice];
-        for (int page = 0; page < 32; page++) begin
-          send_one((slice + page) % PORTS, slice, 1, 1, second_key, WARM_VPN + page, 12'h0C0, 128);
-          send_one((slice + page + 1) % PORTS, slice, 1, 1, first_key, WARM_VPN + page, 12'h0C0, 128);
-        end
+        for (int page = 0; page < 128; page++)
+          foreach (keys[k])
+            send_one((slice + page + k) % PORTS, slice, 1, 1, keys[k], WARM_VPN + page, 12'h0C0, 128);
       end
       drain();
       for (int slice = 0; slice < SLICES; slice++)
-        expect_equal($sformatf("slice %0d walks after two revocations", slice), slice_walks[slice],
-                     walks_before[slice] + 64);
+        expect_equal($sformatf("slice %0d walks after the revocations", slice), slice_walks[slice],
+                     walks_before[slice] + 512);
       tick(60);
     end
 
@@ -2372,13 +2379,17 @@ module dpe_top_tb;
   task automatic test_mixed();
     bit [31:0] keys [4];
 
-    // Every entry open except the last eight of each slice
-    csr_write(REG_LENGTH, OPEN_LENGTH);
+    // Every entry opened, the last eight of each slice closed again. Odd and even seeds use
+    // complementary epochs and lengths, so that each stored bit is seen at 0 and at 1.
+    csr_write(REG_LENGTH, OPEN_LENGTH | (seed % 2 ? 32'h2AAA_AAAA : 32'h1555_5555));
     for (int slice = 0; slice < SLICES; slice++)
-      for (int entry = 0; entry < ENTRIES - 8; entry++) begin
-        csr_write(REG_HANDLE, handle_make(slice, entry, (entry * 5 + slice) % 64));
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        csr_write(REG_HANDLE, handle_make(slice, entry, (seed % 2 ? 63 : 0) ^ ((entry * 5 + slice) % 64)));
         csr_write(REG_HANDLE_OP, HANDLE_OP_OPEN);
       end
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int entry = ENTRIES - 8; entry < ENTRIES; entry++)
+        close_handle(slice, entry);
 
     keys = '{32'h1111_0001, 32'h2222_0002, 32'h3333_0003, 32'h4444_0004};
     host_rate = 75;
@@ -2497,8 +2508,8 @@ module dpe_top_tb;
 
   initial begin
     wait (test_start);
-    if (test_name == "revoke_twice") begin
-      test_revoke_twice();
+    if (test_name == "revoke_row") begin
+      test_revoke_row();
       test_end = 1'b1;
     end
   end
@@ -2530,7 +2541,7 @@ module dpe_top_tb;
   initial begin
     wait (test_start);
     if (!(test_name inside {"workload", "reset_clk", "reset_csr", "reset_tap", "tap", "revoke_queued",
-                            "revoke_slow_walk", "revoke_twice", "handles", "registers", "mixed"})) begin
+                            "revoke_slow_walk", "revoke_row", "handles", "registers", "mixed"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_end = 1'b1;
     end
