@@ -185,7 +185,7 @@ bist    not written     not written       +4.6
 ======  ==============  ================  ================
 
 At SS, some pins exceed the 320 ps slew limit by up to 25 ps (`_60980_/A`). The
-worst setup path runs from `u_xlate_cache.lookup_set1[1]` through 16 cells to
+worst setup path runs from `u_xlate_cache.lookup_set1[1]` through 14 cells to
 `u_addr_split.split_miss` and misses by 40.4 ps, against -4.7 ps at global
 route on the router's estimate. The other failing endpoints were not read, and
 the shorts of the unfinished route load some of the nets.
