@@ -177,7 +177,7 @@ Cases of the second reading
      - serious
      - `rev_ack` is a level. The slice stays busy while it is high, the top keeps
        `wake` high until it falls, and no revocation starts while any is high.
-     - top bench `test=revoke_twice` (two revocations to idle slices)
+     - top bench `test=revoke_row` (revocations in a row to idle slices)
    * - R5
      - Two groups of page-crossing packets in the same sets evict each other's
        translations on every round, and none ever leaves.
