@@ -14,6 +14,7 @@ f83f9a1   slice      placement                    -21       -208       --       
 cc11a37   slice      placement                    -5.7      -8.4       --         0         --     53.5% (12,422 of 23,219 um2)          003
 4e74b18   slice      clock tree                   +3.8      0          +18.7      --        --     56%                                   004
 f25e180   slice      global route                 +5.1      0          +12.3      0         --     --                                    004
+2638827   slice      detailed route, two passes   -40.4     not read   +4.6       0         3,201  13,078 um2 of cells at the tree       004
 55ffa2a   top        placement                    -89.7     -14,720    --         0         --     36,164 cells at synthesis             005
 5d1af80   top        placement                    -41.1     -3,140     --         --        --     --                                    005
 ========  =========  ===========================  ========  =========  =========  ========  =====  ====================================  ======
