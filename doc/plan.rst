@@ -107,13 +107,13 @@ buffer, so the root gate is open before the descriptor reaches the slice.
 Clocks, resets and modes
 ------------------------
 
-==========  =======  ==========  ========  ====================================
-clock       port     functional  shift     notes
-==========  =======  ==========  ========  ====================================
-`clk`       `clk`    909 ps      10 ns     core, both levels
-`csr_clk`   `csr_clk` 4 ns       10 ns     register port, asynchronous to `clk`
-`tck`       `tck`    20 ns       20 ns     TAP, asynchronous, never scanned
-==========  =======  ==========  ========  ====================================
+==========  =========  ==========  ========  ====================================
+clock       port       functional  shift     notes
+==========  =========  ==========  ========  ====================================
+`clk`       `clk`      909 ps      10 ns     core, both levels
+`csr_clk`   `csr_clk`  4 ns        10 ns     register port, asynchronous to `clk`
+`tck`       `tck`      20 ns       20 ns     TAP, asynchronous, never scanned
+==========  =========  ==========  ========  ====================================
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock in every mode.
 Derates are 5% early and late on cells and nets and 10% on the macros, which have
@@ -143,11 +143,11 @@ Test
 - Scan. Full scan with 16 chains. Each slice has two chains of equal length, and
   chain k is one top segment followed by chain k mod 2 of slice k/2. A lockup latch
   (DLLx1) sits where a chain leaves one clock branch for another and on any hop over
-  30 um. Chains are stitched by location after global placement. The slice has 6,647
-scan flops at `PARK_DEPTH` 8, so its chains hold 3,324 and 3,323. The top has
-about 13,600 flops in `clk` and `csr_clk`, so each of its 16 segments holds about
-850, and every chain is about 4,175 flops long. The TAP and the
-  reset synchronizers are not scanned, and no chain ends on a synchronizer's first
+  30 um. Chains are stitched by location after global placement. The slice has
+  6,647 scan flops at `PARK_DEPTH` 8, so its chains hold 3,324 and 3,323. The top
+  has about 13,600 flops in `clk` and `csr_clk`, so each of its 16 segments holds
+  about 850, and every chain is about 4,175 flops long. The TAP and the reset
+  synchronizers are not scanned, and no chain ends on a synchronizer's first
   stage.
 - BIST. Each slice tests its five macros in parallel with a March C- in 1,283
   cycles. The TAP starts it through the segment register and reads done and the
