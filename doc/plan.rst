@@ -198,8 +198,8 @@ ports                                                    budget      modes
 `desc*`                                                  350 ps      func, bist
 `host*`                                                  480 ps      func, bist
 `walk*`                                                  450 ps      func, bist
-`csr_req`, `csr_we`, `csr_addr`, `csr_wdata`, `csr_ack`,  1.6 ns      func, bist
-`csr_rdata`
+`csr_req`, `csr_we`, `csr_addr`, `csr_wdata`             1.6 ns      func, bist
+`csr_ack`, `csr_rdata`                                   1.6 ns      func, bist
 `tms`, `tdi`, `tdo`                                      8 ns        every mode
 =======================================================  ==========  ============
 
