@@ -166,12 +166,15 @@ tool:
             note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
 
 The run had not ended when this record was written, so it gives no verdict.
-The checks for routing, drc, timing, power, ir and the function group (bench,
-coverage, mutants, gatesim, equiv, rtl) were still running. Structure failed
+Beyond the lines above, equiv, parasitics and corners passed, slack failed on
+setup at SS in func and bist (-40.4 ps, 60 of 14,433 endpoints, and -8.8 ps on
+8 outputs), and electrical failed on 26 pins over the 320 ps slew limit at SS
+in every mode. Routing, drc, power, ir, clocks and the function group (bench,
+coverage, mutants, gatesim, rtl) were still running. Structure failed
 on two tied tag bits and four unread inputs, which are now listed under
 `[[allow]]` with their reasons. A run of that check alone then passed (7 of 7).
-LVS failed on 181 shorts, which come from the unfinished detailed route and
-stand in `signoff/pending`.
+LVS failed on 181 shorts, which come from the unfinished detailed route. Each
+failing item has its row in `signoff/pending`.
 
 The timing sessions of the run had written their worst paths by then, with
 parasitics extracted from the routed layout:
