@@ -44,6 +44,13 @@ registers load whenever their port holds a descriptor, which keeps the arbitrati
 off their enable. Placed WNS went to -41.1 ps and TNS to -3,140 ps. The top bench
 still gives 1967 host writes per 1000 cycles and a hit latency of 9 cycles.
 
+Utilization
+-----------
+
+On the placed top at commit 5d1af80 the core is 241,156 um2, of which the eight
+slices take 191,275 um2 and 53,470 placed cells 8,002 um2, so cells and macros
+fill 82.6% of the core and the cells 16.0% of the area left between the slices.
+
 Not done
 --------
 

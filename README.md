@@ -26,6 +26,7 @@ sign-off run has a verdict yet (see Status).
 | slice WNS at SS, placed | within about -45 ps | -5.7 ps | cc11a37, runs/003 |
 | slice WNS at SS, first route (extracted) | 0 | -40.4 ps | 2638827, runs/004 |
 | top WNS at SS, placed | near the slice's | -41.1 ps | 5d1af80, runs/005 |
+| top utilization, placed | (no target) | 82.6% with the slices, 16.0% in the spine | 5d1af80, runs/005 |
 | hit accepts per 1000 cycles (slice) | at least 1000 | 1000 | slice testbench `test=hits`, 5d1af80 |
 | hit latency (top) | at most 11 cycles | 9 | top testbench `test=workload`, 5d1af80 |
 | host writes per 1000 cycles (top) | at least 1960 | 1967 | top testbench `test=workload`, 5d1af80 |
