@@ -15,6 +15,7 @@ commit     change                                   WNS (ps)    TNS (ps)     uti
 none       first placement, handle table west       -75         not kept     not kept
 f83f9a1    handle table beside the write-out pins   -21         -208         52%
 cc11a37    outline resized for `PARK_DEPTH` 8       -5.7        -8.4         53.5%
+cde8f99    macro pins moved onto the M4 tracks      -0.2        -0.6         53.5%
 =========  =======================================  ==========  ===========  ===========
 
 Handle table
@@ -45,6 +46,10 @@ compare and the way select into `count_in_command[48]`.
     ok   scan-chains        3324 + 3323 of 6647 flops                      2 chains within 2.0%, all flops
 
 The first row was a trial of the stage scripts before their first commit.
+
+The last row moves every macro down by less than one M4 pitch right after macro
+placement, so that its pins sit on the routing tracks. Off track, the first
+detailed route stopped with DRT-0255 (runs/004).
 
 Global routing of the placed slice has no overflow, with 28.6% of the routing
 resources used (M3 at 46%). Hold is not repaired at this stage, and the clock is

@@ -23,7 +23,7 @@ sign-off run has a verdict yet (see Status).
 | top cells at synthesis | 15,000 planned, bar 45,000 | 36,215 | 5d1af80, runs/005 |
 | slice utilization, placed | 54% | 53.5% | cc11a37, runs/003 |
 | slice outline | 1.5:1 | 126.3 x 189.4 um | cc11a37, runs/003 |
-| slice WNS at SS, placed | within about -45 ps | -5.7 ps | cc11a37, runs/003 |
+| slice WNS at SS, placed | within about -45 ps | -0.2 ps | cde8f99, runs/003 |
 | slice WNS at SS, first route (extracted) | 0 | -40.4 ps | 2638827, runs/004 |
 | top WNS at SS, placed | near the slice's | -41.1 ps | 5d1af80, runs/005 |
 | top utilization, placed | (no target) | 82.6% with the slices, 16.0% in the spine | 5d1af80, runs/005 |
