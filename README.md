@@ -57,8 +57,10 @@ Open, with the reason:
   it: the slice has 40,805 cells against 27,000 at the smallest parking depth
   (runs/001), and the top 36,215 against 15,000, mostly the 16-deep column
   queues that the host-write throughput needs. Both lie within the size bars.
-- The top's mutants were last below the bar (23 of 30 caught). The top testbench
-  was being extended when this was written; see `tb/pending`.
+- The top's mutants are below the bar: 25 of 30 caught against 26 (commit
+  cde8f99). The survivors need tests that raise `test_mode`, that hold one
+  slice's `rev_ack` back, and that reach a cache fill select bit and a slice's
+  `ctl_ready`. The row stands in `signoff/pending`.
 - The top has no scan flops or chains yet, and no clock tree, routing or GDS.
 - The slice's first detailed route was stopped after two passes with 3,201
   violations, so its routing, DRC and LVS fail (`signoff/pending`), and setup
