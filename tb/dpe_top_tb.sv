@@ -2145,6 +2145,19 @@ module dpe_top_tb;
       tick(60);
     end
 
+    // Four keys on 128 consecutive pages fill each way of each set of the two 64-set, 4-way banks
+    // exactly once, so a fill never has to evict and every page must now hit.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      walks_before[slice] = slice_walks[slice];
+      for (int page = 0; page < 128; page++)
+        foreach (keys[k])
+          send_one((slice + page + k + 1) % PORTS, slice, 1, 1, keys[k], WARM_VPN + page, 12'h200, 64);
+    end
+    drain();
+    for (int slice = 0; slice < SLICES; slice++)
+      expect_equal($sformatf("slice %0d walks with every way filled once", slice), slice_walks[slice],
+                   walks_before[slice]);
+
     check_packets();
     check_all_counters();
     expect_idle();
