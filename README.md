@@ -42,8 +42,8 @@ Done and checked:
 - The Murphi models pass (`make model`); each fix they check was also seen to
   fail with the fix switched off.
 - The RTL of both levels is complete at full size. Both testbenches pass every
-  run (`signoff run --only lock,design,bench`), and the slice's mutants pass the
-  bars (28 of 30 caught in the last full run).
+  run (`signoff run --only lock,design,bench`), and the mutants of both levels
+  pass the bars (slice in the CI trial at cde8f99, top at e6b5545).
 - The slice is placed within its floorplan targets and meets timing at
   placement. The top is placed with the slice's views at -41.1 ps.
 - The early sign-off runs pass on the placed slice and on the top's synthesized
@@ -57,10 +57,12 @@ Open, with the reason:
   it: the slice has 40,805 cells against 27,000 at the smallest parking depth
   (runs/001), and the top 36,215 against 15,000, mostly the 16-deep column
   queues that the host-write throughput needs. Both lie within the size bars.
-- The top's mutants are below the bar: 25 of 30 caught against 26 (commit
-  cde8f99). The survivors need tests that raise `test_mode`, that hold one
-  slice's `rev_ack` back, and that reach a cache fill select bit and a slice's
-  `ctl_ready`. The row stands in `signoff/pending`.
+- The top's mutants pass the bars only just: 26 of 30 and 17 of 20 caught
+  (commit e6b5545). The survivors still need better tests: `test_mode` on the
+  reset synchronizers (the testbench never raises it), one slice's `rev_ack`
+  stuck high in the revocation control, a slice's `ctl_ready` stuck high, and
+  three control mutants (a fill duplicate check, a kept-revocation reset value,
+  the crossbar's round-robin reset value).
 - The top has no scan flops or chains yet, and no clock tree, routing or GDS.
 - The slice's first detailed route was stopped after two passes with 3,201
   violations, so its routing, DRC and LVS fail (`signoff/pending`), and setup
