@@ -2348,6 +2348,13 @@ module dpe_top_tb;
     end
     send_one(3, 6, 1, 1, key, WARM_VPN, 12'h000, 0);
     send_one(3, 6, 1, 1, key, WARM_VPN, 12'h000, 4097);
+
+    // Format failures start no walk, even on pages that are not cached
+    begin
+      Packet p;
+      p = send(0, 6, 1, 1, key, fresh_page(), 12'h000, 64, 16'h0100);
+    end
+    send_one(1, 6, 1, 1, key, fresh_page(), 12'h000, 0);
     send_one(0, 6, 50, 1, key, WARM_VPN, 12'h000, 64);
     send_one(1, 6, 1, 2, key, WARM_VPN, 12'h000, 64);
     drain();
@@ -2367,7 +2374,7 @@ module dpe_top_tb;
     send_one(1, 6, 1, 1, key, 36'h3_FFFF_FFFF, 12'hF00, 512);
     drain();
     expect_equal("slice 6 packets placed", slice_placed[6], 11);
-    expect_equal("slice 6 packets accepted", slice_accepted[6], 20);
+    expect_equal("slice 6 packets accepted", slice_accepted[6], 22);
     expect_equal("slice 6 walks", slice_walks[6], 9);
     check_counters(6, 9);
     for (int slice = 0; slice < SLICES; slice++)
