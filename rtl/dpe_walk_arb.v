@@ -129,9 +129,11 @@ always @(posedge clk)
         rsp_valid_q <= rsp_take ? (8'd1 << walk_rsp_tag[7:5]) : 8'd0;
     end
 
+// The answer's fields load every cycle, without an enable: the slices read
+// them only in the cycle that rsp_valid_q names, so the walk_rsp_valid input
+// reaches eight flops and no clock gate's enable.
 always @(posedge clk)
-    if (rsp_take)
-        rsp_q <= {walk_rsp_tag[4:0], walk_rsp_ok, walk_rsp_ppn, walk_rsp_write, walk_rsp_gen};
+    rsp_q <= {walk_rsp_tag[4:0], walk_rsp_ok, walk_rsp_ppn, walk_rsp_write, walk_rsp_gen};
 
 assign slice_rsp_valid = rsp_valid_q;
 assign slice_rsp_tag   = rsp_q[62:58];
