@@ -1,4 +1,9 @@
-read_db $::env(DPE_BUILD)/eco.odb
+# DPE_FINISH_FROM names the last post-route repair round (eco, eco2).
+set from eco
+if {[info exists ::env(DPE_FINISH_FROM)]} {
+    set from $::env(DPE_FINISH_FROM)
+}
+read_db $::env(DPE_BUILD)/$from.odb
 
 # SUPPLY
 global_connect

@@ -1,0 +1,81 @@
+source flow/scripts/common.tcl
+
+# THRESHOLD-VOLTAGE ECO
+# A round that changes no wire: combinational cells on paths with less than
+# DPE_VT_ECO_MARGIN (ps) of setup slack at SS become their SLVT twins. The
+# ASAP7 flavours share one footprint and one set of pin shapes, so the routed
+# wires stay as they are and the SPEF of the input still holds. It follows the
+# post-route repair, whose second round could not run: with the incremental
+# router started, repair_timing stops on the first round's guides (RSZ-0074),
+# and without it a pin swap crashes the router's callback.
+set from $::env(DPE_VT_ECO_FROM)
+set to $::env(DPE_VT_ECO_TO)
+set margin $::env(DPE_VT_ECO_MARGIN)
+
+read_db $::env(DPE_BUILD)/$from.odb
+read_libraries
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(DPE_BUILD)/$from.spef
+read_spef -corner fast $::env(DPE_BUILD)/$from.spef
+
+set block [ord::get_db_block]
+puts "before: setup [sta::worst_slack -max] ps, hold [sta::worst_slack -min] ps"
+
+proc slvt_twin {master} {
+    set name [$master getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name - stem]} {
+        return ""
+    }
+    return [[ord::get_db] findMaster ${stem}SL]
+}
+
+set swapped 0
+for {set round 1} {$round <= 10} {incr round} {
+    set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $margin]
+    set candidates [dict create]
+    foreach end $ends {
+        foreach point [get_property $end points] {
+            set inst [[get_property $point pin] instance]
+            if {$inst eq "NULL" || $inst eq ""} continue
+            set db_inst [sta::sta_to_db_inst $inst]
+            if {$db_inst eq "NULL"} continue
+            set master [$db_inst getMaster]
+            if {[$master isSequential] || [$master isBlock]} continue
+            set twin [slvt_twin $master]
+            if {$twin eq "" || $twin eq "NULL"} continue
+            dict set candidates [$db_inst getName] [list $db_inst $twin]
+        }
+    }
+    if {[dict size $candidates] == 0} break
+    dict for {name item} $candidates {
+        lassign $item db_inst twin
+        $db_inst swapMaster $twin
+        incr swapped
+    }
+    puts "round $round: [llength $ends] endpoints under $margin ps, [dict size $candidates] cells to SLVT,\
+        setup now [sta::worst_slack -max] ps"
+}
+puts "$swapped cells swapped to SLVT"
+
+# Hold is read in both modes: a faster cell may shorten a hold path.
+puts "after: setup [sta::worst_slack -max] ps, hold [sta::worst_slack -min] ps (func)"
+unset_case_analysis [get_ports scan_en]
+set ::env(MODE) shift
+read_constraints
+set_propagated_clock [all_clocks]
+puts "after: hold [sta::worst_slack -min] ps (shift)"
+if {[sta::worst_slack -min] < 0} {
+    error "the swaps broke hold in shift"
+}
+set ::env(MODE) func
+read_constraints
+set_propagated_clock [all_clocks]
+if {[sta::worst_slack -min] < 0} {
+    error "the swaps broke hold in func"
+}
+
+check_placement -verbose
+write_db $::env(DPE_BUILD)/$to.odb
