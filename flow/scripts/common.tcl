@@ -149,3 +149,15 @@ proc ports_matching {groups} {
     }
     return $ordered
 }
+
+# Arguments of detailed_placement. DPE_DPL_DISPLACEMENT (um, x and y) lets the
+# legalizer move a cell further than its default 500 sites and 100 rows: at
+# the top, only the spine and one channel have rows, and a repeater that
+# repair_design drops over the middle of a slice lies up to 95 um from the
+# nearest row.
+proc placement_reach {} {
+    if {[info exists ::env(DPE_DPL_DISPLACEMENT)]} {
+        return [list -max_displacement $::env(DPE_DPL_DISPLACEMENT)]
+    }
+    return {}
+}

@@ -110,7 +110,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # LEGALIZATION
-detailed_placement
+detailed_placement {*}[placement_reach]
 optimize_mirroring
 check_placement -verbose
 

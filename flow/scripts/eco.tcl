@@ -79,7 +79,7 @@ set_propagated_clock [all_clocks]
 # LEGALIZATION
 # Neighbours may move to make room for resized cells. Their nets are routed
 # again with the others whose pins moved.
-detailed_placement
+detailed_placement {*}[placement_reach]
 check_placement -verbose
 filler_placement $::env(FILL_CELLS)
 global_connect

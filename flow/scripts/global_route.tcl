@@ -24,14 +24,14 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}[placement_reach]
 global_route -end_incremental -congestion_report_file $::env(DPE_BUILD)/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 15
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}[placement_reach]
 global_route -end_incremental -congestion_report_file $::env(DPE_BUILD)/congestion_repair_timing.rpt
 check_placement -verbose
 

@@ -60,6 +60,64 @@ for {set round 1} {$round <= 10} {incr round} {
 }
 puts "$swapped cells swapped to SLVT"
 
+# CLOCK SLEW
+# A clock driver whose sinks see more than DPE_VT_ECO_CLOCK_SLEW (ps) at SS
+# becomes its SLVT twin. Sign-off holds clock slew to 60 ps at TT; the
+# register file's two clock pins load one leaf with 50 fF, where sign-off read
+# 73 ps at TT and this session reads 104.5 ps at SS, so 78 ps at SS stands for
+# 55 ps at TT on such a net.
+proc worst_slew {pin} {
+    set worst 0
+    foreach transition {rise fall} {
+        set slew [get_property $pin slew_max_$transition]
+        if {$slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+set clock_swaps 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set worst 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin eq ""} {
+            error "the timer has no pin [$iterm getName]"
+        }
+        set slew [worst_slew $pin]
+        if {$slew > $worst} {
+            set worst $slew
+        }
+    }
+    if {$driver eq "" || $worst <= $::env(DPE_VT_ECO_CLOCK_SLEW)} continue
+    set twin [slvt_twin [$driver getMaster]]
+    if {$twin eq "" || $twin eq "NULL"} {
+        puts "clock net [$net getName]: [format %.1f $worst] ps at SS, its driver [$driver getName] has no SLVT twin"
+        continue
+    }
+    $driver swapMaster $twin
+    incr clock_swaps
+    set after 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin eq ""} continue
+        set slew [worst_slew $pin]
+        if {$slew > $after} {
+            set after $slew
+        }
+    }
+    puts [format "clock net %s: %.1f ps at SS, %.1f ps after its driver %s went to SLVT" \
+        [$net getName] $worst $after [$driver getName]]
+}
+puts "$clock_swaps clock drivers swapped to SLVT"
+
 # Hold is read in both modes: a faster cell may shorten a hold path.
 puts "after: setup [sta::worst_slack -max] ps, hold [sta::worst_slack -min] ps (func)"
 unset_case_analysis [get_ports scan_en]
