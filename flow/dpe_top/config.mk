@@ -36,6 +36,8 @@ export DIE_AREA = 0 0 541.836 453.276
 export CORE_AREA = 2.16 2.16 539.676 451.116
 export DPE_CHANNEL = 10.836
 export DPE_SLICE_PIN_LAYER = M5
+# The channel (0 to 2, west to east) that keeps its rows: the walker's.
+export DPE_OPEN_CHANNEL = 1
 
 # PINS
 export DPE_PIN_LAYER_SIDE = M4
@@ -47,6 +49,11 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+# Boxes (um) for the logic of the host write outputs at the east end of the
+# spine and of the walker answer inputs below the walker's channel
+# (top_port_logic.tcl).
+export DPE_HOST_REGION_WIDTH = 100
+export DPE_WALK_REGION_SIZE = 40 30
 
 # SCAN
 # The TAP (its tdo register too), its BIST segments, the synchronizers on tck
@@ -60,6 +67,10 @@ export DPE_SCAN_NOT_LAST = *stage1*
 export DPE_SCAN_SLICE_CHAINS = build/dpe_slice/scan_chains.txt
 # clk and csr_clk pulse in shift, tck does not.
 export DPE_SCAN_CLOCKS = clk csr_clk
+
+# LEGALIZATION
+# A repeater over a slice may lie up to 95 um from the nearest row (common.tcl).
+export DPE_DPL_DISPLACEMENT = 150 100
 
 # PLACEMENT REPAIR
 export DPE_REPAIR_PASSES = 2

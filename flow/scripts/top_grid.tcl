@@ -7,6 +7,65 @@ set block [ord::get_db_block]
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
     -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
 
+# CHANNELS WITHOUT ROWS
+# Only the channel between columns 1 and 2, which carries the walker and
+# register buses, keeps its rows. In the others the placer and repair_design
+# put buffers of long nets that cross the slices, and the global router then
+# had to join them on the slices' blocked layers (runs/008): their rows and
+# taps are removed, so every top cell lies in the spine or that channel.
+set slice_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dpe_slice"} {
+        set box [$inst getBBox]
+        lappend slice_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# The channel (0 to 2, west to east) that holds the point x y, or -1 for a
+# point that lies in no channel (in the spine).
+proc channel_of {x y} {
+    set beside 0
+    set west 0
+    foreach slice $::slice_boxes {
+        lassign $slice x0 y0 x1 y1
+        if {$y > $y0 && $y < $y1} {
+            set beside 1
+            if {$x1 <= $x} {
+                incr west
+            }
+        }
+    }
+    if {!$beside} {
+        return -1
+    }
+    return [expr {$west - 1}]
+}
+
+proc closed_channel {box} {
+    set channel [channel_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    return [expr {$channel >= 0 && $channel != $::env(DPE_OPEN_CHANNEL)}]
+}
+
+set taps_removed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(TAP_CELL_NAME)} continue
+    if {[closed_channel [$inst getBBox]]} {
+        odb::dbInst_destroy $inst
+        incr taps_removed
+    }
+}
+set rows_removed 0
+foreach row [$block getRows] {
+    if {[closed_channel [$row getBBox]]} {
+        odb::dbRow_destroy $row
+        incr rows_removed
+    }
+}
+if {$rows_removed == 0} {
+    error "no channel row was removed"
+}
+puts "$rows_removed channel rows and $taps_removed taps removed"
+
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -1,5 +1,8 @@
 read_db $::env(DPE_BUILD)/6_global.odb
 
+# Port logic next to its ports first, so that the chains follow its places.
+source flow/scripts/top_port_logic.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,0 +1,108 @@
+# PORT LOGIC OF THE TOP
+# Sourced by top_stitch.tcl on the globally placed top. The logic between two
+# groups of ports and their first registers is moved next to those ports,
+# spread over a box, and the repair stage legalizes it with the rest. Tried
+# first as placement regions: the global placer diverged on them (GPL-0304),
+# and regions made after it left 416 of the column queues' registers without a
+# legal place (DPL-0036), while legalizing with a wider reach had not ended
+# after ten minutes.
+#
+# - host*_cmd come from a 2:1 mux after the host write
+#   buffers (u_write_merge.g_host[*]). Placed by the timer alone, that logic
+#   stood about 200 um from the east edge, and the outputs missed their
+#   480 ps budget by up to 106 ps after the tree, through four repeaters of
+#   wire (runs/006). The buffers' inputs from the columns are register to
+#   register paths with the whole period.
+# - walk_rsp_* are captured by the walker answer registers. The valid flops
+#   stood at their slices, and walk_rsp_valid missed its 450 ps budget by up
+#   to 149 ps; their outputs to the slices have the whole period.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set slice_height [expr {[[[ord::get_db] findMaster dpe_slice] getHeight] / $dbu}]
+set slice_width [expr {[[[ord::get_db] findMaster dpe_slice] getWidth] / $dbu}]
+set spine_bottom [expr {[$core yMin] / $dbu + $slice_height}]
+set spine_top [expr {[$core yMax] / $dbu - $slice_height}]
+set channel_centre [expr {[$core xMin] / $dbu + 2 * $slice_width + 1.5 * $::env(DPE_CHANNEL)}]
+
+# The cells from a port to its first registers, both included: forward from
+# an input, backward from an output.
+proc port_cone {port_pattern} {
+    set block [ord::get_db_block]
+    set cone [dict create]
+    set front {}
+    foreach bterm [$block getBTerms] {
+        if {![string match $port_pattern [string map {\\ {}} [$bterm getName]]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        lappend front [list $net [$bterm getIoType]]
+    }
+    if {![llength $front]} {
+        error "no port matches $port_pattern"
+    }
+    while {[llength $front]} {
+        set next {}
+        foreach item $front {
+            lassign $item net direction
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [dict exists $cone [$inst getName]]} continue
+                if {$direction eq "INPUT" && ![$iterm isInputSignal]} continue
+                if {$direction eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+                dict set cone [$inst getName] $inst
+                if {[$master isSequential]} continue
+                foreach other [$inst getITerms] {
+                    if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL"} continue
+                    if {$direction eq "INPUT" && [$other isOutputSignal]} {
+                        lappend next [list [$other getNet] INPUT]
+                    }
+                    if {$direction eq "OUTPUT" && [$other isInputSignal]} {
+                        lappend next [list [$other getNet] OUTPUT]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict values $cone]
+}
+
+# move_cone NAME {x0 y0 x1 y1} (um) PORT_PATTERN...: the cones of the ports
+# go into the box, spread over it where they stood outside it.
+proc move_cone {name box args} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    set members [dict create]
+    foreach pattern $args {
+        foreach inst [port_cone $pattern] {
+            dict set members [$inst getName] $inst
+        }
+    }
+    set index 0
+    foreach inst [dict values $members] {
+        set master [$inst getMaster]
+        lassign [$inst getLocation] x y
+        set width [expr {$x1 - $x0 - [$master getWidth]}]
+        set height [expr {$y1 - $y0 - [$master getHeight]}]
+        if {$x < $x0 || $x > $x0 + $width} {
+            set x [expr {$x0 + ($index * 1733) % $width}]
+        }
+        if {$y < $y0 || $y > $y0 + $height} {
+            set y [expr {$y0 + ($index * 2917) % $height}]
+        }
+        $inst setLocation $x $y
+        incr index
+    }
+    puts [format "%s: %d instances in (%.1f %.1f) to (%.1f %.1f)" $name [dict size $members] {*}$box]
+}
+
+set width $::env(DPE_HOST_REGION_WIDTH)
+move_cone host_ports [list [expr {[$core xMax] / $dbu - $width}] $spine_bottom [expr {[$core xMax] / $dbu}] $spine_top] \
+    host0_cmd* host1_cmd*
+
+lassign $::env(DPE_WALK_REGION_SIZE) width height
+move_cone walk_answer [list [expr {$channel_centre - $width / 2}] [expr {$spine_top - $height}] \
+    [expr {$channel_centre + $width / 2}] $spine_top] \
+    walk_rsp_*
