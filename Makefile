@@ -10,11 +10,12 @@ MUTANT_THREADS ?= 8
 all: ci
 
 # FUNCTION
+# Lock, design, bench and, since RTL freeze, line and branch coverage.
 function-slice:
-	$(SIGNOFF) signoff/dpe_slice.toml --only lock,design,bench --out build/ci/function-slice
+	$(SIGNOFF) signoff/dpe_slice.toml --only lock,design,bench,coverage --out build/ci/function-slice
 
 function-top:
-	$(SIGNOFF) signoff/dpe_top.toml --only lock,design,bench --out build/ci/function-top
+	$(SIGNOFF) signoff/dpe_top.toml --only lock,design,bench,coverage --out build/ci/function-top
 
 mutants-slice:
 	signoff run -j $(MUTANT_THREADS) signoff/dpe_slice.toml --only mutants --out build/ci/mutants-slice
