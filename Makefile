@@ -37,7 +37,7 @@ slice-early: slice-macro-liberty
 # CI holds the top's constraints to its limits on the synthesized netlist, since
 # placing the top takes longer than CI's budget.
 top-early-synth: build/dpe_top/synth.v
-	signoff run signoff/dpe_top.toml --early build/dpe_top/synth.v --out build/dpe_top/signoff-early-synth -j $(THREADS)
+	signoff run signoff/dpe_top.toml -D slice_views=build/dpe_slice/views --early build/dpe_top/synth.v --out build/dpe_top/signoff-early-synth -j $(THREADS)
 
 # PICTURES
 # Generated: runs/*_placed.png are drawn from the placed databases by these rules.

@@ -1,6 +1,12 @@
 include = "signoff/dpe_top.limits.toml"
 design = "design.json"
 
+# The slice's views: those of the routed slice for the whole run, and those of
+# the placed slice (-D slice_views=build/dpe_slice/views) for the early runs,
+# which start before the slice is routed.
+[vars]
+slice_views = "build/dpe_slice/final_views"
+
 [files]
 synth = "build/dpe_top/synth.v"
 odb = "build/dpe_top/final.odb"
@@ -8,9 +14,11 @@ gds = "build/dpe_top/final.gds"
 
 [[macro]]
 name = "dpe_slice"
-lef = "build/dpe_slice/views/dpe_slice.lef"
+# The slice's whole run lies in its own build folder.
+lef = "$slice_views/dpe_slice.lef"
 gds = "build/dpe_slice/final.gds"
-lib = { slow = "build/dpe_slice/views/dpe_slice_slow.lib", fast = "build/dpe_slice/views/dpe_slice_fast.lib", typical = "build/dpe_slice/views/dpe_slice_typical.lib" }
+lib = { slow = "$slice_views/dpe_slice_slow.lib", fast = "$slice_views/dpe_slice_fast.lib", typical = "$slice_views/dpe_slice_typical.lib" }
+report = "build/dpe_slice/signoff/report.json"
 
 [[macro]]
 name = "fakeram7_64x256"
