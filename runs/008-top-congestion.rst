@@ -54,3 +54,56 @@ Changes
   (GPL-0304, at its first iteration), so they are created after it.
 - The RTL change of be919e1 takes the walker answer's clock gate out of the
   `walk_rsp_valid` path.
+
+Second placement, tree and global route
+---------------------------------------
+
+With those changes (commits be919e1 and 6afefaf) the top placed at -75.1 ps
+with TNS -172 ps, three endpoints failing after two repair passes (was -73.3 ps
+and -5,596 ps). `runs/dpe_top_placed.png` shows the side channels empty.
+
+After the clock tree and its repair the top stood at -160.2 ps (TNS
+-10,472 ps), hold +7.4 ps at FF. The tree's latency ran from 442 ps
+(`walk_req_vpn[29]`, near the clock pin at the foot of the walker's channel)
+to 953 ps. The worst paths, each a class that the RTL or the floorplan must
+change:
+
+.. code-block:: text
+
+    -160.15  walk_req_ready (input)            -> _56131__clone3/ENA (clock gate of the walker request register)
+    -151.58  host0_ready (input)               -> u_write_merge.g_host[0].read_pointer
+    -147.39  u_walk_arb.hold_valid[7]          -> walk_req_key[30] (round-robin pick and 8:1 mux across the spine)
+    -119.69  host1_ready (input)               -> u_write_merge.g_host[1].room_q
+
+In each of them the capturing register or gate is clocked early against the
+launch or against the 922 ps from which the port budget counts: the request
+registers at 737 to 744 ps, the clock gate's clone at 668 ps, `read_pointer`
+at 832 ps. The spread of the tree (442 to 953 ps) costs 90 to 254 ps on these
+paths, more than any logic on them. Besides, `walk_req_ready` reaches the
+enable of the walker request register's clock gate (out_load), the same
+pattern as the answer path before be919e1, and the arbiter picks among eight
+holding registers that stand at their slices, up to 270 um away, in the same
+cycle as its 8:1 mux.
+
+- `top_port_logic.tcl` spreads the moved cells over their box by index, so a
+  cell and its neighbours in the cone may land far apart: the host ready path
+  ran through three repeaters of wire to `read_pointer`. Moving the cone as one
+  block, keeping its shape, is the fix.
+
+Global routing of that tree was again in its overflow passes after four of
+them, and was stopped. The same scratch measurement on the tree's database:
+
+.. code-block:: text
+
+    Layer    Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2        1616246   534745     33.09%      11 /  0 /  15275
+    M4        1554924   595291     38.28%      12 /  1 /  51687
+    M6         974480   364815     37.44%       5 /  0 /   2644
+    Total     8611788  2180078     25.32%      30 / 14 /  73344
+
+The overflow no longer sits deep inside the slices. It fills a band about
+12 um tall inside the south row of slices, right below the spine (y 179.5 to
+191 um, over the whole width), and about 2 um inside the north row: the spine's
+horizontal layers lack that much capacity along most of its length, and the
+router spills onto the slices' blocked layers. The plan's 70 um spine, sized
+from about 1,300 long nets, is too short for the wiring that the top has.

@@ -3,6 +3,9 @@ Runs
 
 One row for each run that decided something. Timing is at SS for setup and at FF
 for hold, with OCV derates and uncertainty; placement rows use an ideal clock.
+Sign-off rows give sign-off's own figures, and their DRC column counts the
+deck's judged markers (drc ran on 50 of the slice's 247 windows). The overflow
+of a global route is that of its first pass, from the router's report.
 Records of the runs are the numbered files beside this table.
 
 =======  =====  ===========================  ========  ========  =========  ========  =====  ====================================  ======
@@ -26,4 +29,11 @@ eedcee4  top    placement with scan          -131.2    -44,810   --         --  
 bdf41cc  top    placement, two repairs       -66.2     -3,168    --         --        --     --                                    006
 bdf41cc  top    clock tree, gates cloned     -145.3    -7,379    +8.9       --        --     100 gates, 601 clones                 006
 2e80de0  top    clock tree, columns on M5    -250.4    -18,542   +6.5       --        --     placed at -73.3 ps                    006
+2e80de0  top    global route, trial only      --        --        --         102,287   --     one pass, congestion report read      008
+6e33d71  slice  post-route SLVT round         +3.8      0         +6.0       --        2      157 cells to SLVT, no wire changed    009
+6e33d71  slice  whole sign-off               +3.0      0         +5.9       --        0      SIGNOFF FAIL, pending rows stale      009
+4150b1a  slice  whole sign-off               +3.2      0         +5.9       --        0      SIGNOFF OPEN: routing, ir, clocks     009
+6afefaf  top    placement, side channels     -75.1     -172      --         --        --     36,381 cells at synthesis             008
+6afefaf  top    clock tree                   -160.2    -10,472   +7.4       --        --     latency 442 to 953 ps                 008
+6afefaf  top    global route, stopped        --        --        --         73,344    --     first pass; spine short of tracks     008
 =======  =====  ===========================  ========  ========  =========  ========  =====  ====================================  ======

@@ -10,37 +10,42 @@ full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 
 ![routed slice](runs/dpe_slice_routed.png)
 
-The design is not signed off, and the RTL is not frozen. The slice is routed to
-completion with a post-route repair, and its whole sign-off run was started on
-that layout; the checks that had finished are below, and their misses stand in
-`signoff/pending`. The top has its scan chains and a clock
-tree, but is not routed yet, because its timing after the tree is not close
-enough to start detailed routing (see Status).
+The design is not signed off, and the RTL is not frozen. The slice is routed,
+repaired after routing and through a whole sign-off run, which ended SIGNOFF OPEN:
+25 checks pass, and three (routing, IR drop and clock slew) fail only on the rows
+of `signoff/pending`, each with its cause. The top has its scan chains and a
+clock tree, but is not routed: its global route does not converge, because the
+spine between the slice rows is short of horizontal tracks, and its timing after
+the tree needs RTL changes on the walker and host ports (see Status).
 
 ## Targets and results
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | slice cells at synthesis | 27,000 planned, bar 81,000 | 40,805 at `PARK_DEPTH` 8 | 75f46e7, runs/001 and 003 |
-| top cells at synthesis | 15,000 planned, bar 45,000 | 36,215 | 5d1af80, runs/005 |
+| top cells at synthesis | 15,000 planned, bar 45,000 | 36,381 | be919e1, runs/008 |
 | slice utilization, placed | 54% | 53.5% | cc11a37, runs/003 |
 | slice outline | 1.5:1 | 126.3 x 189.4 um | cc11a37, runs/003 |
 | slice WNS at SS, placed | within about -45 ps | -0.2 ps | 61892ea, runs/007 |
 | slice WNS at SS, routed (extracted) | 0 | -22.8 ps before the post-route repair | 61892ea, runs/007 |
-| slice WNS at SS, routed and repaired (sign-off, extracted) | 0 | -2.2 ps at 1 of 14,433 endpoints (func, bist) | f57697a, runs/007 |
-| slice hold at FF, every mode (sign-off) | 0 or more | met | f57697a, runs/007 |
-| slice routing faults left by the router | 0 | 2 (M4 spacing at the data banks) | f57697a, runs/007 |
-| slice LVS, equivalence, slew and capacitance (sign-off) | clean | pass | f57697a, runs/007 |
-| top WNS at SS, placed with scan | near the slice's | -73.3 ps | 2e80de0, runs/006 |
-| top WNS at SS after the clock tree | 0 | -243 ps (walk response into clock gate enables) | 2e80de0, runs/006 |
+| slice WNS at SS, routed and repaired (sign-off, extracted) | 0 | +3.2 ps, every mode (157 cells to SLVT after the post-route repair) | 4150b1a, runs/009 |
+| slice hold at FF, every mode (sign-off) | 0 or more | +5.9 ps | 4150b1a, runs/009 |
+| slice whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 pass, routing, ir and clocks open | 4150b1a, runs/009 |
+| slice IR drop (sign-off, static) | at most 0.4% | 0.61% at the pin edge (open) | 4150b1a, runs/009 |
+| slice clock slew at TT (sign-off) | at most 60 ps | 67.1 ps on one leaf, 8 of 6,649 pins (open) | 4150b1a, runs/009 |
+| slice routing faults (sign-off routing) | 0 | 2 (M4 spacing where stacked banks abut; open) | 4150b1a, runs/009 |
+| slice DRC, LVS, equivalence, slew and capacitance, gate simulation (sign-off) | clean | pass (DRC on 50 of 247 windows) | 4150b1a, runs/009 |
+| top WNS at SS, placed with scan | near the slice's | -75.1 ps, TNS -172 ps | 6afefaf, runs/008 |
+| top WNS at SS after the clock tree | 0 | -160.2 ps (walker and host ports) | 6afefaf, runs/008 |
+| top global route | no overflow | 73,344 at the first pass, stopped | 6afefaf, runs/008 |
 | top channels | at most 12 um | 10.836 um | 2e80de0, runs/006 |
 | hit accepts per 1000 cycles (slice) | at least 1000 | 1000 | slice testbench `test=hits`, 0264688 |
-| hit latency (top) | at most 11 cycles | 9 | top testbench `test=workload`, 15ba11c |
-| host writes per 1000 cycles (top) | at least 1960 | 1967 | top testbench `test=workload`, 15ba11c |
-| mutants caught (slice) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 0264688 |
-| mutants caught (top) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 15ba11c |
-| line and branch coverage (slice) | 90% each | 100%, 100% | 0264688 |
-| line and branch coverage (top) | 90% each | 100%, 99.8% | 15ba11c |
+| hit latency (top) | at most 11 cycles | 9 | top testbench `test=workload`, be919e1 |
+| host writes per 1000 cycles (top) | at least 1960 | 1967 | top testbench `test=workload`, be919e1 |
+| mutants caught (slice) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 0264688, again in the whole run at 4150b1a |
+| mutants caught (top) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | be919e1 |
+| line and branch coverage (slice) | 90% each | 100%, 100% | 4150b1a (whole run) |
+| line and branch coverage (top) | 90% each | 100%, 99.8% | be919e1 |
 | SLVT share | at most 32% | 12.2% slice, 12.9% top | 0c19025, runs/002 |
 | scan chains (slice) | within 2% | 3,324 and 3,323 flops | cc11a37, runs/003 |
 | scan chains (top, 16) | within 2%, at most 16 | 4,166 to 4,167 flops, 500 lockup latches | eedcee4, runs/006 |
@@ -57,15 +62,23 @@ Done and checked:
 - The RTL of both levels is complete at full size. Both testbenches pass every
   run, mutants pass the bars at both levels and coverage is above 90% at both
   levels (figures above).
-- The slice is placed within its floorplan targets, routed with no violation left
-  to the router (two M4 spacing faults were routed again in the post-route
-  repair), and has its GDS and final views.
+- The slice is placed within its floorplan targets, routed, repaired after
+  routing in two rounds (the second swaps 157 cells to SLVT and changes no
+  wire), and has its GDS and final views. Its whole sign-off run ended SIGNOFF
+  OPEN (runs/009): lock, placement, grid, size, structure, design, lvs, macros,
+  crossings, equiv, bench, coverage, parasitics, electrical, corners, slack,
+  power, exceptions, constrained, sdc, gatesim, drc (50 of 247 windows),
+  mutants, rtl and goals pass; routing, ir and clocks fail only on their rows
+  in `signoff/pending`. Its figures are recorded in `runs/signoff.csv`
+  (written by `signoff run --record`).
 - The top has 16 scan chains through the slices with lockup latches, a chain
   list for hand-off (`make chains`), a chain check that fails on damaged lists,
   and a scan shift simulation through all 16 chains on the placed netlists.
-- The own checks pass: four-state reset (RTL, synthesized netlists and the
-  routed slice's netlist), scan shift through both slice chains (routed slice's
-  netlist) and the 16 top chains (placed netlists), SLVT share, the BIST run
+- CI runs line and branch coverage of both levels with the bench.
+- The own checks pass: four-state reset (RTL, synthesized netlists, and the
+  final slice netlist with the top's synthesized one), scan shift through both
+  slice chains (final slice netlist, 3,324 and 3,323 flops) and the 16 top
+  chains (placed netlists), SLVT share, the BIST run
   through the TAP with a fault that only the last march element reads
   (synthesized and placed netlists), idle power (synthesized netlists, 11.6% of
   full load, an estimate without clock trees or parasitics). The BIST workload
@@ -75,26 +88,36 @@ Done and checked:
 
 Open, with the reason:
 
-- The slice's whole sign-off run (commit f57697a's layout) had not ended when
-  this was written, so it has no verdict. Of its checks, lock, placement, size,
-  structure, design, grid, lvs, equiv, crossings, electrical, parasitics and
-  corners passed, and slack failed only on setup, by 2.2 ps at one endpoint in
-  func and bist, which a second post-route repair round should close (rows in
-  `signoff/pending`). The function group (bench, gate simulation, coverage,
-  mutants), routing, drc, power, ir and clocks were still running. The router
-  left two M4 spacing faults at the data banks' pins, which drc is expected to
-  report.
-- The top's clock tree balances its registers against the slices' internal
-  latency, so the top's registers sit up to 963 ps after the clock pin, and the
-  spread between them (from 429 ps) costs the port paths. After the tree the
-  top misses setup by up to 243 ps, mostly where the walker's response input
-  drives clock gate enables and the slices' response registers, and at the host
-  command outputs (runs/006). The fixes need RTL changes (register the walker
-  response before it fans out, drive the host outputs from flops), so the top was
-  not routed and the RTL is not frozen.
+- Slice, open on sign-off (rows in `signoff/pending`, runs/009): the IR drop
+  is 0.61% against 0.4% at an input buffer on the pin edge (cause not traced;
+  the likely one is the thin rails between M5 straps 5.4 um apart); one clock
+  leaf that also drives the register file's two clock pins (50 fF) has 67.1 ps
+  of slew at TT against 60; and the tag banks abut the data banks, so a tag
+  bank's `rd_out[0]` pin lies 48 nm from the data bank's M4 obstruction (two
+  spacing faults that the routing check reads and the DRC deck, which draws
+  black boxes as their pins, does not). All three need a new slice pass from the
+  floorplan, which this session did not run.
+- Top, not routed (runs/008). Global routing does not converge: with the side
+  channels cleared of rows (they had drawn repeaters whose wires crossed the
+  slices on blocked layers), the first pass still has 73,344 units of
+  overflow, now a band about 12 um deep inside the south slices and 2 um inside
+  the north ones, along the spine: the plan's 70 um spine lacks horizontal
+  tracks. After the tree the top misses setup by 160 ps on three classes of
+  path, `walk_req_ready` into the walker request register's clock gate enable,
+  the walker arbiter's pick and 8:1 mux into the request registers, and the
+  host ready inputs into the host buffers' pointers. In each, the capturing
+  register or gate is clocked 90 to 254 ps before the 922 ps from which the
+  launch or the port budget counts: the tree leaves the top's registers between
+  442 and 953 ps. Balancing the tree comes first (the tree builder ignores pin
+  latencies, so it needs a stage of its own after the tree); taking the
+  request register's clock gate off the ready input is an RTL change. Its
+  whole sign-off run has therefore not been started, and the RTL is not frozen.
+- RTL changes this session: the walker answer fields load every cycle without
+  an enable (be919e1), which took `walk_rsp_valid` off a clock gate's enable
+  (-250 ps after the tree in runs/006).
 - Cell counts are above the plan's estimates, and no setting was used to hide
   it: the slice has 40,805 cells against 27,000 at the smallest parking depth
-  (runs/001), and the top 36,215 against 15,000, mostly the 16-deep column
+  (runs/001), and the top 36,381 against 15,000, mostly the 16-deep column
   queues that the host-write throughput needs. A top without its 100 synthesis
   clock gates has 65,648 cells, above the bar, so the gates stay.
 - Mutant survivors at the top with no test that the specification supports:
@@ -103,18 +126,22 @@ Open, with the reason:
   operation caught by BIST is left open by the specification), the fill
   duplicate check in one slice (no sequence reaches it while misses to one page
   share a walk) and the crossbar's first grant after reset (not specified).
-- Not run yet: the whole sign-off of the top and `make signoff`, flat timing
-  on the final netlists with SPEF (the script has run only on the synthesized
-  netlists with ideal clocks, where it failed hold by 15.2 ps at FF from the
-  input `walk_rsp_gen[0]`), the BIST run and the scan shift on the final top
-  netlist, idle power and the BIST drop on the routed top, and RTL freeze with
-  coverage in CI.
+- Not run yet: the whole sign-off of the top and `make signoff` (the top is
+  not routed), flat timing on the final netlists with SPEF (the script has run
+  only on the synthesized netlists with ideal clocks, where it failed hold by
+  15.2 ps at FF from the input `walk_rsp_gen[0]`), the BIST run and the scan
+  shift on the final top netlist, idle power and the BIST drop on the routed
+  top, and RTL freeze. The slice's drc read 50 of its 247 windows, the draw
+  that sign-off makes; other draws (`--seed`) were not run.
 - Known weaknesses: the host-write figure (1967 per 1000 cycles against 1960)
   depends on traffic being spread over both halves of the slices, because each
   host port serves fixed columns. The slice bench's `anchor` run does not show
   the livelock that the anchor rule prevents, which only the cycle model shows.
   The BIST check's default Verilator build replaces the kit's flop and latch
   primitives with two-valued models, so it simulates no unknown values.
+  `flow/scripts/top_port_logic.tcl` spreads the cells it moves over their box by
+  index, so cells of one cone may land apart (the host ready path ran through
+  three repeaters to `read_pointer`); it should move the cone as one block.
 
 ## Building and testing
 
