@@ -107,3 +107,36 @@ The overflow no longer sits deep inside the slices. It fills a band about
 horizontal layers lack that much capacity along most of its length, and the
 router spills onto the slices' blocked layers. The plan's 70 um spine, sized
 from about 1,300 long nets, is too short for the wiring that the top has.
+
+Trials on the spine
+-------------------
+
+Three trials, each judged by the same one-pass measurement on the placed top
+(no clock tree), with the configuration of d2677a7 changed only as named. None
+was kept, and the committed floorplan is the 70.2 um spine.
+
+=====================================================  ================  ===========
+trial                                                  placed WNS (ps)   overflow
+=====================================================  ================  ===========
+70.2 um spine (d2677a7)                                -75.1             80,511
+100.44 um spine (die 541.836 x 483.516 um)             -140.6            48,735
+100.44 um spine, no rows in the walker's channel       -200.1            48,510
+within 20 um of the spine
+the last, with the south row moved 0.27 um up in a     --                42,355
+scratch session (its pin edge off the router's grid
+lines)
+=====================================================  ================  ===========
+
+With the taller spine the spine itself has little overflow (1,630 units), but
+the band inside the south row of slices stays: 33,189 units of horizontal
+overflow at y 175 to 195 um, on the nets that every slice receives
+(`test_mode`, `ctl_*`, `rev_*`, the walker answer), whose trunks the router
+lays inside the south slices, level with and below their pins. The north row,
+whose pins face the same spine, has almost none. The router's cells are
+0.57 um tall from y = 0 and the south row's pin edge (191.538 um) lies 18 nm
+above one of their lines, so the cells that hold those pins are wholly
+blocked; moving the row off that line removed only an eighth of the overflow.
+`global_route -grid_origin` was accepted and changed nothing in the report.
+The cause of the band is therefore not found; the next step is to read the
+router's guides of one such net (`ctl_length[11]`) and see why its trunk runs
+inside the slices rather than in the free spine just above.
