@@ -106,7 +106,8 @@ The overflow no longer sits deep inside the slices. It fills a band about
 191 um, over the whole width), and about 2 um inside the north row: the spine's
 horizontal layers lack that much capacity along most of its length, and the
 router spills onto the slices' blocked layers. The plan's 70 um spine, sized
-from about 1,300 long nets, is too short for the wiring that the top has.
+from about 1,300 long nets, looked too short for the wiring that the top has;
+the trials below show that it is not the only cause.
 
 Trials on the spine
 -------------------

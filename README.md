@@ -14,9 +14,10 @@ The design is not signed off, and the RTL is not frozen. The slice is routed,
 repaired after routing and through a whole sign-off run, which ended SIGNOFF OPEN:
 25 checks pass, and three (routing, IR drop and clock slew) fail only on the rows
 of `signoff/pending`, each with its cause. The top has its scan chains and a
-clock tree, but is not routed: its global route does not converge, because the
-spine between the slice rows is short of horizontal tracks, and its timing after
-the tree needs RTL changes on the walker and host ports (see Status).
+clock tree, but is not routed: its global route does not converge (overflow
+along the spine, most of it inside the south row of slices, whose cause is not
+found yet), and its timing after the tree misses by 160 ps on the walker and
+host ports, mostly through the tree's spread (see Status).
 
 ## Targets and results
 
@@ -100,9 +101,13 @@ Open, with the reason:
 - Top, not routed (runs/008). Global routing does not converge: with the side
   channels cleared of rows (they had drawn repeaters whose wires crossed the
   slices on blocked layers), the first pass still has 73,344 units of
-  overflow, now a band about 12 um deep inside the south slices and 2 um inside
-  the north ones, along the spine: the plan's 70 um spine lacks horizontal
-  tracks. After the tree the top misses setup by 160 ps on three classes of
+  overflow, most of it in a band about 12 um deep inside the south slices,
+  along the spine. A 100 um spine, tried at placement, cut the overflow from
+  80,511 to 48,735 units but left that band, on the nets that every slice
+  receives, while the north row has almost none; its cause is not found, so the
+  floorplan keeps the plan's 70 um spine for now. Next is to read the router's
+  guides of one such net.
+- Top timing after the tree misses setup by 160 ps on three classes of
   path, `walk_req_ready` into the walker request register's clock gate enable,
   the walker arbiter's pick and 8:1 mux into the request registers, and the
   host ready inputs into the host buffers' pointers. In each, the capturing
@@ -110,8 +115,9 @@ Open, with the reason:
   launch or the port budget counts: the tree leaves the top's registers between
   442 and 953 ps. Balancing the tree comes first (the tree builder ignores pin
   latencies, so it needs a stage of its own after the tree); taking the
-  request register's clock gate off the ready input is an RTL change. Its
-  whole sign-off run has therefore not been started, and the RTL is not frozen.
+  request register's clock gate off the ready input is an RTL change. The
+  top's whole sign-off run has therefore not been started, and the RTL is not
+  frozen.
 - RTL changes this session: the walker answer fields load every cycle without
   an enable (be919e1), which took `walk_rsp_valid` off a clock gate's enable
   (-250 ps after the tree in runs/006).
