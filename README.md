@@ -159,8 +159,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs, in two lanes side by side, the lock, design and bench checks and the
-mutants of both levels with the four-state reset check, and the slice's flow
+It runs, in two lanes side by side, the lock, design, bench and coverage checks
+and the mutants of both levels with the four-state reset check, and the slice's flow
 through placement with its floorplan check (and that check failing on a damaged
 slice), the SLVT share, the early sign-off runs of both levels and the top's
 synthesis. It closes with a line `N passed, N failed`.
