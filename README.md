@@ -82,7 +82,9 @@ Done and checked:
   chains (placed netlists), SLVT share, the BIST run
   through the TAP with a fault that only the last march element reads
   (synthesized and placed netlists), idle power (synthesized netlists, 11.6% of
-  full load, an estimate without clock trees or parasitics). The BIST workload
+  full load, an estimate without clock trees or parasitics). The top's checks
+  among these ran on netlists from before this session's RTL change (be919e1)
+  and were not run again on the new ones. The BIST workload
   draws less than traffic (159.9 against 168.6 mW on the synthesized netlists),
   so traffic sets the IR limit. Each of these checks was seen to fail on a
   damaged input.
