@@ -138,6 +138,13 @@ whose pins face the same spine, has almost none. The router's cells are
 above one of their lines, so the cells that hold those pins are wholly
 blocked; moving the row off that line removed only an eighth of the overflow.
 `global_route -grid_origin` was accepted and changed nothing in the report.
-The cause of the band is therefore not found; the next step is to read the
-router's guides of one such net (`ctl_length[11]`) and see why its trunk runs
-inside the slices rather than in the free spine just above.
+The cause of the band is therefore not found. The router's guides of two
+nets in the band (`net2404` and `net2284` in the 70.2 um trial, repeater
+outputs that reach the south slices) leave each pin's cell sideways or
+downwards on M3 and M5 and run their trunks on M4 at y = 180 and 185 um,
+inside slices 4 and 5, from x = 35 to 310 um; no guide climbs from a pin's
+cell into the spine. In that trial the pin's cell (y 190.95 to 191.52 um) is
+wholly blocked, so it has no free way up; but the scratch trial that moved the
+row and gave those cells a free upper part kept most of the band, so that is
+not the whole answer either. The next step is the router's capacity at the
+south pin cells, layer by layer, against the north ones.
