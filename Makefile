@@ -10,7 +10,7 @@ MUTANT_THREADS ?= 8
 all: ci
 
 # FUNCTION
-# Lock, design, bench and, since RTL freeze, line and branch coverage.
+# Lock, design, bench, and line and branch coverage.
 function-slice:
 	$(SIGNOFF) signoff/dpe_slice.toml --only lock,design,bench,coverage --out build/ci/function-slice
 

@@ -119,7 +119,7 @@ was kept, and the committed floorplan is the 70.2 um spine.
 =====================================================  ================  ===========
 trial                                                  placed WNS (ps)   overflow
 =====================================================  ================  ===========
-70.2 um spine (d2677a7)                                -75.1             80,511
+70.2 um spine (6afefaf)                                -75.1             80,511
 100.44 um spine (die 541.836 x 483.516 um)             -140.6            48,735
 100.44 um spine, no rows in the walker's channel       -200.1            48,510
 within 20 um of the spine

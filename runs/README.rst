@@ -35,5 +35,8 @@ bdf41cc  top    clock tree, gates cloned     -145.3    -7,379    +8.9       --  
 4150b1a  slice  whole sign-off               +3.2      0         +5.9       --        0      SIGNOFF OPEN: routing, ir, clocks     009
 6afefaf  top    placement, side channels     -75.1     -172      --         --        --     36,381 cells at synthesis             008
 6afefaf  top    clock tree                   -160.2    -10,472   +7.4       --        --     latency 442 to 953 ps                 008
-6afefaf  top    global route, stopped        --        --        --         73,344    --     first pass; spine short of tracks     008
+6afefaf  top    global route, stopped        --        --        --         73,344    --     band inside the south slices          008
+6afefaf  top    placed top, one-pass route   --        --        --         80,511    --     70 um spine, for the trials below     008
+d2677a7  top    trial: 100 um spine          -140.6    -759      --         48,735    --     not kept                              008
+d2677a7  top    trial: channel keep-out      -200.1    -484      --         48,510    --     not kept                              008
 =======  =====  ===========================  ========  ========  =========  ========  =====  ====================================  ======

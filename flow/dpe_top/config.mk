@@ -52,8 +52,8 @@ export PLACE_DENSITY = 0.55
 # Boxes (um) for the logic of the host write outputs at the east end of the
 # spine and of the walker answer inputs below the walker's channel
 # (top_port_logic.tcl).
-export DPE_HOST_REGION_WIDTH = 100
-export DPE_WALK_REGION_SIZE = 40 30
+export DPE_HOST_BOX_WIDTH = 100
+export DPE_WALK_BOX_SIZE = 40 30
 
 # SCAN
 # The TAP (its tdo register too), its BIST segments, the synchronizers on tck

@@ -1,23 +1,9 @@
 source flow/scripts/common.tcl
 
-# ROUNDS
-# A round reads a routed stage and its extracted SPEF and writes the next
-# (DPE_ECO_FROM, DPE_ECO_TO; routed to eco by default). DPE_ECO_SETUP_MARGIN
-# (ps) covers the step from the round's own estimate of its new wires to their
-# extraction. A second round from eco stopped on the first round's guides
-# (RSZ-0074): vt_eco.tcl follows instead.
-set from routed
-set to eco
-set setup_margin 3
-if {[info exists ::env(DPE_ECO_FROM)]} {
-    set from $::env(DPE_ECO_FROM)
-    set to $::env(DPE_ECO_TO)
-}
-if {[info exists ::env(DPE_ECO_SETUP_MARGIN)]} {
-    set setup_margin $::env(DPE_ECO_SETUP_MARGIN)
-}
-set drc_report [dict get {routed route_drc.rpt eco eco_drc.rpt} $from]
-read_db $::env(DPE_BUILD)/$from.odb
+# POST-ROUTE REPAIR, routed.odb to eco.odb. A second round of it, from
+# eco.odb, stopped on the first round's guides (RSZ-0074); vt_eco.tcl follows
+# it instead (runs/009).
+read_db $::env(DPE_BUILD)/routed.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints
@@ -28,9 +14,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # PARASITICS
-# The SPEF of the round's input serves both corners.
-read_spef -corner slow $::env(DPE_BUILD)/$from.spef
-read_spef -corner fast $::env(DPE_BUILD)/$from.spef
+# The SPEF of the routed layout serves both corners.
+read_spef -corner slow $::env(DPE_BUILD)/routed.spef
+read_spef -corner fast $::env(DPE_BUILD)/routed.spef
 
 # Pins and places of every net and cell before the repair, so that only the
 # nets that the repair touches lose their wiring.
@@ -63,7 +49,7 @@ global_route -start_incremental
 # Slew and capacitance first, then setup at SS and hold at FF in the
 # functional mode, and hold again in shift, where scan_en is free.
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -setup -repair_tns 100 -setup_margin 3
 repair_timing -hold -hold_margin 6
 
 unset_case_analysis [get_ports scan_en]
@@ -98,7 +84,7 @@ foreach net [$block getNets] {
 puts "$touched nets changed by the repair"
 
 # Nets that the detailed router left with violations are routed again too.
-set report [open $::env(DPE_BUILD)/$drc_report]
+set report [open $::env(DPE_BUILD)/route_drc.rpt]
 set violating {}
 foreach line [split [read $report] \n] {
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
@@ -112,7 +98,7 @@ foreach name [dict keys $violating] {
         set net [$block findNet [string map {\\ {}} $name]]
     }
     if {$net eq "NULL"} {
-        error "$drc_report names $name, which is not in the database"
+        error "route_drc.rpt names $name, which is not in the database"
     }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -120,8 +106,8 @@ foreach name [dict keys $violating] {
 }
 puts "[dict size $violating] nets with routing violations routed again"
 
-global_route -end_incremental -congestion_report_file $::env(DPE_BUILD)/congestion_$to.rpt
+global_route -end_incremental -congestion_report_file $::env(DPE_BUILD)/congestion_eco.rpt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(DPE_BUILD)/${to}_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $::env(DPE_BUILD)/eco_drc.rpt -verbose 1
 
-write_db $::env(DPE_BUILD)/$to.odb
+write_db $::env(DPE_BUILD)/eco.odb

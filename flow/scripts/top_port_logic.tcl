@@ -98,11 +98,11 @@ proc move_cone {name box args} {
     puts [format "%s: %d instances in (%.1f %.1f) to (%.1f %.1f)" $name [dict size $members] {*}$box]
 }
 
-set width $::env(DPE_HOST_REGION_WIDTH)
+set width $::env(DPE_HOST_BOX_WIDTH)
 move_cone host_ports [list [expr {[$core xMax] / $dbu - $width}] $spine_bottom [expr {[$core xMax] / $dbu}] $spine_top] \
     host0_cmd* host1_cmd*
 
-lassign $::env(DPE_WALK_REGION_SIZE) width height
+lassign $::env(DPE_WALK_BOX_SIZE) width height
 move_cone walk_answer [list [expr {$channel_centre - $width / 2}] [expr {$spine_top - $height}] \
     [expr {$channel_centre + $width / 2}] $spine_top] \
     walk_rsp_*

@@ -66,12 +66,20 @@ puts "$swapped cells swapped to SLVT"
 # register file's two clock pins load one leaf with 50 fF, where sign-off read
 # 73 ps at TT and this session reads 104.5 ps at SS, so 78 ps at SS stands for
 # 55 ps at TT on such a net.
-proc worst_slew {pin} {
+# The largest slew, rise or fall, at SS at the sinks of a clock net.
+proc sink_slew {net} {
     set worst 0
-    foreach transition {rise fall} {
-        set slew [get_property $pin slew_max_$transition]
-        if {$slew > $worst} {
-            set worst $slew
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin eq ""} {
+            error "the timer has no pin [$iterm getName]"
+        }
+        foreach transition {rise fall} {
+            set slew [get_property $pin slew_max_$transition]
+            if {$slew > $worst} {
+                set worst $slew
+            }
         }
     }
     return $worst
@@ -80,22 +88,14 @@ set clock_swaps 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
-    set worst 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
-            continue
-        }
-        set pin [get_pins -quiet [$iterm getName]]
-        if {$pin eq ""} {
-            error "the timer has no pin [$iterm getName]"
-        }
-        set slew [worst_slew $pin]
-        if {$slew > $worst} {
-            set worst $slew
         }
     }
-    if {$driver eq "" || $worst <= $::env(DPE_VT_ECO_CLOCK_SLEW)} continue
+    if {$driver eq ""} continue
+    set worst [sink_slew $net]
+    if {$worst <= $::env(DPE_VT_ECO_CLOCK_SLEW)} continue
     set twin [slvt_twin [$driver getMaster]]
     if {$twin eq "" || $twin eq "NULL"} {
         puts "clock net [$net getName]: [format %.1f $worst] ps at SS, its driver [$driver getName] has no SLVT twin"
@@ -103,18 +103,8 @@ foreach net [$block getNets] {
     }
     $driver swapMaster $twin
     incr clock_swaps
-    set after 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set pin [get_pins -quiet [$iterm getName]]
-        if {$pin eq ""} continue
-        set slew [worst_slew $pin]
-        if {$slew > $after} {
-            set after $slew
-        }
-    }
     puts [format "clock net %s: %.1f ps at SS, %.1f ps after its driver %s went to SLVT" \
-        [$net getName] $worst $after [$driver getName]]
+        [$net getName] $worst [sink_slew $net] [$driver getName]]
 }
 puts "$clock_swaps clock drivers swapped to SLVT"
 
