@@ -29,11 +29,14 @@ export DPE_CLOCK_GATE_MIN = 8
 
 # FLOORPLAN
 # Two rows of four slices (126.252 x 189.378 um) with 10.836 um channels, a
-# 70.2 um spine between the rows and a 2.16 um margin to the core. The
+# 100.44 um spine between the rows and a 2.16 um margin to the core. The
 # channel is the 10.8 um of the plan rounded up so that each column starts on
-# an M5 track.
-export DIE_AREA = 0 0 541.836 453.276
-export CORE_AREA = 2.16 2.16 539.676 451.116
+# an M5 track. The plan's 70 um spine, sized for about 1,300 long nets, left
+# the global route 18,000 units of overflow in the spine itself once the pin
+# buffers had moved the broadcast trunks into it, and 100.44 um left 1,600
+# (runs/010).
+export DIE_AREA = 0 0 541.836 483.516
+export CORE_AREA = 2.16 2.16 539.676 481.356
 export DPE_CHANNEL = 10.836
 export DPE_SLICE_PIN_LAYER = M5
 # The channel (0 to 2, west to east) that keeps its rows: the walker's.
@@ -54,6 +57,14 @@ export PLACE_DENSITY = 0.55
 # (top_port_logic.tcl).
 export DPE_HOST_BOX_WIDTH = 100
 export DPE_WALK_BOX_SIZE = 40 30
+
+# PIN BUFFERS
+# A buffer in the spine at each slice input pin whose net has other loads,
+# the nets taking turns over 24 rows from 1.08 um off the slice edge
+# (top_pin_buffers.tcl).
+export DPE_PIN_BUFFER = BUFx2_ASAP7_75t_L
+export DPE_PIN_BUFFER_ROWS = 24
+export DPE_PIN_BUFFER_GAP = 1.08
 
 # SCAN
 # The TAP (its tdo register too), its BIST segments, the synchronizers on tck
@@ -83,3 +94,7 @@ export DPE_CTS_FROM = gates
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The first pass routes the top with its setup misses, so that sign-off finds
+# every class of fault. They need the walker arbiter's RTL and the tree
+# changed, not the router (runs/008, runs/010).
+export DPE_ROUTE_SETUP_FLOOR = -250

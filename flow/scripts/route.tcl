@@ -1,11 +1,16 @@
 source flow/scripts/common.tcl
 
 # Detailed routing starts only from a global route whose timing is nearly met:
-# setup within 25 ps and hold within 5 ps at the worst corner.
+# setup within DPE_ROUTE_SETUP_FLOOR (25 ps unless a level sets it) and hold
+# within 5 ps at the worst corner.
 set slack [open $::env(DPE_BUILD)/global_route_slack.txt]
 lassign [gets $slack] - setup - hold
 close $slack
-if {$setup < -25 || $hold < -5} {
+set setup_floor -25
+if {[info exists ::env(DPE_ROUTE_SETUP_FLOOR)]} {
+    set setup_floor $::env(DPE_ROUTE_SETUP_FLOOR)
+}
+if {$setup < $setup_floor || $hold < -5} {
     error "global route misses timing (setup $setup ps, hold $hold ps); not starting detailed route"
 }
 

@@ -13,6 +13,10 @@
 #   480 ps budget by up to 106 ps after the tree, through four repeaters of
 #   wire (runs/006). The buffers' inputs from the columns are register to
 #   register paths with the whole period.
+# - host*_ready reach the host buffers' read pointers and room flags, which
+#   the timer had placed up to 150 um from the east edge: host0_ready missed
+#   its 480 ps budget by 152 ps after the tree, through four repeaters of wire
+#   (runs/008).
 # - walk_rsp_* are captured by the walker answer registers. The valid flops
 #   stood at their slices, and walk_rsp_valid missed its 450 ps budget by up
 #   to 149 ps; their outputs to the slices have the whole period.
@@ -100,7 +104,7 @@ proc move_cone {name box args} {
 
 set width $::env(DPE_HOST_BOX_WIDTH)
 move_cone host_ports [list [expr {[$core xMax] / $dbu - $width}] $spine_bottom [expr {[$core xMax] / $dbu}] $spine_top] \
-    host0_cmd* host1_cmd*
+    host0_cmd* host1_cmd* host0_ready host1_ready
 
 lassign $::env(DPE_WALK_BOX_SIZE) width height
 move_cone walk_answer [list [expr {$channel_centre - $width / 2}] [expr {$spine_top - $height}] \

@@ -2,6 +2,7 @@ read_db $::env(DPE_BUILD)/6_global.odb
 
 # Port logic next to its ports first, so that the chains follow its places.
 source flow/scripts/top_port_logic.tcl
+source flow/scripts/top_pin_buffers.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
