@@ -39,4 +39,7 @@ bdf41cc  top    clock tree, gates cloned     -145.3    -7,379    +8.9       --  
 6afefaf  top    placed top, one-pass route   --        --        --         80,511    --     70 um spine, for the trials below     008
 d2677a7  top    trial: 100 um spine          -140.6    -759      --         48,735    --     not kept                              008
 d2677a7  top    trial: channel keep-out      -200.1    -484      --         48,510    --     not kept                              008
+49874f1  top    trial: pin buffers, 70.2 um   --        --        --         33,264    --     1,310 buffers, scratch session        010
+49874f1  top    trial: pin buffers, 100.44    --        --        --         8,031     --     1,201 buffers, scratch session        010
+49874f1  top    placement, pin buffers        -20.95    -133.6    --         3,219     --     1,322 pin buffers, 100.44 um spine    010
 =======  =====  ===========================  ========  ========  =========  ========  =====  ====================================  ======
