@@ -52,7 +52,7 @@ always @(posedge clk)
     else
         hold_valid <= (hold_valid & ~hold_pop) | hold_push;
 
-// ARBITER
+// PICK STAGE
 function [7:0] rr_pick;
     input [7:0] request;
     input [2:0] last;
@@ -72,44 +72,83 @@ function [7:0] rr_pick;
     end
 endfunction
 
+function [2:0] slice_of;
+    input [7:0] one_hot;
+    begin
+        slice_of = {|one_hot[7:4], one_hot[7] | one_hot[6] | one_hot[3] | one_hot[2],
+                    one_hot[7] | one_hot[5] | one_hot[3] | one_hot[1]};
+    end
+endfunction
+
+reg  [7:0]  pick;                   // one-hot, zero when none
 reg  [2:0]  last_slice;
-reg         out_valid;
-reg  [75:0] out_request;
-wire        out_load;
-wire [7:0]  grant;
-wire [2:0]  grant_slice;
-reg  [72:0] grant_request;
+wire [2:0]  pick_slice;
+wire [7:0]  pick_next;
+wire        pick_load;
+wire        move;
+reg  [72:0] pick_request;
 integer     i;
 
-assign out_load = ~out_valid | (walk_req_valid & walk_req_ready);
-assign grant = rr_pick(hold_valid, last_slice);
-assign grant_slice = {|grant[7:4], grant[7] | grant[6] | grant[3] | grant[2], grant[7] | grant[5] | grant[3] | grant[1]};
-assign hold_pop = out_load ? grant : 8'd0;
+assign pick_slice = slice_of(pick);
+assign pick_next  = rr_pick(hold_valid & ~hold_pop, last_slice);
+assign pick_load  = move | ~|pick;
+assign hold_pop   = move ? pick : 8'd0;
+
+// Hold the pick while its entry is full. last_slice already names the picked
+// slice, so a new pick then would pass over the waiting request.
+always @(posedge clk)
+    if (!rst_n) begin
+        pick       <= 8'd0;
+        last_slice <= 3'd7;
+    end else if (pick_load) begin
+        pick <= pick_next;
+        if (|pick_next)
+            last_slice <= slice_of(pick_next);
+    end
 
 always @(*) begin
-    grant_request = 73'd0;
+    pick_request = 73'd0;
     for (i = 0; i < 8; i = i + 1)
-        grant_request = grant_request | ({73{grant[i]}} & hold_request[i]);
+        pick_request = pick_request | ({73{pick[i]}} & hold_request[i]);
 end
+
+// OUTPUT BUFFER
+// The entries load only from registers: walk_req_ready clears a valid bit
+// and moves the read pointer, and reaches no clock gate's enable.
+reg  [75:0] entry_request [0:1];    // key, vpn, tag
+reg  [1:0]  entry_valid;
+reg         write_ptr;
+reg         read_ptr;
+wire        pop;
+wire [1:0]  entry_set;
+wire [1:0]  entry_clear;
+
+assign move        = |pick & ~entry_valid[write_ptr];
+assign pop         = walk_req_valid & walk_req_ready;
+assign entry_set   = move ? (write_ptr ? 2'b10 : 2'b01) : 2'b00;
+assign entry_clear = pop ? (read_ptr ? 2'b10 : 2'b01) : 2'b00;
+
+always @(posedge clk)
+    if (move)
+        entry_request[write_ptr] <= {pick_request[72:5], pick_slice, pick_request[4:0]};
 
 always @(posedge clk)
     if (!rst_n) begin
-        out_valid  <= 1'b0;
-        last_slice <= 3'd7;
-    end else if (out_load) begin
-        out_valid <= |hold_valid;
-        if (|hold_valid)
-            last_slice <= grant_slice;
+        entry_valid <= 2'b00;
+        write_ptr   <= 1'b0;
+        read_ptr    <= 1'b0;
+    end else begin
+        if (move)
+            write_ptr <= ~write_ptr;
+        if (pop)
+            read_ptr <= ~read_ptr;
+        entry_valid <= (entry_valid & ~entry_clear) | entry_set;
     end
 
-always @(posedge clk)
-    if (out_load && |hold_valid)
-        out_request <= {grant_request[72:5], grant_slice, grant_request[4:0]};
-
-assign walk_req_valid = out_valid & ports_enable;
-assign walk_req_key   = out_request[75:44];
-assign walk_req_vpn   = out_request[43:8];
-assign walk_req_tag   = out_request[7:0];
+assign walk_req_valid = entry_valid[read_ptr] & ports_enable;
+assign walk_req_key   = entry_request[read_ptr][75:44];
+assign walk_req_vpn   = entry_request[read_ptr][43:8];
+assign walk_req_tag   = entry_request[read_ptr][7:0];
 
 // ANSWERS
 reg        rsp_ready_q;
