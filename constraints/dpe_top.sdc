@@ -139,12 +139,6 @@ if {$mode ne "shift"} {
     set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]
     set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
 }
-# The scan inputs count from clk but reach register-port flops too, through
-# their SI pins, which read only in shift. Outside shift csr_clk runs apart
-# from clk, and scan_en is held low by case analysis.
-if {$mode ne "shift"} {
-    set_false_path -from $scan_inputs -to [get_clocks csr_clk]
-}
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

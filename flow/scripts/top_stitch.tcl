@@ -138,6 +138,23 @@ proc clock_net {inst} {
     return [[$inst findITerm CLK] getNet]
 }
 
+# The clock port behind a clock net, through any clock gates.
+proc clock_root {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        set net [$input getNet]
+    }
+    error "no clock port behind [$net getName]"
+}
+
 proc serpentine {items width from_east {down 0}} {
     set xs [lmap item $items {lindex $item 1}]
     set west [tcl::mathfunc::min {*}$xs]
@@ -238,6 +255,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set sequences {}
     foreach centre [serpentine $centres $max_hop $from_east] {
         lappend sequences [serpentine [dict get $groups [lindex $centre 0]] $column_width $from_east]
+    }
+
+    # A chain starts on a clk flop. Its scan_in is timed from clk in every
+    # mode, and a csr_clk flop first would make that path a crossing.
+    set first [lsearch -exact [lmap sequence $sequences {clock_root [clock_net [lindex $sequence 0 3]]}] clk]
+    if {$first > 0} {
+        set sequences [linsert [lreplace $sequences $first $first] 0 [lindex $sequences $first]]
+    } elseif {$first < 0 && ([llength $sequences] || [clock_root [$block findNet $final]] ne "clk")} {
+        error "chain $chain has no clk flop to start on"
     }
     set best ""
     foreach variant {{0 0} {0 1} {1 0} {1 1}} {
