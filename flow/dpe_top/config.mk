@@ -90,6 +90,11 @@ export DPE_REPAIR_PASSES = 2
 # Clock gates are split into clones of at most 24 registers ahead of the tree.
 export DPE_GATE_MAX_SINKS = 24
 export DPE_CTS_FROM = gates
+# The slices' clock pins get a tree of their own, balanced by their views.
+export DPE_BLOCK_CLOCK = clk
+export DPE_BLOCK_TREE_BUFFER = BUFx12_ASAP7_75t_L
+export DPE_BLOCK_CHAIN_BUFFER = BUFx4_ASAP7_75t_L
+export DPE_BLOCK_LEAF_OFFSET = 3
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -30,6 +30,24 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $macro_clock_pins] macro clock pins held back from the tree"
 
+# The tree builder puts clock gates on one macro tree with the hardened
+# blocks, and its latency balancer then delays every gated branch by the
+# blocks' insertion delay (top registers 419 to 908 ps). The blocks get a tree
+# of their own after the registers' tree.
+set block_clock_pins {}
+if {[info exists ::env(DPE_BLOCK_CLOCK)]} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm $::env(DPE_BLOCK_CLOCK)]
+        if {[[$iterm getNet] getName] ne $::env(DPE_BLOCK_CLOCK)} {
+            error "[$inst getName]/$::env(DPE_BLOCK_CLOCK) is not on the clock port's net"
+        }
+        lappend block_clock_pins $iterm
+        $iterm disconnect
+    }
+    puts "[llength $block_clock_pins] block clock pins held back from the tree"
+}
+
 # CLOCK TREE
 # Clock gates keep their places and the tree is built below them, so the
 # slice's root gate stays at its clk pin. Dummy loads are off because, with both corners loaded, the
@@ -73,12 +91,236 @@ foreach pin $macro_clock_pins {
         [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# BLOCK TREE
+# An H-tree over the blocks' columns along the middle of the spine, fed from
+# the net that enters the registers' tree. The blocks' flops lag their clock
+# pins by the insertion delay of the slow view, and a chain of buffers ahead
+# of one tree brings them level with the mean latency of the top's registers.
+proc clock_buffer {name master x y} {
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setSourceType TIMING
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    foreach pin {A Y} suffix {in out} {
+        set net [odb::dbNet_create $::block ${name}_$suffix]
+        $net setSigType CLOCK
+        [$inst findITerm $pin] connect $net
+    }
+    return $inst
+}
+
+proc drive {driver inst} {
+    set old [[$inst findITerm A] getNet]
+    if {$old ne "NULL"} {
+        [$inst findITerm A] disconnect
+        if {[llength [$old getITerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
+    }
+    [$inst findITerm A] connect $driver
+}
+
+proc h_tree {buffers level} {
+    if {[llength $buffers] == 1} {
+        return [lindex $buffers 0]
+    }
+    set half [expr {[llength $buffers] / 2}]
+    set children {}
+    set sum_x 0
+    foreach part [list [lrange $buffers 0 [expr {$half - 1}]] [lrange $buffers $half end]] {
+        set child [h_tree $part [expr {$level + 1}]]
+        lappend children $child
+        incr sum_x [lindex [$child getLocation] 0]
+    }
+    set parent [clock_buffer clkbuf_blocks_${level}_$::block_buffers $::tree_master \
+        [expr {$sum_x / 2}] $::spine_y]
+    incr ::block_buffers
+    foreach child $children {
+        drive [[$parent findITerm Y] getNet] $child
+    }
+    return $parent
+}
+
+# A chain of buffers from the root's input net to the inputs of ends, in a
+# line towards the first of them.
+proc set_chain {name ends length} {
+    foreach inst [dict get $::chains $name] {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    set chain {}
+    set driver $::entry
+    lassign [[lindex $ends 0] getLocation] end_x end_y
+    for {set index 0} {$index < $length} {incr index} {
+        set fraction [expr {($index + 0.5) / $length}]
+        set inst [clock_buffer clkbuf_${name}_chain_$index $::chain_master \
+            [expr {$::entry_x + ($end_x - $::entry_x) * $fraction}] \
+            [expr {$::entry_y + ($end_y - $::entry_y) * $fraction}]]
+        drive $driver $inst
+        set driver [[$inst findITerm Y] getNet]
+        lappend chain $inst
+    }
+    foreach end $ends {
+        drive $driver $end
+    }
+    dict set ::chains $name $chain
+}
+
+# Registers that OpenSTA leaves without a rising edge (behind a gate whose
+# enable is held high) are left out. Every block pin must have one.
+proc mean_arrival {pins {required 1}} {
+    report_worst_slack -max
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL"} {
+            if {$required} {
+                error "no clock arrival at [get_full_name $pin]"
+            }
+            continue
+        }
+        set sum [expr {$sum + [$path arrival]}]
+        incr count
+    }
+    if {!$required} {
+        puts "[expr {[llength $pins] - $count}] of [llength $pins] registers have no rising clock edge"
+    }
+    return [expr {$sum / $count}]
+}
+
+if {[llength $block_clock_pins]} {
+    set tree_master [[ord::get_db] findMaster $::env(DPE_BLOCK_TREE_BUFFER)]
+    set chain_master [[ord::get_db] findMaster $::env(DPE_BLOCK_CHAIN_BUFFER)]
+    set core [$block getCoreArea]
+    set spine_y [expr {([$core yMin] + [$core yMax]) / 2}]
+    set block_buffers 0
+
+    set columns [dict create]
+    foreach iterm $block_clock_pins {
+        lassign [$iterm getAvgXY] found x y
+        dict lappend columns $x $iterm
+    }
+    # A buffer beside each pin keeps the slew at the pin low, and a buffer
+    # on the spine's middle line drives the pins of one column.
+    set column_buffers {}
+    foreach x [lsort -integer [dict keys $columns]] {
+        set inst [clock_buffer clkbuf_blocks_column_[llength $column_buffers] $tree_master $x $spine_y]
+        foreach iterm [dict get $columns $x] {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set leaf [clock_buffer clkbuf_blocks_leaf_$block_buffers $tree_master $pin_x \
+                [expr {$pin_y + ($pin_y < $spine_y ? 1 : -1) * $::env(DPE_BLOCK_LEAF_OFFSET) * [$block getDbUnitsPerMicron]}]]
+            incr block_buffers
+            $iterm connect [[$leaf findITerm Y] getNet]
+            drive [[$inst findITerm Y] getNet] $leaf
+        }
+        lappend column_buffers $inst
+    }
+    set tree_top [h_tree $column_buffers 0]
+
+    set root [$block findInst clkbuf_0_$::env(DPE_BLOCK_CLOCK)]
+    if {$root eq "NULL"} {
+        error "no root buffer clkbuf_0_$::env(DPE_BLOCK_CLOCK)"
+    }
+    set entry [[$root findITerm A] getNet]
+    set entry_driver [$entry getFirstOutput]
+    if {$entry_driver eq "NULL"} {
+        lassign [$root getLocation] entry_x entry_y
+    } else {
+        lassign [[$entry_driver getInst] getLocation] entry_x entry_y
+    }
+    # The tree builder hangs the clock gates' tree and the free registers'
+    # tree on this net apart, each behind its own buffers.
+    set register_roots {}
+    foreach iterm [$entry getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend register_roots [$iterm getInst]
+        }
+    }
+    set chains [dict create blocks {} registers {}]
+    drive $entry $tree_top
+
+    # Insertion delay of the blocks' slow view, the larger of rise and fall.
+    set view_latency 0.0
+    set view [open $::env(DPE_SLICE_VIEWS)/dpe_slice_slow.lib]
+    set in_path 0
+    foreach line [split [read $view] \n] {
+        if {[string match *max_clock_tree_path* $line]} {
+            set in_path 1
+        } elseif {[string match *timing_type* $line]} {
+            set in_path 0
+        } elseif {$in_path && [regexp {values\("([0-9.]+)"\)} $line -> value]} {
+            set view_latency [expr {max($view_latency, $value)}]
+        }
+    }
+    close $view
+    if {$view_latency == 0.0} {
+        error "no max_clock_tree_path in the blocks' slow view"
+    }
+}
+
 # POST-CTS CONSTRAINTS
 # The port budgets follow the tree once clock_tree_built is set.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The later of the two trees, the registers' or the blocks', stays as it
+# is, and the other gets the chain that brings it level, its length read
+# from two trial lengths.
+if {[llength $block_clock_pins]} {
+    set top_pins {}
+    foreach pin [all_registers -clock [get_clocks $::env(DPE_BLOCK_CLOCK)] -edge_triggered -clock_pins] {
+        if {[string match *_ASAP7_75t_* [[[$pin instance] liberty_cell] name]]} {
+            lappend top_pins $pin
+        }
+    }
+    set block_pins [lmap iterm $block_clock_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    proc lag {} {
+        return [expr {[mean_arrival $::block_pins] + $::view_latency * 1e-12 - [mean_arrival $::top_pins 0]}]
+    }
+    set start [lag]
+    if {$start > 0} {
+        set name registers
+        set ends $register_roots
+        set sign 1
+    } else {
+        set name blocks
+        set ends [list $tree_top]
+        set sign -1
+    }
+    set_chain $name $ends 2
+    estimate_parasitics -placement
+    set step [expr {($start - [lag]) * $sign / 2}]
+    set length [expr {round($start * $sign / $step)}]
+    if {$length > 40 || $length < 0} {
+        error "the $name tree needs $length chain buffers"
+    }
+    set_chain $name $ends $length
+    estimate_parasitics -placement
+
+    # One correction, from the step that the whole chain gave.
+    set reached [lag]
+    if {$length > 0 && abs($reached) > $step / 2} {
+        set step [expr {($start - $reached) * $sign / $length}]
+        set length [expr {round($start * $sign / $step)}]
+        set_chain $name $ends $length
+        estimate_parasitics -placement
+    }
+    puts [format "block tree: %d chain buffers on the %s tree, blocks' flops %.1f ps after the top's registers (%.1f ps before the chain, view %.1f ps)" \
+        $length $name [expr {[lag] * 1e12}] [expr {$start * 1e12}] $view_latency]
+    foreach pin $block_pins {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        puts [format "  %s %.1f ps" [get_full_name $pin] [expr {[$path arrival] * 1e12}]]
+    }
+
+    # The port budgets' reference pins are picked again on the final tree.
+    read_constraints
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
 
 report_clock_latency
 report_clock_skew -setup
