@@ -404,6 +404,7 @@ module dpe_top_tb;
       sample_receive();
       sample_hosts();
       sample_walker();
+      watch_arbiter();
       if (cycle % 64 == 0)
         prune_outstanding();
     end
@@ -725,6 +726,38 @@ module dpe_top_tb;
       walk_rsp_write = answer.write;
       walk_rsp_gen = answer.gen;
     end
+  endfunction
+
+  // WALKER ARBITER WATCH
+  // The bench cannot see the slices' request lines, so the watch runs only over a walk burst, which
+  // parks misses in every slice before the walker opens. A slice with walks owed then requests at every pick.
+  localparam int PASSED_OVER_MAX = 10;  // 7 other slices once each, after the pick and 2 buffer entries held
+
+  bit arbiter_watch;
+  int walks_owed [SLICES];
+  int passed_over [SLICES];             // grants to other slices since the release or the slice's own grant
+
+  function automatic void watch_arbiter();
+    int granted;
+    if (!arbiter_watch || !rst_n) begin
+      for (int slice = 0; slice < SLICES; slice++)
+        passed_over[slice] = 0;
+      return;
+    end
+    if (!(walk_req_valid && walk_req_ready))
+      return;
+    granted = walk_req_tag[7:5];
+    checks++;
+    for (int slice = 0; slice < SLICES; slice++)
+      if (slice != granted && walks_owed[slice] > 0) begin
+        passed_over[slice]++;
+        if (passed_over[slice] == PASSED_OVER_MAX + 1)
+          fail($sformatf("walker arbiter passed over slice %0d for %0d grants while its walks waited",
+                         slice, passed_over[slice]));
+      end
+    passed_over[granted] = 0;
+    if (walks_owed[granted] > 0)
+      walks_owed[granted]--;
   endfunction
 
   // State lost with rst_n
@@ -1389,11 +1422,14 @@ module dpe_top_tb;
       host_hold[port] = 1'b0;
       host_port_writes[port] = 0;
     end
+    arbiter_watch = 1'b0;
     for (int slice = 0; slice < SLICES; slice++) begin
       slice_accepted[slice] = 0;
       slice_placed[slice] = 0;
       slice_walks[slice] = 0;
       in_bist[slice] = 1'b0;
+      walks_owed[slice] = 0;
+      passed_over[slice] = 0;
     end
     for (int index = 0; index < SLICES * ENTRIES; index++) begin
       handle_written[index] = 0;
@@ -1510,6 +1546,40 @@ module dpe_top_tb;
     join_none
   endtask
 
+  // Walk burst
+  // Hold the walker until every slice has parked a miss on each of its fresh pages, then open it
+  // with the arbiter watch on.
+  task automatic walk_burst(input int pages);
+    int ready_rate;
+    int waited;
+    bit queued;
+    ready_rate = walk_ready_rate;
+    walk_ready_rate = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int page = 0; page < pages; page++)
+        send_one((slice + page) % PORTS, slice, 1, epoch_of(slice, 1), slice_key(slice), fresh_page(), 12'd0, 64);
+      walks_owed[slice] = pages;
+    end
+
+    waited = 0;
+    do begin
+      tick();
+      waited++;
+      queued = 1'b0;
+      for (int port = 0; port < PORTS; port++)
+        if (port_queue[port].size() != 0)
+          queued = 1'b1;
+    end while (queued && waited < 2000);
+    tick(100);
+
+    arbiter_watch = 1'b1;
+    walk_ready_rate = ready_rate;
+    drain();
+    arbiter_watch = 1'b0;
+    for (int slice = 0; slice < SLICES; slice++)
+      expect_equal($sformatf("slice %0d burst walks not granted", slice), walks_owed[slice], 0);
+  endtask
+
   // WORKLOAD TEST
   task automatic test_workload();
     int worst;
@@ -1554,6 +1624,9 @@ module dpe_top_tb;
     $display("FIGURE host_writes_per_1000_cycles %0d",
              (host_write_count - writes_start) * 1000 / (cycle - window_start));
     drain();
+
+    // Misses in every slice at once
+    walk_burst(6);
 
     check_packets();
     check_all_counters();
