@@ -60,3 +60,7 @@ export DPE_SCAN_NOT_LAST = *stage1*
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+# The post-route repair's router reaches the two M4 spacing faults at the
+# abutting banks within five passes and cannot clear them, so it stops after
+# twelve instead of the default 64.
+export DPE_ECO_END_ITER = 11

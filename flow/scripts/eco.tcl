@@ -108,6 +108,10 @@ puts "[dict size $violating] nets with routing violations routed again"
 
 global_route -end_incremental -congestion_report_file $::env(DPE_BUILD)/congestion_eco.rpt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(DPE_BUILD)/eco_drc.rpt -verbose 1
+set passes {}
+if {[info exists ::env(DPE_ECO_END_ITER)]} {
+    set passes [list -droute_end_iter $::env(DPE_ECO_END_ITER)]
+}
+detailed_route -output_drc $::env(DPE_BUILD)/eco_drc.rpt -verbose 1 {*}$passes
 
 write_db $::env(DPE_BUILD)/eco.odb
