@@ -29,8 +29,8 @@ eedcee4  top    placement with scan          -131.2    -44,810   --         --  
 bdf41cc  top    placement, two repairs       -66.2     -3,168    --         --        --     --                                    006
 bdf41cc  top    clock tree, gates cloned     -145.3    -7,379    +8.9       --        --     100 gates, 601 clones                 006
 2e80de0  top    clock tree, columns on M5    -250.4    -18,542   +6.5       --        --     placed at -73.3 ps                    006
-2e80de0  top    global route, trial only      --        --        --         102,287   --     one pass, congestion report read      008
-6e33d71  slice  post-route SLVT round         +3.8      0         +6.0       --        2      157 cells to SLVT, no wire changed    009
+2e80de0  top    global route, trial only     --        --        --         102,287   --     one pass, congestion report read      008
+6e33d71  slice  post-route SLVT round        +3.8      0         +6.0       --        2      157 cells to SLVT, no wire changed    009
 6e33d71  slice  whole sign-off               +3.0      0         +5.9       --        0      SIGNOFF FAIL, pending rows stale      009
 4150b1a  slice  whole sign-off               +3.2      0         +5.9       --        0      SIGNOFF OPEN: routing, ir, clocks     009
 6afefaf  top    placement, side channels     -75.1     -172      --         --        --     36,381 cells at synthesis             008
@@ -39,7 +39,12 @@ bdf41cc  top    clock tree, gates cloned     -145.3    -7,379    +8.9       --  
 6afefaf  top    placed top, one-pass route   --        --        --         80,511    --     70 um spine, for the trials below     008
 d2677a7  top    trial: 100 um spine          -140.6    -759      --         48,735    --     not kept                              008
 d2677a7  top    trial: channel keep-out      -200.1    -484      --         48,510    --     not kept                              008
-49874f1  top    trial: pin buffers, 70.2 um   --        --        --         33,264    --     1,310 buffers, scratch session        010
-49874f1  top    trial: pin buffers, 100.44    --        --        --         8,031     --     1,201 buffers, scratch session        010
-49874f1  top    placement, pin buffers        -20.95    -133.6    --         3,219     --     1,322 pin buffers, 100.44 um spine    010
+49874f1  top    trial: pin buffers, 70.2 um  --        --        --         33,264    --     1,310 buffers, scratch session        010
+49874f1  top    trial: pin buffers, 100.44   --        --        --         8,031     --     1,201 buffers, scratch session        010
+49874f1  top    placement, pin buffers       -20.95    -133.6    --         3,219     --     1,322 pin buffers, 100.44 um spine    010
+9549d9b  slice  placement, rebuilt           -0.22     -0.61     --         --        --     53.5%, as at cde8f99                  011
+9549d9b  top    placement, walker RTL        -57.85    -532.5    --         --        --     36,633 cells at synthesis             011
+33f7d22  slice  trial: second pass, placed   -2.17     -4.97     --         --        --     first DR pass 19,960, stopped         011
+9549d9b  slice  detailed route, 64 passes    --        --        --         0         2      the same two M4 faults from pass 5    011
+5f50011  slice  repair, 12 router passes     +3.8      0         +6.0       --        2      157 cells to SLVT, as at 6e33d71      011
 =======  =====  ===========================  ========  ========  =========  ========  =====  ====================================  ======

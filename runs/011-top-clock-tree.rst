@@ -1,0 +1,109 @@
+Top: the rebuild from the checkout, and a clock tree of the slices' own
+=======================================================================
+
+This record follows runs/010. The build folder was empty at the start of
+this run, so both levels were built again from the committed files with the
+pinned thread counts.
+
+Rebuild
+-------
+
+The slice repeats exactly: 40,805 cells at synthesis, and placed at -0.22 ps
+with a TNS of -0.61 ps at SS, the figures of cde8f99 (runs/003). The top was
+synthesized with the walker arbiter's registered pick and output buffer
+(9549d9b), 36,633 cells against 36,381, and placed at -57.85 ps with a TNS of
+-532.46 ps (b6f828a placed the old RTL at -20.95 ps). The worst paths are the
+host ports' outputs:
+
+::
+
+  u_write_merge.g_host[0].count[1]$_SDFF_PN0_/QN    86.41   86.41
+  wire5136/Y (BUFx10)                               37.02  123.44
+  rebuffer7779/Y (BUFx12f)                          53.25  176.68
+  _52913_/Y (AOI21x1)                               53.93  230.61
+  wire2510/Y (BUFx12)                               38.26  268.88
+  rebuffer7646/Y (BUFx12f)                          84.73  353.60
+  wire2504/Y (BUFx12f)                              71.19  424.80
+  output1090/Y (BUFx2)                              34.59  459.39
+  host0_valid (out), required 402.00                       -57.85
+
+``host0_valid`` is decoded from the host buffer's count, and the count's
+register sits among the merge logic, not in the host box beside the port.
+
+Scan chains start on clk
+------------------------
+
+A chain that starts on a register-port flop (``csr_clk``) makes its
+``scan_in`` a crossing into ``csr_clk`` outside shift, and the crossing's
+bound counts the input delay from the tree's mean latency: -543 ps after the
+tree in the stopped run of b6f828a. A false path had been added for it, but it
+matched no path in the synthesized netlist, which has no chains, and the CI
+step that runs the early sign-off on it failed (``exceptions``). The stitch
+now moves the first group on ``clk`` to the head of each chain, and the false
+path is gone (ec94b24). The chains are as long as before (848 to 850 top
+flops), and the placed top is unchanged at -57.85 ps.
+
+Slice second pass, stopped
+--------------------------
+
+The branch with the SRAMs 0.576 um apart, M5 straps every 2.7 um and one
+macro clock pin a leaf was placed at -2.17 ps (TNS -4.97 ps) and routed side
+by side with the main slice. Its first detailed-route pass ended at 19,960
+violations against the main slice's 17,075, and with both routers at 16 to
+18 GB the machine had 3 GB left, so it was stopped. It gave no verdict on the
+three open rows, and the main slice went on.
+
+Top clock tree
+--------------
+
+The tree builder (OpenROAD 26Q2) puts the clock gates on the same macro tree
+as the slices, whose views carry an insertion delay (410 ps in the placed
+view's ``max_clock_tree_path``, about 280 ps in the routed one's). Its latency
+balancer then delays every gated branch to match the slices. The stopped run
+of b6f828a had the top's registers between 419 and 908 ps. Scratch runs on the
+clock-gated placed top of this rebuild, with the placed slice views, measured
+the tree's latency at SS for each kind of sink:
+
+==========================================  ==========  ==========  =========
+tree                                        gated regs  free regs   slices
+==========================================  ==========  ==========  =========
+slices held back, balancer on               528 to 584  553 to 610  --
+slices held back, ``-no_insertion_delay``   539 to 595  462 to 501  --
+H-tree over the slices from the root        --          --          437
+same with a buffer beside each slice pin    --          --          411 to 412
+==========================================  ==========  ==========  =========
+
+With the slices off the tree, the balancer keeps the gated and free
+registers within 82 ps, so the tree builder now runs on the registers alone,
+and ``flow/scripts/cts.tcl`` gives the slices a tree of their own: a buffer
+beside each slice pin (the first form drove two pins from one column buffer
+and had 130 ps of slew at them), a buffer on the spine's middle line for each
+column, and an H-tree above them, fed from the net that enters the register
+tree's root. The slices' flops lag their pins by the view's insertion delay,
+so the later of the two trees stays as built and the other gets a chain of
+BUFx4 at its root, its length found from two trial lengths and one
+correction. On the placed views the registers' tree needed 10 buffers, and
+the slices' flops then stood 1.9 ps after the mean of the top's registers.
+
+The flow's run on the routed slice's views (7919bfc, gates and tree on the
+placed top of ec94b24) read 297.1 ps from the slow view, chose four chain
+buffers on the registers' tree, and left the slices' flops 16.2 ps after the
+top's registers, their pins at 408.8 to 409.9 ps:
+
+::
+
+  block tree: 4 chain buffers on the registers tree, blocks' flops 16.2 ps
+  after the top's registers (146.0 ps before the chain, view 297.1 ps)
+
+Timing repair then started from -166.7 ps (TNS -12,290 ps, 785 endpoints, the
+worst into ``u_slice7/walk_rsp_gen[4]``). The stopped run of b6f828a had
+started from -543 ps with 1,260 endpoints.
+
+Slice back end
+--------------
+
+The slice's detailed route reached its two known M4 spacing faults at the
+fifth pass and ran all 64. The post-route repair's router reached them by its
+fourth pass, and each further pass took about 1.3 minutes, so that router now
+stops after twelve passes (5f50011). The SLVT round then swapped the same 157
+cells as at 6e33d71 (setup -2.23 to +3.84 ps on its own extraction).

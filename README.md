@@ -13,18 +13,18 @@ full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 The design is not signed off, and the RTL is not frozen. The slice is routed,
 repaired after routing and through a whole sign-off run, which ended SIGNOFF OPEN:
 25 checks pass, and three (routing, IR drop and clock slew) fail only on the rows
-of `signoff/pending`, each with its cause. The top has its scan chains and a
-clock tree, but is not routed: its global route does not converge (overflow
-along the spine, most of it inside the south row of slices, whose cause is not
-found yet), and its timing after the tree misses by 160 ps on the walker and
-host ports, mostly through the tree's spread (see Status).
+of `signoff/pending`, each with its cause. The top has its scan chains, a
+global route whose first pass overflows by about 3,000 units instead of
+80,000 (a buffer at each shared slice pin, runs/010), and a clock tree that
+keeps the slices apart from the tree builder's macro tree (runs/011). It has
+not been routed or signed off yet (see Status).
 
 ## Targets and results
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | slice cells at synthesis | 27,000 planned, bar 81,000 | 40,805 at `PARK_DEPTH` 8 | 75f46e7, runs/001 and 003 |
-| top cells at synthesis | 15,000 planned, bar 45,000 | 36,381 | be919e1, runs/008 |
+| top cells at synthesis | 15,000 planned, bar 45,000 | 36,633 | 9549d9b, runs/011 |
 | slice utilization, placed | 54% | 53.5% | cc11a37, runs/003 |
 | slice outline | 1.5:1 | 126.3 x 189.4 um | cc11a37, runs/003 |
 | slice WNS at SS, placed | within about -45 ps | -0.2 ps | 61892ea, runs/007 |
@@ -36,17 +36,17 @@ host ports, mostly through the tree's spread (see Status).
 | slice clock slew at TT (sign-off) | at most 60 ps | 67.1 ps on one leaf, 8 of 6,649 pins (open) | 4150b1a, runs/009 |
 | slice routing faults (sign-off routing) | 0 | 2 (M4 spacing where stacked banks abut; open) | 4150b1a, runs/009 |
 | slice DRC, LVS, equivalence, slew and capacitance, gate simulation (sign-off) | clean | pass (DRC on 50 of 247 windows) | 4150b1a, runs/009 |
-| top WNS at SS, placed with scan | near the slice's | -75.1 ps, TNS -172 ps | 6afefaf, runs/008 |
-| top WNS at SS after the clock tree | 0 | -160.2 ps (walker and host ports) | 6afefaf, runs/008 |
-| top global route | no overflow | 73,344 at the first pass, stopped | 6afefaf, runs/008 |
+| top WNS at SS, placed with scan | near the slice's | -57.85 ps, TNS -532 ps | ec94b24, runs/011 |
+| top WNS at SS after the clock tree | 0 | -166.7 ps before repair (runs/011); -160.2 ps after repair with the builder's own tree | 7919bfc, runs/011; 6afefaf, runs/008 |
+| top global route | no overflow | 3,219 at the first pass of a trial on the placed top (not the flow's route) | 49874f1, runs/010 |
 | top channels | at most 12 um | 10.836 um | 2e80de0, runs/006 |
 | hit accepts per 1000 cycles (slice) | at least 1000 | 1000 | slice testbench `test=hits`, 0264688 |
-| hit latency (top) | at most 11 cycles | 9 | top testbench `test=workload`, be919e1 |
-| host writes per 1000 cycles (top) | at least 1960 | 1967 | top testbench `test=workload`, be919e1 |
+| hit latency (top) | at most 11 cycles | 9 | top testbench `test=workload`, 5f50011 |
+| host writes per 1000 cycles (top) | at least 1960 | 1964 | top testbench `test=workload`, 5f50011 |
 | mutants caught (slice) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 0264688, again in the whole run at 4150b1a |
-| mutants caught (top) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | be919e1 |
+| mutants caught (top) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 5f50011 |
 | line and branch coverage (slice) | 90% each | 100%, 100% | 4150b1a (whole run) |
-| line and branch coverage (top) | 90% each | 100%, 99.8% | be919e1 |
+| line and branch coverage (top) | 90% each | 100%, 99.8% | 5f50011 |
 | SLVT share | at most 32% | 12.2% slice, 12.9% top | 0c19025, runs/002 |
 | scan chains (slice) | within 2% | 3,324 and 3,323 flops | cc11a37, runs/003 |
 | scan chains (top, 16) | within 2%, at most 16 | 4,166 to 4,167 flops, 500 lockup latches | eedcee4, runs/006 |
@@ -76,6 +76,13 @@ Done and checked:
   list for hand-off (`make chains`), a chain check that fails on damaged lists,
   and a scan shift simulation through all 16 chains on the placed netlists.
 - CI runs line and branch coverage of both levels with the bench.
+- The top bench's workload run ends with a walk burst, every slice holding
+  six parked misses when the walker opens, and a watch that fails when a
+  waiting slice is passed over for more than ten grants. It passes all 12
+  runs at 5f50011 and fails a fixed-priority arbiter, which no run had caught.
+- Both levels were built again from the checkout in this pass, and the slice
+  repeated its placement (-0.22 ps) and its post-route repair (157 cells to
+  SLVT) exactly.
 - The own checks pass: four-state reset (RTL, synthesized netlists, and the
   final slice netlist with the top's synthesized one), scan shift through both
   slice chains (final slice netlist, 3,324 and 3,323 flops) and the 16 top
@@ -99,33 +106,38 @@ Open, with the reason:
   bank's `rd_out[0]` pin lies 48 nm from the data bank's M4 obstruction (two
   spacing faults that the routing check reads and the DRC deck, which draws
   black boxes as their pins, does not). All three need a new slice pass from the
-  floorplan, which this session did not run.
-- Top, not routed (runs/008). Global routing does not converge: with the side
-  channels cleared of rows (they had drawn repeaters whose wires crossed the
-  slices on blocked layers), the first pass still has 73,344 units of
-  overflow, most of it in a band about 12 um deep inside the south slices,
-  along the spine. A 100 um spine, tried at placement, cut the overflow from
-  80,511 to 48,735 units but left that band, on the nets that every slice
-  receives, while the north row has almost none; its cause is not found, so the
-  floorplan keeps the plan's 70 um spine for now. Next is to read the router's
-  guides of one such net.
-- Top timing after the tree misses setup by 160 ps on three classes of
-  path, `walk_req_ready` into the walker request register's clock gate enable,
-  the walker arbiter's pick and 8:1 mux into the request registers, and the
-  host ready inputs into the host buffers' pointers. In each, the capturing
-  register or gate is clocked 90 to 254 ps before the 922 ps from which the
-  launch or the port budget counts: the tree leaves the top's registers between
-  442 and 953 ps. Balancing the tree comes first (the tree builder ignores pin
-  latencies, so it needs a stage of its own after the tree); taking the
-  request register's clock gate off the ready input is an RTL change. The
-  top's whole sign-off run has therefore not been started, and the RTL is not
-  frozen.
-- RTL changes this session: the walker answer fields load every cycle without
-  an enable (be919e1), which took `walk_rsp_valid` off a clock gate's enable
-  (-250 ps after the tree in runs/006).
+  floorplan. One was tried on a branch (the SRAMs 0.576 um apart, M5 straps
+  every 2.7 um, one macro clock pin to a leaf): it placed at -2.17 ps, and its
+  first detailed-route pass left 19,960 violations against the main slice's
+  17,075. It was stopped when the two routers running side by side left the
+  machine 3 GB of memory, so it gives no verdict yet (runs/011).
+- Top, not routed. The cause of the global route's band of overflow was
+  found (runs/010): the pin rows of the slices have no horizontal capacity in
+  the router's grid, and the trees of nets that reach several slices ran their
+  trunks along them. A buffer at each shared slice input and a 100.44 um spine
+  took the first pass from 80,511 to about 3,000 units of overflow. The top
+  was then rebuilt from the checkout with the walker arbiter of 9549d9b and
+  placed at -57.85 ps (TNS -532 ps), its worst path ending at `host0_valid`,
+  which is decoded from the host buffer's count, whose register sits among the
+  merge logic and not beside the port (runs/011).
+- Top clock tree (runs/011). The tree builder had put the clock gates on one
+  macro tree with the slices and delayed every gated branch by the slices'
+  insertion delay, which left the top's registers between 419 and 908 ps. The
+  builder now runs on the top's registers and gates only, and the slices get
+  an H-tree of their own with a buffer beside each pin. A chain of four
+  buffers ahead of the registers' tree brings the slices' flops (pin plus the
+  routed view's 297 ps) to 16.2 ps after the mean of the top's registers at
+  SS. Before repair, setup then misses by 166.7 ps (TNS -12,290 ps over 785
+  endpoints, the worst into `u_slice7/walk_rsp_gen[4]`), against 543 ps and
+  1,260 endpoints with the builder's own tree.
+- RTL changes: the walker arbiter picks from registers and holds two requests
+  in an output buffer (9549d9b), so `walk_req_ready` reaches three flops and
+  no clock gate's enable, one of the three classes of setup miss after the
+  earlier tree (runs/008). The walker answer fields load every cycle without
+  an enable (be919e1).
 - Cell counts are above the plan's estimates, and no setting was used to hide
   it: the slice has 40,805 cells against 27,000 at the smallest parking depth
-  (runs/001), and the top 36,381 against 15,000, mostly the 16-deep column
+  (runs/001), and the top 36,633 against 15,000, mostly the 16-deep column
   queues that the host-write throughput needs. A top without its 100 synthesis
   clock gates has 65,648 cells, above the bar, so the gates stay.
 - Mutant survivors at the top with no test that the specification supports:
@@ -134,16 +146,21 @@ Open, with the reason:
   operation caught by BIST is left open by the specification), the fill
   duplicate check in one slice (no sequence reaches it while misses to one page
   share a walk) and the crossbar's first grant after reset (not specified).
-- Not run yet: the whole sign-off of the top and `make signoff` (the top is
-  not routed), flat timing on the final netlists with SPEF (the script has run
+- Not run yet: the top's routing and GDS, its whole sign-off and `make
+  signoff`, flat timing on the final netlists with SPEF (the script has run
   only on the synthesized netlists with ideal clocks, where it failed hold by
   15.2 ps at FF from the input `walk_rsp_gen[0]`), the BIST run and the scan
   shift on the final top netlist, idle power and the BIST drop on the routed
   top, and RTL freeze. The slice's drc read 50 of its 247 windows, the draw
   that sign-off makes; other draws (`--seed`) were not run.
-- Known weaknesses: the host-write figure (1967 per 1000 cycles against 1960)
+- Known weaknesses: the host-write figure (1964 per 1000 cycles against 1960)
   depends on traffic being spread over both halves of the slices, because each
-  host port serves fixed columns. The slice bench's `anchor` run does not show
+  host port serves fixed columns, and on the seed (1924 to 1985 over seeds 1 to
+  6 with the walker arbiter of 9549d9b, 1948 to 1975 before it). That arbiter
+  picks from registers, so a walk takes one cycle more and a single busy slice
+  gets one walk every three cycles instead of two. The top bench sees only the
+  walker port, so its round-robin watch runs only over the walk burst of the
+  workload run, when every slice has misses parked. The slice bench's `anchor` run does not show
   the livelock that the anchor rule prevents, which only the cycle model shows.
   The BIST check's default Verilator build replaces the kit's flop and latch
   primitives with two-valued models, so it simulates no unknown values.
