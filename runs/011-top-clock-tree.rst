@@ -97,7 +97,23 @@ top's registers, their pins at 408.8 to 409.9 ps:
 
 Timing repair then started from -166.7 ps (TNS -12,290 ps, 785 endpoints, the
 worst into ``u_slice7/walk_rsp_gen[4]``). The stopped run of b6f828a had
-started from -543 ps with 1,260 endpoints.
+started from -543 ps with 1,260 endpoints. The stage ended as follows, on
+placement parasitics:
+
+::
+
+  setup repair   final  -86.853 ps  TNS -1391.6  36 endpoints
+  hold, func     3,430 buffers, final hold 12.000 ps
+  shift          1,335 buffers on the scan enable's tree, no hold misses
+  worst slack max -85.34   tns max -525.89
+  worst slack min   8.64   tns min    0.00
+  Design area 202076 um^2 78% utilization.
+
+All 32 missing paths end on the host ports, which keep 480 ps outside in both
+directions: ``host0_ready`` into the drain's ``host_left`` (-85.3 ps), the
+host buffers' counts to ``host_valid`` (-62.9 ps, the placed top's worst path
+too), and the read pointers (-25.5 ps). Each needs the port
+registered at the top, an RTL change that has not been made.
 
 Slice back end
 --------------

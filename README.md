@@ -37,7 +37,7 @@ not been routed or signed off yet (see Status).
 | slice routing faults (sign-off routing) | 0 | 2 (M4 spacing where stacked banks abut; open) | 4150b1a, runs/009 |
 | slice DRC, LVS, equivalence, slew and capacitance, gate simulation (sign-off) | clean | pass (DRC on 50 of 247 windows) | 4150b1a, runs/009 |
 | top WNS at SS, placed with scan | near the slice's | -57.85 ps, TNS -532 ps | ec94b24, runs/011 |
-| top WNS at SS after the clock tree | 0 | -166.7 ps before repair (runs/011); -160.2 ps after repair with the builder's own tree | 7919bfc, runs/011; 6afefaf, runs/008 |
+| top WNS at SS after the clock tree | 0 | -85.34 ps, TNS -525.9 ps (host ports); hold +8.64 ps at FF | 7919bfc, runs/011 |
 | top global route | no overflow | 3,219 at the first pass of a trial on the placed top (not the flow's route) | 49874f1, runs/010 |
 | top channels | at most 12 um | 10.836 um | 2e80de0, runs/006 |
 | hit accepts per 1000 cycles (slice) | at least 1000 | 1000 | slice testbench `test=hits`, 0264688 |
@@ -129,7 +129,17 @@ Open, with the reason:
   routed view's 297 ps) to 16.2 ps after the mean of the top's registers at
   SS. Before repair, setup then misses by 166.7 ps (TNS -12,290 ps over 785
   endpoints, the worst into `u_slice7/walk_rsp_gen[4]`), against 543 ps and
-  1,260 endpoints with the builder's own tree.
+  1,260 endpoints with the builder's own tree. After setup and hold repair
+  (3,430 hold buffers, and 1,335 on the scan enable's tree in shift) the stage
+  ends at -85.34 ps, TNS -525.9 ps at SS and +8.64 ps of hold at FF, on
+  placement parasitics (7919bfc). The top's registers reach up to 734.6 ps at
+  SS. All 32 paths still missing end on the host ports: `host0_ready` into the
+  drain's `host_left` (-85.3 ps), the host buffers' counts to `host_valid`
+  (-62.9 ps) and their read pointers (-25.5 ps). Both sides keep 480 ps for
+  the host interface, and `host_ready` feeds the drain logic and
+  `host_valid` comes from the count through logic, so registering both at the
+  ports is the RTL change that these results call for. It has not been made,
+  so the RTL is not frozen.
 - RTL changes: the walker arbiter picks from registers and holds two requests
   in an output buffer (9549d9b), so `walk_req_ready` reaches three flops and
   no clock gate's enable, one of the three classes of setup miss after the
