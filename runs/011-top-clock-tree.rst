@@ -123,3 +123,15 @@ fifth pass and ran all 64. The post-route repair's router reached them by its
 fourth pass, and each further pass took about 1.3 minutes, so that router now
 stops after twelve passes (5f50011). The SLVT round then swapped the same 157
 cells as at 6e33d71 (setup -2.23 to +3.84 ps on its own extraction).
+
+The whole sign-off run of this slice (``make slice-signoff``, 8 jobs, 57
+minutes) ended as at 4150b1a, with the same figures and the same three open
+rows:
+
+::
+
+  OPEN  clocks   slew/func/TT: 67.085 ps (at most 60), 8 of 6649 pins over
+  OPEN  routing  rules/Metal_Spacing/M4: 2
+  OPEN  ir       drop/VDD: 0.60729 % (at most 0.4), 4.25 mV at input359
+  PASS  record   17 of 17 items passed
+  SIGNOFF OPEN dpe_slice (not signed off): 26 passed; open: routing, ir, clocks

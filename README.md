@@ -12,7 +12,7 @@ full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 
 The design is not signed off, and the RTL is not frozen. The slice is routed,
 repaired after routing and through a whole sign-off run, which ended SIGNOFF OPEN:
-25 checks pass, and three (routing, IR drop and clock slew) fail only on the rows
+26 checks pass, and three (routing, IR drop and clock slew) fail only on the rows
 of `signoff/pending`, each with its cause. The top has its scan chains, a
 global route whose first pass overflows by about 3,000 units instead of
 80,000 (a buffer at each shared slice pin, runs/010), and a clock tree that
@@ -29,13 +29,13 @@ not been routed or signed off yet (see Status).
 | slice outline | 1.5:1 | 126.3 x 189.4 um | cc11a37, runs/003 |
 | slice WNS at SS, placed | within about -45 ps | -0.2 ps | 61892ea, runs/007 |
 | slice WNS at SS, routed (extracted) | 0 | -22.8 ps before the post-route repair | 61892ea, runs/007 |
-| slice WNS at SS, routed and repaired (sign-off, extracted) | 0 | +3.2 ps, every mode (157 cells to SLVT after the post-route repair) | 4150b1a, runs/009 |
-| slice hold at FF, every mode (sign-off) | 0 or more | +5.9 ps | 4150b1a, runs/009 |
-| slice whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 pass, routing, ir and clocks open | 4150b1a, runs/009 |
-| slice IR drop (sign-off, static) | at most 0.4% | 0.61% at the pin edge (open) | 4150b1a, runs/009 |
-| slice clock slew at TT (sign-off) | at most 60 ps | 67.1 ps on one leaf, 8 of 6,649 pins (open) | 4150b1a, runs/009 |
-| slice routing faults (sign-off routing) | 0 | 2 (M4 spacing where stacked banks abut; open) | 4150b1a, runs/009 |
-| slice DRC, LVS, equivalence, slew and capacitance, gate simulation (sign-off) | clean | pass (DRC on 50 of 247 windows) | 4150b1a, runs/009 |
+| slice WNS at SS, routed and repaired (sign-off, extracted) | 0 | +3.2 ps, every mode (157 cells to SLVT after the post-route repair) | 4150b1a and 5f50011, runs/009 |
+| slice hold at FF, every mode (sign-off) | 0 or more | +5.9 ps | 4150b1a and 5f50011, runs/009 |
+| slice whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 pass, routing, ir and clocks open | 5f50011 (rebuilt), as at 4150b1a; runs/009, runs/011 |
+| slice IR drop (sign-off, static) | at most 0.4% | 0.61% at the pin edge (open) | 4150b1a and 5f50011, runs/009 |
+| slice clock slew at TT (sign-off) | at most 60 ps | 67.1 ps on one leaf, 8 of 6,649 pins (open) | 4150b1a and 5f50011, runs/009 |
+| slice routing faults (sign-off routing) | 0 | 2 (M4 spacing where stacked banks abut; open) | 4150b1a and 5f50011, runs/009 |
+| slice DRC, LVS, equivalence, slew and capacitance, gate simulation (sign-off) | clean | pass (DRC on 50 of 247 windows) | 4150b1a and 5f50011, runs/009 |
 | top WNS at SS, placed with scan | near the slice's | -57.85 ps, TNS -532 ps | ec94b24, runs/011 |
 | top WNS at SS after the clock tree | 0 | -85.34 ps, TNS -525.9 ps (host ports); hold +8.64 ps at FF | 7919bfc, runs/011 |
 | top global route | no overflow | 3,219 at the first pass of a trial on the placed top (not the flow's route) | 49874f1, runs/010 |
@@ -71,7 +71,9 @@ Done and checked:
   power, exceptions, constrained, sdc, gatesim, drc (50 of 247 windows),
   mutants, rtl and goals pass; routing, ir and clocks fail only on their rows
   in `signoff/pending`. Its figures are recorded in `runs/signoff.csv`
-  (written by `signoff run --record`).
+  (written by `signoff run --record`). The layout built again from the
+  checkout (5f50011) gave the same verdict and figures, and its record check
+  passes against that file.
 - The top has 16 scan chains through the slices with lockup latches, a chain
   list for hand-off (`make chains`), a chain check that fails on damaged lists,
   and a scan shift simulation through all 16 chains on the placed netlists.
