@@ -139,12 +139,15 @@ endgenerate
 // HOST PORTS
 // Port 0 takes columns 0 and 1, port 1 columns 2 and 3. Each port ends in a
 // two-entry buffer at the east edge, and the buffer's room flag is the only
-// signal that runs back west to the column arbiters.
+// signal that runs back west to the column arbiters. hostN_valid and
+// hostN_cmd come from flops, and hostN_ready reaches only this buffer's
+// registers.
 wire [1:0] host_ready = {host1_ready, host0_ready};
 wire [1:0] host_valid;
 wire [1:0] host_push;
 wire [1:0] host_pop;
-wire [1:0] host_count_next [0:1];
+wire [1:0] host_held [0:1];     // count after the push, before any pop
+wire [1:0] host_popped;         // pop of the cycle before
 wire [1:0] host_source;         // column of the push, within the port
 wire [193:0] host_cmd;
 
@@ -155,14 +158,22 @@ generate
         wire        valid_high = column_valid[2*p+1];
         wire        pick_high;
         wire [96:0] write;
+        wire [1:0]  count_next;
+        wire        next_pointer;
+        wire        take_write;
+        wire        take_entry0;
+        wire        take_entry1;
 
         reg         last_high;
         reg         room_q;
+        reg         valid_q;
+        reg         pop_q;
         reg  [1:0]  count;
         reg         write_pointer;
         reg         read_pointer;
         reg  [96:0] entry0;
         reg  [96:0] entry1;
+        reg  [96:0] cmd_q;
 
         // Column arbiter
         assign pick_high = valid_high & (~valid_low | ~last_high);
@@ -178,13 +189,11 @@ generate
             else if (host_push[p])
                 last_high <= pick_high;
 
-        // Output buffer
-        // A push only goes to the free entry and the port reads the entry
-        // named by read_pointer, so hostN_ready loads the pointer and the
-        // count and never steers the 97-bit entries.
-        assign host_valid[p] = (count != 2'd0) & ports_enable;
+        // Buffer entries
+        assign host_valid[p] = valid_q & ports_enable;
         assign host_pop[p]   = host_valid[p] & host_ready[p];
-        assign host_count_next[p] = count + host_push[p] - host_pop[p];
+        assign host_held[p]  = count + host_push[p];
+        assign count_next    = host_held[p] - host_pop[p];
 
         always @(posedge clk)
             if (host_push[p] & ~write_pointer)
@@ -200,14 +209,32 @@ generate
                 write_pointer <= 1'b0;
                 read_pointer  <= 1'b0;
                 room_q        <= 1'b0;
+                valid_q       <= 1'b0;
+                pop_q         <= 1'b0;
             end else begin
-                count         <= host_count_next[p];
+                count         <= count_next;
                 write_pointer <= write_pointer ^ host_push[p];
-                read_pointer  <= read_pointer ^ host_pop[p];
-                room_q        <= host_count_next[p] != 2'd2;
+                read_pointer  <= next_pointer;
+                room_q        <= count_next != 2'd2;
+                valid_q       <= count_next != 2'd0;
+                pop_q         <= host_pop[p];
             end
 
-        assign host_cmd[p*97 +: 97] = read_pointer ? entry1 : entry0;
+        // Port register
+        // cmd_q reloads the next head from the entries or the push rather than
+        // holding, so its enable (a push or a full buffer) comes from registers.
+        // Holding would put hostN_ready on the enable of its clock gate.
+        assign next_pointer = read_pointer ^ host_pop[p];
+        assign take_write   = host_pop[p] ? count != 2'd2 : count == 2'd0;
+        assign take_entry0  = ~take_write & ~next_pointer;
+        assign take_entry1  = ~take_write & next_pointer;
+
+        always @(posedge clk)
+            if (host_push[p] | ~room_q)
+                cmd_q <= {97{take_write}} & write | {97{take_entry0}} & entry0 | {97{take_entry1}} & entry1;
+
+        assign host_popped[p]       = pop_q;
+        assign host_cmd[p*97 +: 97] = cmd_q;
     end
 endgenerate
 
@@ -220,6 +247,9 @@ assign host1_cmd   = host_cmd[193:97];
 // An event is drained when every command that was in the merge at the event
 // has left the host ports. Each column counts its commands still ahead of the
 // event, and each host buffer keeps the position of the last such write.
+// The host side counts pops from pop_q, a cycle late, so that hostN_ready
+// reaches no tracker; drain_done may rise a cycle later than the last pop,
+// never earlier.
 genvar k;
 generate
     for (k = 0; k < 2; k = k + 1) begin : g_drain
@@ -243,12 +273,14 @@ generate
         for (p = 0; p < 2; p = p + 1) begin : g_host_left
             wire older_push = host_push[p] & ~column_clear[2*p + host_source[p]];
 
+            // A write popped in this cycle is still counted here and leaves
+            // the count with its pop_q in the next.
             always @(posedge clk)
                 if (!rst_n)
                     host_left[p] <= 2'd0;
                 else if (drain_start[k] || older_push)
-                    host_left[p] <= host_count_next[p];
-                else if (host_pop[p] && host_left[p] != 2'd0)
+                    host_left[p] <= host_held[p];
+                else if (host_popped[p] && host_left[p] != 2'd0)
                     host_left[p] <= host_left[p] - 2'd1;
 
             assign host_clear[p] = host_left[p] == 2'd0;
