@@ -7,16 +7,13 @@
 # legal place (DPL-0036), while legalizing with a wider reach had not ended
 # after ten minutes.
 #
-# - host*_cmd come from a 2:1 mux after the host write
-#   buffers (u_write_merge.g_host[*]). Placed by the timer alone, that logic
-#   stood about 200 um from the east edge, and the outputs missed their
-#   480 ps budget by up to 106 ps after the tree, through four repeaters of
-#   wire (runs/006). The buffers' inputs from the columns are register to
-#   register paths with the whole period.
-# - host*_ready reach the host buffers' read pointers and room flags, which
-#   the timer had placed up to 150 um from the east edge: host0_ready missed
-#   its 480 ps budget by 152 ps after the tree, through four repeaters of wire
-#   (runs/008).
+# - host*_cmd and host*_valid come from the host buffers' output registers
+#   (u_write_merge.g_host[*]), and host*_ready reaches only those buffers'
+#   registers. Placed by the timer alone, the buffers stood 150 to 200 um from
+#   the east edge, and the ports missed their 480 ps budgets by up to 152 ps
+#   after the tree, through four repeaters of wire (runs/006, runs/008). The
+#   buffers' inputs from the columns are register to register paths with the
+#   whole period.
 # - walk_rsp_* are captured by the walker answer registers. The valid flops
 #   stood at their slices, and walk_rsp_valid missed its 450 ps budget by up
 #   to 149 ps; their outputs to the slices have the whole period.
