@@ -135,3 +135,22 @@ rows:
   OPEN  ir       drop/VDD: 0.60729 % (at most 0.4), 4.25 mV at input359
   PASS  record   17 of 17 items passed
   SIGNOFF OPEN dpe_slice (not signed off): 26 passed; open: routing, ir, clocks
+
+Global route
+------------
+
+The top's global route after this tree (``global_route.tcl``) converged in
+five extra iterations:
+
+::
+
+  [INFO GRT-0101] Running extra iterations to remove overflow.
+  [INFO GRT-0102] Start extra iteration 5/50
+  Total         11011085       2359239           21.43%             0 /  0 /  0
+  worst slack max -132.43
+
+``repair_design`` then added 621 buffers on 406 nets (382 slew and 145
+capacitance misses), and the timing repair started from -204.1 ps (TNS
+-9,764.8 ps, 1,547 endpoints, the worst into ``u_slice4/in_desc[98]``). That
+repair was still running when this record was written, and detailed routing
+had not started.

@@ -14,17 +14,17 @@ The design is not signed off, and the RTL is not frozen. The slice is routed,
 repaired after routing and through a whole sign-off run, which ended SIGNOFF OPEN:
 26 checks pass, and three (routing, IR drop and clock slew) fail only on the rows
 of `signoff/pending`, each with its cause. The top has its scan chains, a
-global route whose first pass overflows by about 3,000 units instead of
-80,000 (a buffer at each shared slice pin, runs/010), and a clock tree that
-keeps the slices apart from the tree builder's macro tree (runs/011). It has
-not been routed or signed off yet (see Status).
+clock tree that keeps the slices apart from the tree builder's macro tree,
+and a global route without overflow (a buffer at each shared slice pin,
+runs/010 and runs/011). It has not been routed in detail or signed off yet
+(see Status).
 
 ## Targets and results
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | slice cells at synthesis | 27,000 planned, bar 81,000 | 40,805 at `PARK_DEPTH` 8 | 75f46e7, runs/001 and 003 |
-| top cells at synthesis | 15,000 planned, bar 45,000 | 36,633 | 9549d9b, runs/011 |
+| top cells at synthesis | 15,000 planned, bar 45,000 | 36,633 (laid out); 37,203 with the registered host ports | 9549d9b, runs/011; 7a9e4eb |
 | slice utilization, placed | 54% | 53.5% | cc11a37, runs/003 |
 | slice outline | 1.5:1 | 126.3 x 189.4 um | cc11a37, runs/003 |
 | slice WNS at SS, placed | within about -45 ps | -0.2 ps | 61892ea, runs/007 |
@@ -38,13 +38,13 @@ not been routed or signed off yet (see Status).
 | slice DRC, LVS, equivalence, slew and capacitance, gate simulation (sign-off) | clean | pass (DRC on 50 of 247 windows) | 4150b1a and 5f50011, runs/009 |
 | top WNS at SS, placed with scan | near the slice's | -57.85 ps, TNS -532 ps | ec94b24, runs/011 |
 | top WNS at SS after the clock tree | 0 | -85.34 ps, TNS -525.9 ps (host ports); hold +8.64 ps at FF | 7919bfc, runs/011 |
-| top global route | no overflow | 3,219 at the first pass of a trial on the placed top (not the flow's route) | 49874f1, runs/010 |
+| top global route | no overflow | 0 after five extra iterations | 7919bfc, runs/011 |
 | top channels | at most 12 um | 10.836 um | 2e80de0, runs/006 |
 | hit accepts per 1000 cycles (slice) | at least 1000 | 1000 | slice testbench `test=hits`, 0264688 |
 | hit latency (top) | at most 11 cycles | 9 | top testbench `test=workload`, 5f50011 |
 | host writes per 1000 cycles (top) | at least 1960 | 1964 | top testbench `test=workload`, 5f50011 |
 | mutants caught (slice) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 0264688, again in the whole run at 4150b1a |
-| mutants caught (top) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 5f50011 |
+| mutants caught (top) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 5f50011, and again at 7a9e4eb |
 | line and branch coverage (slice) | 90% each | 100%, 100% | 4150b1a (whole run) |
 | line and branch coverage (top) | 90% each | 100%, 99.8% | 5f50011 |
 | SLVT share | at most 32% | 12.2% slice, 12.9% top | 0c19025, runs/002 |
@@ -113,7 +113,7 @@ Open, with the reason:
   first detailed-route pass left 19,960 violations against the main slice's
   17,075. It was stopped when the two routers running side by side left the
   machine 3 GB of memory, so it gives no verdict yet (runs/011).
-- Top, not routed. The cause of the global route's band of overflow was
+- Top, not routed in detail. The cause of the global route's band of overflow was
   found (runs/010): the pin rows of the slices have no horizontal capacity in
   the router's grid, and the trees of nets that reach several slices ran their
   trunks along them. A buffer at each shared slice input and a 100.44 um spine
@@ -140,8 +140,22 @@ Open, with the reason:
   (-62.9 ps) and their read pointers (-25.5 ps). Both sides keep 480 ps for
   the host interface, and `host_ready` feeds the drain logic and
   `host_valid` comes from the count through logic, so registering both at the
-  ports is the RTL change that these results call for. It has not been made,
-  so the RTL is not frozen.
+  ports is the RTL change that these results call for. It was made after this
+  layout (7a9e4eb): `hostN_cmd` and `hostN_valid` come from flops, and
+  `hostN_ready` reaches only the host buffers' own registers and no clock
+  gate, with no cycle added. The top bench passes all 12 runs (hit latency 9,
+  host writes 1964), coverage is 100% and 99.8%, mutants 28 of 30 and 18 of
+  20, and a 200,000-cycle random comparison against the previous merge showed
+  the same port traffic, with `drain_done` at most one cycle later. The top
+  has not been laid out with it yet, and the RTL is not frozen, since the top's
+  whole sign-off run, which may call for more changes, has not run.
+- Top global route (runs/011, 7919bfc): the flow's route of the top after
+  its clock tree has no overflow after five extra iterations (21.4% of the
+  resources used). Its timing on the router's parasitics was -132.4 ps, and
+  -204.1 ps (TNS -9,765 ps over 1,547 endpoints, the worst into the slices'
+  `in_desc`) after `repair_design`'s 621 buffers; the repair that follows was
+  still running at the hand-in of this pass, so detailed routing had not
+  started.
 - RTL changes: the walker arbiter picks from registers and holds two requests
   in an output buffer (9549d9b), so `walk_req_ready` reaches three flops and
   no clock gate's enable, one of the three classes of setup miss after the
@@ -152,7 +166,9 @@ Open, with the reason:
   (runs/001), and the top 36,633 against 15,000, mostly the 16-deep column
   queues that the host-write throughput needs. A top without its 100 synthesis
   clock gates has 65,648 cells, above the bar, so the gates stay.
-- Mutant survivors at the top with no test that the specification supports:
+- Mutant survivors at the top with no test that the specification supports
+  (at 7a9e4eb the draw also left the host buffer's `cmd_q` load enable stuck
+  on, which changes power only, and did not draw the crossbar's mutant):
   `walk_enable` with test mode stuck (shows only for a reset shorter than the
   specified four cycles), a slice's `ctl_ready` stuck high (the outcome of an
   operation caught by BIST is left open by the specification), the fill
