@@ -154,7 +154,7 @@ Open, with the reason:
   resources used). Its timing on the router's parasitics was -132.4 ps, and
   -204.1 ps (TNS -9,765 ps over 1,547 endpoints, the worst into the slices'
   `in_desc`) after `repair_design`'s 621 buffers; the repair that follows was
-  still running at the hand-in of this pass, so detailed routing had not
+  still running when this status was written, so detailed routing had not
   started.
 - RTL changes: the walker arbiter picks from registers and holds two requests
   in an output buffer (9549d9b), so `walk_req_ready` reaches three flops and
