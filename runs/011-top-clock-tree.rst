@@ -151,6 +151,16 @@ five extra iterations:
 
 ``repair_design`` then added 621 buffers on 406 nets (382 slew and 145
 capacitance misses), and the timing repair started from -204.1 ps (TNS
--9,764.8 ps, 1,547 endpoints, the worst into ``u_slice4/in_desc[98]``). That
-repair was still running when this record was written, and detailed routing
-had not started.
+-9,764.8 ps, 1,547 endpoints, the worst into ``u_slice4/in_desc[98]``). The
+stage ended as follows:
+
+::
+
+  setup repair  final  -107.641 ps  TNS -1810.3  284 endpoints
+  setup -118.35810157066201 hold 7.37734876138575   (global_route_slack.txt)
+  tns max -4767.87
+
+The worst paths start at the host buffers' read pointers and at
+``host0_ready``, the class that the registered host ports of 7a9e4eb remove.
+Detailed routing started from this database (its floor is -250 ps for this
+first pass) and had not finished when this record was written.

@@ -49,5 +49,5 @@ d2677a7  top    trial: channel keep-out      -200.1    -484      --         48,5
 5f50011  slice  repair, 12 router passes     +3.8      0         +6.0       --        2      157 cells to SLVT, as at 6e33d71      011
 7919bfc  top    clock tree, own slice tree   -85.34    -525.9    +8.6       --        --     202,076 um2, 78%; 4 chain buffers     011
 5f50011  slice  whole sign-off, rebuilt      +3.2      0         +5.9       --        0      SIGNOFF OPEN: routing, ir, clocks     011
-7919bfc  top    global route                 -204.1    -9,765    --         0         --     621 buffers from repair_design        011
+7919bfc  top    global route, repaired       -118.36   -4,768    +7.4       0         --     621 buffers from repair_design        011
 =======  =====  ===========================  ========  ========  =========  ========  =====  ====================================  ======

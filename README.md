@@ -153,9 +153,12 @@ Open, with the reason:
   its clock tree has no overflow after five extra iterations (21.4% of the
   resources used). Its timing on the router's parasitics was -132.4 ps, and
   -204.1 ps (TNS -9,765 ps over 1,547 endpoints, the worst into the slices'
-  `in_desc`) after `repair_design`'s 621 buffers; the repair that follows was
-  still running when this status was written, so detailed routing had not
-  started.
+  `in_desc`) after `repair_design`'s 621 buffers. After setup and hold repair
+  the stage ends at -118.36 ps, TNS -4,768 ps at SS and +7.38 ps of hold, on
+  the router's parasitics. Its worst paths are again the host ports' (from
+  the host buffers' read pointers and from `host0_ready`), which 7a9e4eb
+  registers. Detailed routing started from it and had not finished when this
+  status was written.
 - RTL changes: the walker arbiter picks from registers and holds two requests
   in an output buffer (9549d9b), so `walk_req_ready` reaches three flops and
   no clock gate's enable, one of the three classes of setup miss after the
