@@ -170,6 +170,7 @@ proc set_chain {name ends length} {
 # Registers that OpenSTA leaves without a rising edge (behind a gate whose
 # enable is held high) are left out. Every block pin must have one.
 proc mean_arrival {pins {required 1}} {
+    # The arrivals are read only after a report has brought them up to date.
     report_worst_slack -max
     set sum 0.0
     set count 0
@@ -243,7 +244,8 @@ if {[llength $block_clock_pins]} {
 
     # Insertion delay of the blocks' slow view, the larger of rise and fall.
     set view_latency 0.0
-    set view [open $::env(DPE_SLICE_VIEWS)/dpe_slice_slow.lib]
+    set block_master [[[lindex $block_clock_pins 0] getInst] getMaster]
+    set view [open $::env(DPE_SLICE_VIEWS)/[$block_master getName]_slow.lib]
     set in_path 0
     foreach line [split [read $view] \n] {
         if {[string match *max_clock_tree_path* $line]} {
