@@ -160,9 +160,8 @@ generate
         wire [96:0] write;
         wire [1:0]  count_next;
         wire        next_pointer;
-        wire        take_write;
-        wire        take_entry0;
-        wire        take_entry1;
+        wire [96:0] head_after_pop;
+        wire [96:0] head_kept;
 
         reg         last_high;
         reg         room_q;
@@ -223,15 +222,16 @@ generate
         // Port register
         // cmd_q reloads the next head from the entries or the push rather than
         // holding, so its enable (a push or a full buffer) comes from registers.
-        // Holding would put hostN_ready on the enable of its clock gate.
-        assign next_pointer = read_pointer ^ host_pop[p];
-        assign take_write   = host_pop[p] ? count != 2'd2 : count == 2'd0;
-        assign take_entry0  = ~take_write & ~next_pointer;
-        assign take_entry1  = ~take_write & next_pointer;
+        // Holding would put hostN_ready on the enable of its clock gate. Both
+        // candidate heads are formed from registers, and hostN_ready selects
+        // between them in the last gate ahead of cmd_q.
+        assign next_pointer   = read_pointer ^ host_pop[p];
+        assign head_after_pop = count != 2'd2 ? write : read_pointer ? entry0 : entry1;
+        assign head_kept      = count == 2'd0 ? write : read_pointer ? entry1 : entry0;
 
         always @(posedge clk)
             if (host_push[p] | ~room_q)
-                cmd_q <= {97{take_write}} & write | {97{take_entry0}} & entry0 | {97{take_entry1}} & entry1;
+                cmd_q <= host_pop[p] ? head_after_pop : head_kept;
 
         assign host_popped[p]       = pop_q;
         assign host_cmd[p*97 +: 97] = cmd_q;

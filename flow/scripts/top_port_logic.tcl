@@ -17,6 +17,10 @@
 # - walk_rsp_* are captured by the walker answer registers. The valid flops
 #   stood at their slices, and walk_rsp_valid missed its 450 ps budget by up
 #   to 149 ps; their outputs to the slices have the whole period.
+# - walk_req_* come from the walker arbiter's output buffer and the walker
+#   port enable. Left to the timer, the buffer's valid gate stood away from
+#   the enable flop that the answer box holds, and walk_req_valid missed its
+#   450 ps budget by 121 ps at placement.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
@@ -106,4 +110,4 @@ move_cone host_ports [list [expr {[$core xMax] / $dbu - $width}] $spine_bottom [
 lassign $::env(DPE_WALK_BOX_SIZE) width height
 move_cone walk_answer [list [expr {$channel_centre - $width / 2}] [expr {$spine_top - $height}] \
     [expr {$channel_centre + $width / 2}] $spine_top] \
-    walk_rsp_*
+    walk_rsp_* walk_req_*
