@@ -15,6 +15,7 @@
     "rtl/dpe_revoke.v",
     "rtl/dpe_slice.v",
     "rtl/dpe_xbar.v",
+    "rtl/dpe_late_select.v",
     "rtl/dpe_write_merge.v",
     "rtl/dpe_walk_arb.v",
     "rtl/dpe_revoke_ctrl.v",

@@ -162,6 +162,7 @@ generate
         wire        next_pointer;
         wire [96:0] head_after_pop;
         wire [96:0] head_kept;
+        wire [96:0] head_next;
 
         reg         last_high;
         reg         room_q;
@@ -224,14 +225,24 @@ generate
         // holding, so its enable (a push or a full buffer) comes from registers.
         // Holding would put hostN_ready on the enable of its clock gate. Both
         // candidate heads are formed from registers, and hostN_ready selects
-        // between them in the last gate ahead of cmd_q.
+        // between them in the last gate ahead of cmd_q. The select is a module
+        // of its own because logic synthesis, which sees no input delay, had
+        // moved the pop to the front of the head's mux and left four gates
+        // behind hostN_ready.
         assign next_pointer   = read_pointer ^ host_pop[p];
         assign head_after_pop = count != 2'd2 ? write : read_pointer ? entry0 : entry1;
         assign head_kept      = count == 2'd0 ? write : read_pointer ? entry1 : entry0;
 
+        dpe_late_select #(.WIDTH(97)) u_head_select (
+            .select    (host_pop[p]),
+            .when_high (head_after_pop),
+            .when_low  (head_kept),
+            .selected  (head_next)
+        );
+
         always @(posedge clk)
             if (host_push[p] | ~room_q)
-                cmd_q <= host_pop[p] ? head_after_pop : head_kept;
+                cmd_q <= head_next;
 
         assign host_popped[p]       = pop_q;
         assign host_cmd[p*97 +: 97] = cmd_q;

@@ -105,7 +105,7 @@ proc move_cone {name box args} {
 
 set width $::env(DPE_HOST_BOX_WIDTH)
 move_cone host_ports [list [expr {[$core xMax] / $dbu - $width}] $spine_bottom [expr {[$core xMax] / $dbu}] $spine_top] \
-    host0_cmd* host1_cmd* host0_ready host1_ready
+    host0_cmd* host1_cmd* host0_valid host1_valid host0_ready host1_ready
 
 lassign $::env(DPE_WALK_BOX_SIZE) width height
 move_cone walk_answer [list [expr {$channel_centre - $width / 2}] [expr {$spine_top - $height}] \
