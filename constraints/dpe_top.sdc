@@ -111,12 +111,12 @@ set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$clk_outside -max $scan_budget $scan_inputs
 set_input_delay {*}$clk_outside -min 0 $scan_inputs
 # scan_out is defined only in shift, where the tester samples it. In func and
-# bist it shows the last flop of a slice chain with no receiver, so it is held
-# to one clk period and keeps no budget.
+# bist it shows the last flop of a slice chain with no receiver, so it keeps
+# only a tenth of the period, which holds it within one clk cycle.
 if {$mode eq "shift"} {
     set scan_out_budget $scan_budget
 } else {
-    set scan_out_budget 0
+    set scan_out_budget [expr {0.10 * $clk_period}]
 }
 set_output_delay {*}$clk_outside -max $scan_out_budget [get_ports scan_out[*]]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out[*]]

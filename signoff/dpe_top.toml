@@ -57,10 +57,15 @@ reason = "scan flops and chains are stitched after global placement"
 
 # SCAN AND SHIFT PORT BUDGETS
 # The tester's scan inputs and every port in shift get 40% of the period.
-# scan_out carries data only in shift, so it has no budget in func and bist.
+# scan_out carries data only in shift, so it keeps a tenth of the period in func and bist.
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
 input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "bist"]
+output_pct = [0.0, 10.0]
 
 [[timing.port]]
 name = ["*"]
