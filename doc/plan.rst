@@ -177,13 +177,20 @@ The top is two rows of four slices with a horizontal spine between them.
 Descriptors enter at the west end of the spine and host writes leave at the east
 end. The walker pins are on the north edge above the channel between columns 1 and
 2, and the register port, TAP and scan pins on the south edge below it. A channel
-between two slices of a row is at most 12 um. With the slice outline above and
-10.836 um channels, the top die is 541.8 by 453.3 um. The channel is 10.8 um
+between two slices of a row is at most 12 um. With the slice outline above,
+10.836 um channels and the spine of 100.44 um derived below, the top die is
+541.8 by 483.5 um. The channel is 10.8 um
 rounded up so that every column starts on a whole M5 pitch (48 nm) and the
 slices' M5 pins lie on the top's tracks. The spine carries about 1,300 long nets
 (four descriptor buses, eight write buses and the control) on M2, M4 and M6.
 At 27.8, 20.8 and 15.6 tracks per um and about a third of the tracks free for these
-nets, it needs about 1,300 / (0.33 x 64.2) = 61 um, so we plan 70 um.
+nets, it needs about 1,300 / (0.33 x 64.2) = 61 um, so we planned 70 um.
+The global route showed that this share was too small. The nets that reach
+several slices need a buffer at each slice pin, which puts their trunks in the
+spine as well, and the slices' pin rows give the router no horizontal capacity.
+With those buffers, a 70 um spine left the first routing pass with about 33,000
+units of overflow and 100.44 um (a whole number of rows and M5 pitches) with
+about 8,000, which the router's extra iterations remove.
 
 Slices route on M1 to M6 and have their power pins on M6. The top routes signals on
 M1 to M7, with M7 over the slices, and its grid on M7 to M9 joins the slices' M6
