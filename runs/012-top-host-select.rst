@@ -1,0 +1,95 @@
+Top: the registered host ports laid out, and the ready's select kept whole
+=========================================================================
+
+This record follows runs/011. The registered host ports of 7a9e4eb were laid
+out first. Their placement showed that synthesis had moved `hostN_ready` away
+from the port register again, so the select was made a module of its own
+(7d4adba). The build folder was then lost with the machine, and both levels
+were built again from the checkout.
+
+Registered host ports (7a9e4eb)
+-------------------------------
+
+The top placed at -128.29 ps with a TNS of -1,155 ps at SS. The two worst
+classes of path were the walker request outputs from the walker port's enable
+flop and the host command outputs from `host1_ready`:
+
+::
+
+  walk_enable_q -> walk_req_valid            -120.72 ps
+  host1_ready -> host1_cmd[54]  (five gates, fanout 97 on the pop)
+                                             -105.68 ps
+
+After the clock tree the stage ended at -185.12 ps with +8.32 ps of hold
+(202,405 um2, 79%). Its global route was at the timing repair, from
+-233.55 ps after `repair_design`, when the machine was stopped. It was not
+resumed.
+
+The RTL registers `hostN_cmd`, but the head that `cmd_q` loads is a mux of
+the two entries and the push, and `hostN_ready` chooses whether the head pops.
+Logic synthesis sees no input delay. It put the pop at the front of the mux,
+so the late input passed five gates and a fanout of 97 before the register.
+
+Ready as the last select
+------------------------
+
+61d8dc6 forms the two candidate heads, after a pop and without one, from
+registers, and lets the pop choose between them. After placement the host
+path still had four gates behind `host1_ready` (-196 ps to `host1_cmd[8]`),
+because synthesis again moved the pop ahead of the candidates' muxes.
+
+7d4adba puts the select in `dpe_late_select`, a module that synthesis keeps
+whole (an AND2 and an AO21 for each bit), so the ready reaches one gate
+ahead of `cmd_q`. The walker request outputs and `host0_valid`, `host1_valid`
+join the boxes that the port logic stage places beside their pins. Yosys
+proves the new merge equivalent to 7a9e4eb's (both flattened, 14,180 cells).
+The top bench passes all 17 items (hit latency 9 cycles, 1964 host writes per
+1000 cycles, coverage 100% of lines and 99.8% of branches), and the mutants
+pass at 29 of 30 and 18 of 20.
+
+Rebuild from the checkout
+-------------------------
+
+The slice repeated its earlier build exactly: 40,805 cells, placed at
+-0.22 ps (TNS -0.61 ps), global route at -6.50 ps with +9.41 ps of hold, and
+17,075 violations after the first detailed-route pass, the figures of
+61892ea and 9549d9b. A rule for the slice's chain list was missing, so a
+build from an empty folder stopped before the top's stitching (fixed in
+b6e762b).
+
+The top has 38,476 cells at synthesis (38,046 plus two selects of 215) and
+placed as follows:
+
+==================  =============  =============
+                    7a9e4eb        7d4adba
+==================  =============  =============
+WNS at SS           -128.29 ps     -9.45 ps
+TNS at SS           -1,155 ps      -35.84 ps
+cell area           --             200,993 um2, 78%
+worst endpoint      walk_req_valid walk_req_key[3]
+==================  =============  =============
+
+The worst paths now run from the walker output buffer's select flop through
+its 2:1 mux and two BUFx12f repeaters to the north pins:
+
+::
+
+  _58880_/QN (SDFHx1)                  57.36   57.36
+  rebuffer7387/Y (BUFx6f, fanout 9)    34.38   91.74
+  _37675_/Y (BUFx3, fanout 10)         61.95  153.69
+  _37685_/Y (NAND2x1)                  54.97  208.66
+  _37686_/Y (OA21x2)                   53.98  262.64
+  wire2398/Y (BUFx12f)                 60.82  323.46
+  wire2397/Y (BUFx12f)                 58.24  381.70
+  output1233/Y (BUFx2)                 57.75  439.44
+  walk_req_key[3] (out), required 432.00        -9.45
+
+The sign-off's early run on this placement failed `sdc`: outside shift the
+SDC gave `scan_out` no output delay, and the check needs a budget above zero
+once the chains are stitched. `scan_out` now keeps a tenth of the period in
+func and bist (a5132fa), and the placement is the same as before.
+
+The chain list and its check pass (16 chains of 4,184 and 4,185 flops, the
+longest other hop 29.8 um), the chain check fails every damaged list, the
+SLVT share is 12.8%, and the scan shift passes through all 16 chains on the
+placed netlists (13,779 top and 53,176 slice scan flops, 516 lockup latches).
