@@ -50,4 +50,9 @@ d2677a7  top    trial: channel keep-out      -200.1    -484      --         48,5
 7919bfc  top    clock tree, own slice tree   -85.34    -525.9    +8.6       --        --     202,076 um2, 78%; 4 chain buffers     011
 5f50011  slice  whole sign-off, rebuilt      +3.2      0         +5.9       --        0      SIGNOFF OPEN: routing, ir, clocks     011
 7919bfc  top    global route, repaired       -118.36   -4,768    +7.4       0         --     621 buffers from repair_design        011
+7a9e4eb  top    placement, registered ports  -128.29   -1,155    --         --        --     37,203 cells at synthesis             012
+7a9e4eb  top    clock tree                   -185.12   --        +8.32      --        --     202,405 um2, 79%; route not finished  012
+7d4adba  top    placement, ready select      -9.45     -35.84    --         --        --     38,476 cells at synthesis, 78%        012
+b6e762b  slice  rebuilt to final views       +3.8      0         +6.0       0         2      157 cells to SLVT, as at 5f50011      012
+a5132fa  top    placement, scan_out budget   -9.45     -35.84    --         --        --     the same placement as 7d4adba         012
 =======  =====  ===========================  ========  ========  =========  ========  =====  ====================================  ======
