@@ -55,4 +55,6 @@ d2677a7  top    trial: channel keep-out      -200.1    -484      --         48,5
 7d4adba  top    placement, ready select      -9.45     -35.84    --         --        --     38,476 cells at synthesis, 78%        012
 b6e762b  slice  rebuilt to final views       +3.8      0         +6.0       0         2      157 cells to SLVT, as at 5f50011      012
 a5132fa  top    placement, scan_out budget   -9.45     -35.84    --         --        --     the same placement as 7d4adba         012
+b6e762b  slice  whole sign-off, rebuilt      +3.2      0         +5.9       --        0      SIGNOFF OPEN: routing, ir, clocks     012
+a5132fa  top    clock tree                   -21.87    -411.6    +7.93      --        --     202,349 um2, 79%; host ready paths    012
 =======  =====  ===========================  ========  ========  =========  ========  =====  ====================================  ======
