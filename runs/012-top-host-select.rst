@@ -93,3 +93,53 @@ The chain list and its check pass (16 chains of 4,184 and 4,185 flops, the
 longest other hop 29.8 um), the chain check fails every damaged list, the
 SLVT share is 12.8%, and the scan shift passes through all 16 chains on the
 placed netlists (13,779 top and 53,176 slice scan flops, 516 lockup latches).
+
+Clock tree and global route
+---------------------------
+
+The top's tree (`make top-cts`, with the routed slice's views) ended with
+the following figures at SS and FF, on placement parasitics:
+
+::
+
+  repair from   -162.72 ps   756 endpoints (a clone gate's enable)
+  hold buffers  3,462, and 1,372 on the scan enable's tree
+  worst slack max -21.87   tns max -411.57
+  worst slack min   7.93
+  Design area 202349 um^2 79% utilization.
+
+Every path still missing at this stage ends on a host command register,
+from `hostN_ready` or from the column read selects. The select now sits one
+gate ahead of the register, but the register is clocked early. Its clock
+comes through a clone of the host buffer's clock gate, and the tree below the
+gates reaches the registers about 100 ps before the tree of the ungated
+registers, whose mean sets the port budgets:
+
+::
+
+  host1_ready, input external delay 480 from the mean      1181.96
+  u_head_select/_266_/Y (AO21x2)                           1471.32
+  host1_cmd[30] clock                                       587.56 + 909
+  mean clock arrival of the top's registers                 701.96
+  slack                                                     -21.87
+
+The global route (`make top-route` up to `global_route.odb`) converged
+without overflow after seven extra iterations (21.77% of the resources
+used). `repair_design` then added 1,042 buffers on 654 nets, and the stage
+ended as follows:
+
+::
+
+  before repair  -142.47 ps   TNS -9,551 ps   952 endpoints
+  setup repair   final  -54.37 ps  330 endpoints
+  setup -61.49536460201323 hold 10.002304580147044   (global_route_slack.txt)
+  tns max -7461.49
+
+The two classes of miss are the host command registers (-61.5 ps from
+`host0_ready`, whose register is clocked at 618 ps against a mean of 728 ps)
+and the crossbar's push logic behind the farthest slice's `in_ready`
+(-53.8 ps from `u_slice7` to `u_xbar.g_port[3].push_slot1`, about 250 ps of
+wire and twelve gates, captured 85 ps before the mean). The first is a
+matter for the tree, which balances the gated branches against the slices
+and the ungated registers apart. Detailed routing started from this database,
+which is above the route floor of -250 ps for this first pass.
