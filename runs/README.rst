@@ -57,4 +57,5 @@ b6e762b  slice  rebuilt to final views       +3.8      0         +6.0       0   
 a5132fa  top    placement, scan_out budget   -9.45     -35.84    --         --        --     the same placement as 7d4adba         012
 b6e762b  slice  whole sign-off, rebuilt      +3.2      0         +5.9       --        0      SIGNOFF OPEN: routing, ir, clocks     012
 a5132fa  top    clock tree                   -21.87    -411.6    +7.93      --        --     202,349 um2, 79%; host ready paths    012
+a5132fa  top    global route, repaired       -61.50    -7,461    +10.0      0         --     1,042 buffers from repair_design      012
 =======  =====  ===========================  ========  ========  =========  ========  =====  ====================================  ======
