@@ -24,32 +24,32 @@ runs/010 and runs/011). It has not been routed in detail or signed off yet
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | slice cells at synthesis | 27,000 planned, bar 81,000 | 40,805 at `PARK_DEPTH` 8 | 75f46e7, runs/001 and 003 |
-| top cells at synthesis | 15,000 planned, bar 45,000 | 36,633 (laid out); 37,203 with the registered host ports | 9549d9b, runs/011; 7a9e4eb |
+| top cells at synthesis | 15,000 planned, bar 45,000 | 38,476 | 7d4adba, runs/012 |
 | slice utilization, placed | 54% | 53.5% | cc11a37, runs/003 |
 | slice outline | 1.5:1 | 126.3 x 189.4 um | cc11a37, runs/003 |
 | slice WNS at SS, placed | within about -45 ps | -0.2 ps | 61892ea, runs/007 |
 | slice WNS at SS, routed (extracted) | 0 | -22.8 ps before the post-route repair | 61892ea, runs/007 |
 | slice WNS at SS, routed and repaired (sign-off, extracted) | 0 | +3.2 ps, every mode (157 cells to SLVT after the post-route repair) | 4150b1a and 5f50011, runs/009 |
 | slice hold at FF, every mode (sign-off) | 0 or more | +5.9 ps | 4150b1a and 5f50011, runs/009 |
-| slice whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 pass, routing, ir and clocks open | 5f50011 (rebuilt), as at 4150b1a; runs/009, runs/011 |
+| slice whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 pass, routing, ir and clocks open | b6e762b (rebuilt), as at 4150b1a and 5f50011; runs/009, runs/012 |
 | slice IR drop (sign-off, static) | at most 0.4% | 0.61% at the pin edge (open) | 4150b1a and 5f50011, runs/009 |
 | slice clock slew at TT (sign-off) | at most 60 ps | 67.1 ps on one leaf, 8 of 6,649 pins (open) | 4150b1a and 5f50011, runs/009 |
 | slice routing faults (sign-off routing) | 0 | 2 (M4 spacing where stacked banks abut; open) | 4150b1a and 5f50011, runs/009 |
 | slice DRC, LVS, equivalence, slew and capacitance, gate simulation (sign-off) | clean | pass (DRC on 50 of 247 windows) | 4150b1a and 5f50011, runs/009 |
-| top WNS at SS, placed with scan | near the slice's | -57.85 ps, TNS -532 ps | ec94b24, runs/011 |
-| top WNS at SS after the clock tree | 0 | -85.34 ps, TNS -525.9 ps (host ports); hold +8.64 ps at FF | 7919bfc, runs/011 |
-| top global route | no overflow | 0 after five extra iterations | 7919bfc, runs/011 |
+| top WNS at SS, placed with scan | near the slice's | -9.45 ps, TNS -35.8 ps | a5132fa, runs/012 |
+| top WNS at SS after the clock tree | 0 | -21.87 ps, TNS -411.6 ps (host ports); hold +7.93 ps at FF | a5132fa, runs/012 |
+| top global route | no overflow | 0 after seven extra iterations; -61.50 ps, TNS -7,461 ps, hold +10.0 ps after repair | a5132fa, runs/012 |
 | top channels | at most 12 um | 10.836 um | 2e80de0, runs/006 |
 | hit accepts per 1000 cycles (slice) | at least 1000 | 1000 | slice testbench `test=hits`, 0264688 |
-| hit latency (top) | at most 11 cycles | 9 | top testbench `test=workload`, 5f50011 |
-| host writes per 1000 cycles (top) | at least 1960 | 1964 | top testbench `test=workload`, 5f50011 |
+| hit latency (top) | at most 11 cycles | 9 | top testbench `test=workload`, 7d4adba |
+| host writes per 1000 cycles (top) | at least 1960 | 1964 | top testbench `test=workload`, 7d4adba |
 | mutants caught (slice) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 0264688, again in the whole run at 4150b1a |
-| mutants caught (top) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 5f50011, and again at 7a9e4eb |
+| mutants caught (top) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 7d4adba (28 of 30 at 5f50011, 7a9e4eb and 05db15d) |
 | line and branch coverage (slice) | 90% each | 100%, 100% | 4150b1a (whole run) |
-| line and branch coverage (top) | 90% each | 100%, 99.8% | 5f50011 |
-| SLVT share | at most 32% | 12.2% slice, 12.9% top | 0c19025, runs/002 |
+| line and branch coverage (top) | 90% each | 100%, 99.8% | 7d4adba |
+| SLVT share, placed | at most 32% | 12.2% slice, 12.8% top | 0c19025, runs/002; a5132fa |
 | scan chains (slice) | within 2% | 3,324 and 3,323 flops | cc11a37, runs/003 |
-| scan chains (top, 16) | within 2%, at most 16 | 4,166 to 4,167 flops, 500 lockup latches | eedcee4, runs/006 |
+| scan chains (top, 16) | within 2%, at most 16 | 4,184 to 4,185 flops, 500 lockup latches, longest other hop 29.8 um | a5132fa, runs/012 |
 | idle standard-cell power | at most 15% of full load | 11.6% (synthesized netlists, an estimate) | 96b86bb |
 
 ## Status
