@@ -13,11 +13,9 @@ full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 The design is not signed off, and the RTL is not frozen. The slice is routed,
 repaired after routing and through a whole sign-off run, which ended SIGNOFF OPEN:
 26 checks pass, and three (routing, IR drop and clock slew) fail only on the rows
-of `signoff/pending`, each with its cause. The top has its scan chains, a
-clock tree that keeps the slices apart from the tree builder's macro tree,
-and a global route without overflow (a buffer at each shared slice pin,
-runs/010 and runs/011). It has not been routed in detail or signed off yet
-(see Status).
+of `signoff/pending`, each with its cause. The top has its scan chains, its
+clock tree and a global route without overflow at -61.50 ps (runs/012). Its
+detailed route and whole sign-off run are not finished (see Status).
 
 ## Targets and results
 
@@ -82,9 +80,9 @@ Done and checked:
   six parked misses when the walker opens, and a watch that fails when a
   waiting slice is passed over for more than ten grants. It passes all 12
   runs at 5f50011 and fails a fixed-priority arbiter, which no run had caught.
-- Both levels were built again from the checkout in this pass, and the slice
-  repeated its placement (-0.22 ps) and its post-route repair (157 cells to
-  SLVT) exactly.
+- Both levels were built again from an empty build folder (b6e762b), and the
+  slice repeated its placement (-0.22 ps), its post-route repair (157 cells to
+  SLVT) and its whole sign-off run (SIGNOFF OPEN, the same figures) exactly.
 - The own checks pass: four-state reset (RTL, synthesized netlists, and the
   final slice netlist with the top's synthesized one), scan shift through both
   slice chains (final slice netlist, 3,324 and 3,323 flops) and the 16 top
@@ -113,70 +111,56 @@ Open, with the reason:
   first detailed-route pass left 19,960 violations against the main slice's
   17,075. It was stopped when the two routers running side by side left the
   machine 3 GB of memory, so it gives no verdict yet (runs/011).
-- Top, not routed in detail. The cause of the global route's band of overflow was
-  found (runs/010): the pin rows of the slices have no horizontal capacity in
-  the router's grid, and the trees of nets that reach several slices ran their
-  trunks along them. A buffer at each shared slice input and a 100.44 um spine
-  took the first pass from 80,511 to about 3,000 units of overflow. The top
-  was then rebuilt from the checkout with the walker arbiter of 9549d9b and
-  placed at -57.85 ps (TNS -532 ps), its worst path ending at `host0_valid`,
-  which is decoded from the host buffer's count, whose register sits among the
-  merge logic and not beside the port (runs/011).
-- Top clock tree (runs/011). The tree builder had put the clock gates on one
-  macro tree with the slices and delayed every gated branch by the slices'
-  insertion delay, which left the top's registers between 419 and 908 ps. The
-  builder now runs on the top's registers and gates only, and the slices get
-  an H-tree of their own with a buffer beside each pin. A chain of four
-  buffers ahead of the registers' tree brings the slices' flops (pin plus the
-  routed view's 297 ps) to 16.2 ps after the mean of the top's registers at
-  SS. Before repair, setup then misses by 166.7 ps (TNS -12,290 ps over 785
-  endpoints, the worst into `u_slice7/walk_rsp_gen[4]`), against 543 ps and
-  1,260 endpoints with the builder's own tree. After setup and hold repair
-  (3,430 hold buffers, and 1,335 on the scan enable's tree in shift) the stage
-  ends at -85.34 ps, TNS -525.9 ps at SS and +8.64 ps of hold at FF, on
-  placement parasitics (7919bfc). The top's registers reach up to 734.6 ps at
-  SS. All 32 paths still missing end on the host ports: `host0_ready` into the
-  drain's `host_left` (-85.3 ps), the host buffers' counts to `host_valid`
-  (-62.9 ps) and their read pointers (-25.5 ps). Both sides keep 480 ps for
-  the host interface, and `host_ready` feeds the drain logic and
-  `host_valid` comes from the count through logic, so registering both at the
-  ports is the RTL change that these results call for. It was made after this
-  layout (7a9e4eb): `hostN_cmd` and `hostN_valid` come from flops, and
-  `hostN_ready` reaches only the host buffers' own registers and no clock
-  gate, with no cycle added. The top bench passes all 12 runs (hit latency 9,
-  host writes 1964), coverage is 100% and 99.8%, mutants 28 of 30 and 18 of
-  20, and a 200,000-cycle random comparison against the previous merge showed
-  the same port traffic, with `drain_done` at most one cycle later. The top
-  has not been laid out with it yet, and the RTL is not frozen, since the top's
-  whole sign-off run, which may call for more changes, has not run.
-- Top global route (runs/011, 7919bfc): the flow's route of the top after
-  its clock tree has no overflow after five extra iterations (21.4% of the
-  resources used). Its timing on the router's parasitics was -132.4 ps, and
-  -204.1 ps (TNS -9,765 ps over 1,547 endpoints, the worst into the slices'
-  `in_desc`) after `repair_design`'s 621 buffers. After setup and hold repair
-  the stage ends at -118.36 ps, TNS -4,768 ps at SS and +7.38 ps of hold, on
-  the router's parasitics. Its worst paths are again the host ports' (from
-  the host buffers' read pointers and from `host0_ready`), which 7a9e4eb
-  registers. Detailed routing started from it and had not finished when this
-  status was written.
-- RTL changes: the walker arbiter picks from registers and holds two requests
-  in an output buffer (9549d9b), so `walk_req_ready` reaches three flops and
-  no clock gate's enable, one of the three classes of setup miss after the
-  earlier tree (runs/008). The walker answer fields load every cycle without
-  an enable (be919e1).
+- Top layout (runs/010 to 012). A buffer at each shared slice input and a
+  100.44 um spine removed the global route's overflow band. The tree builder
+  runs on the top's registers and gates only, and the slices get an H-tree of
+  their own balanced by the routed slice's views. The host ports are
+  registered (7a9e4eb), and `hostN_ready` selects between two heads formed
+  from registers in a module that synthesis keeps whole, one gate ahead of
+  `cmd_q` (7d4adba). With it the top placed at -9.45 ps against -128.29 ps,
+  the tree stage ended at -21.87 ps and the global route, without overflow, at
+  -61.50 ps (TNS -7,461 ps) with +10.0 ps of hold.
+- Top timing, two classes of miss at global route (runs/012). The host
+  command registers sit under clones of the host buffers' clock gates, and the
+  tree below the gates reaches them about 110 ps before the mean of the
+  ungated registers, from which the port budgets count (-61.5 ps from
+  `host0_ready`). The farthest slice's `in_ready` passes about 250 ps of wire
+  and twelve gates of the crossbar's push logic (-53.8 ps into
+  `u_xbar.g_port[3].push_slot1`). The first needs the gated branches balanced
+  against the ungated registers in the tree stage. The second is a candidate
+  RTL change (the push decision from registered readies), which waits for the
+  extracted figures of the whole sign-off run.
+- Top detailed route: started from the global route of a5132fa, and not
+  finished when this status was written.
+- RTL changes in this pass: the walker arbiter picks from registers and
+  holds two requests in an output buffer (9549d9b), the walker answer fields
+  load every cycle (be919e1), the host ports are registered (7a9e4eb), and the
+  host ready's select is kept whole (7d4adba). Each was called for by a
+  placed or routed timing report (runs/008, 011, 012).
 - Cell counts are above the plan's estimates, and no setting was used to hide
   it: the slice has 40,805 cells against 27,000 at the smallest parking depth
-  (runs/001), and the top 36,633 against 15,000, mostly the 16-deep column
+  (runs/001), and the top 38,476 against 15,000, mostly the 16-deep column
   queues that the host-write throughput needs. A top without its 100 synthesis
   clock gates has 65,648 cells, above the bar, so the gates stay.
-- Mutant survivors at the top with no test that the specification supports
-  (at 7a9e4eb the draw also left the host buffer's `cmd_q` load enable stuck
-  on, which changes power only, and did not draw the crossbar's mutant):
-  `walk_enable` with test mode stuck (shows only for a reset shorter than the
-  specified four cycles), a slice's `ctl_ready` stuck high (the outcome of an
-  operation caught by BIST is left open by the specification), the fill
-  duplicate check in one slice (no sequence reaches it while misses to one page
-  share a walk) and the crossbar's first grant after reset (not specified).
+- Mutant survivors at the top, none of which a test at the ports that the
+  specification supports can catch (the draw at 7d4adba; the draws at
+  7a9e4eb and 05db15d also left a slice's `ctl_ready` stuck high):
+  - `walk_enable` with test mode stuck, so the walker port's gate follows
+    `rst_n` itself. When `rst_n` rises after the specified four cycles, the
+    arbiter's valid and ready flops are already clear, so the ports differ
+    only after a shorter reset.
+  - The host buffer's `cmd_q` load enable stuck on (`host_push` stuck at 1 in
+    it). It changes `host0_cmd` in cycles in which `host0_valid` is low,
+    which the specification does not define, and in no cycle in which
+    `host0_valid` is high.
+  - The fill duplicate check in one slice. No sequence reaches it while misses
+    to one page share a walk, because the fill holds its bank from its read
+    to its write, and every miss read before that joins the open group or is
+    marked to replay at its close.
+  - A slice's `ctl_ready` stuck high (earlier draws). The register port waits
+    on that ready only in the two cycles after the slice's BIST ends, where
+    the operation is carried out either way, or when BIST caught an
+    outstanding operation, whose outcome the specification leaves open.
 - Not run yet: the top's routing and GDS, its whole sign-off and `make
   signoff`, flat timing on the final netlists with SPEF (the script has run
   only on the synthesized netlists with ideal clocks, where it failed hold by
