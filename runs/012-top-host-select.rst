@@ -139,7 +139,24 @@ The two classes of miss are the host command registers (-61.5 ps from
 `host0_ready`, whose register is clocked at 618 ps against a mean of 728 ps)
 and the crossbar's push logic behind the farthest slice's `in_ready`
 (-53.8 ps from `u_slice7` to `u_xbar.g_port[3].push_slot1`, about 250 ps of
-wire and twelve gates, captured 85 ps before the mean). The first is a
-matter for the tree, which balances the gated branches against the slices
-and the ungated registers apart. Detailed routing started from this database,
-which is above the route floor of -250 ps for this first pass.
+wire and twelve gates, captured 85 ps before the mean). Detailed routing
+started from this database, which is above the route floor of -250 ps for
+this first pass.
+
+A script run on the tree's database (not committed) walked each register's
+clock up to the two subtrees that the tree builder hangs on the chain's net:
+
+::
+
+  subtree                 registers   late arrival at SS (ps)
+                                      mean    least   most
+  clkbuf_0_clk (gated)       13,085   701.1   657.6   724.8
+  delaybuf_54_clk (free)        621   693.5   674.6   723.2
+
+So the gated and the free registers are balanced with each other, and the
+early capture of the port registers has two parts: they lie at the low end of
+a 67 ps spread (about 650 ps late), and the capture takes the early arrival,
+5% below the late one over about 650 ps of tree (some 30 ps). The port
+budgets count from the mean of the late arrivals. Bringing the port
+registers up to the mean needs the tree to treat them as a group of their
+own, which is the next change to the tree stage.

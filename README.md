@@ -121,15 +121,16 @@ Open, with the reason:
   the tree stage ended at -21.87 ps and the global route, without overflow, at
   -61.50 ps (TNS -7,461 ps) with +10.0 ps of hold.
 - Top timing, two classes of miss at global route (runs/012). The host
-  command registers sit under clones of the host buffers' clock gates, and the
-  tree below the gates reaches them about 110 ps before the mean of the
-  ungated registers, from which the port budgets count (-61.5 ps from
-  `host0_ready`). The farthest slice's `in_ready` passes about 250 ps of wire
-  and twelve gates of the crossbar's push logic (-53.8 ps into
-  `u_xbar.g_port[3].push_slot1`). The first needs the gated branches balanced
-  against the ungated registers in the tree stage. The second is a candidate
-  RTL change (the push decision from registered readies), which waits for the
-  extracted figures of the whole sign-off run.
+  command registers are captured about 110 ps before the mean clock arrival
+  of the top's registers, from which the port budgets count (-61.5 ps from
+  `host0_ready`): they lie at the low end of the tree's 67 ps spread, and
+  the capture takes the early arrival, 5% below the late one. The farthest
+  slice's `in_ready` passes about 250 ps of wire and twelve gates of the
+  crossbar's push logic, and its register is also captured early (-53.8 ps
+  into `u_xbar.g_port[3].push_slot1`). The first needs the tree stage to
+  bring the port registers to the mean as a group of their own. The second
+  is a candidate RTL change (the push decision from registered readies),
+  which waits for the extracted figures of the whole sign-off run.
 - Top detailed route: started from the global route of a5132fa, and not
   finished when this status was written.
 - RTL changes in this pass: the walker arbiter picks from registers and
