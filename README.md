@@ -83,18 +83,17 @@ Done and checked:
 - Both levels were built again from an empty build folder (b6e762b), and the
   slice repeated its placement (-0.22 ps), its post-route repair (157 cells to
   SLVT) and its whole sign-off run (SIGNOFF OPEN, the same figures) exactly.
-- The own checks pass: four-state reset (RTL, synthesized netlists, and the
-  final slice netlist with the top's synthesized one), scan shift through both
-  slice chains (final slice netlist, 3,324 and 3,323 flops) and the 16 top
-  chains (placed netlists), SLVT share, the BIST run
-  through the TAP with a fault that only the last march element reads
-  (synthesized and placed netlists), idle power (synthesized netlists, 11.6% of
-  full load, an estimate without clock trees or parasitics). The top's checks
-  among these ran on netlists from before this session's RTL change (be919e1)
-  and were not run again on the new ones. The BIST workload
-  draws less than traffic (159.9 against 168.6 mW on the synthesized netlists),
-  so traffic sets the IR limit. Each of these checks was seen to fail on a
-  damaged input.
+- The own checks on the current RTL (7d4adba) and layout (a5132fa) pass:
+  four-state reset on the RTL of both levels, scan shift through both slice
+  chains on the final slice netlist (3,324 and 3,323 flops) and through the
+  16 top chains on the placed netlists, the chain list's check, SLVT share,
+  and the BIST run through the TAP on the placed top netlist with the final
+  slice netlist, at 1.1 GHz, clean and with a fault that only the last march
+  element reads (slice 5, data bank 1, first seen at access 1233 in element
+  5). Idle power (11.6% of full load) and the BIST drop (BIST 159.9 against
+  traffic 168.6 mW, so traffic sets the IR limit) were last run on the
+  synthesized netlists of be919e1, without trees or parasitics, so they are
+  estimates. Each of these checks was seen to fail on a damaged input.
 
 Open, with the reason:
 
@@ -138,6 +137,14 @@ Open, with the reason:
   load every cycle (be919e1), the host ports are registered (7a9e4eb), and the
   host ready's select is kept whole (7d4adba). Each was called for by a
   placed or routed timing report (runs/008, 011, 012).
+- The four-state reset check fails on the placed top netlist (with the final
+  slice netlist): `scan_out[15:0]` are unknown after reset, and every control
+  output is known. Once the chains are stitched, each `scan_out` shows the
+  last flop of a slice chain, which has no reset. The interface specification
+  defines `scan_out` only while `scan_en` is 1, but the check reads every
+  output, and it stays as it is. Gating each `scan_out` with `scan_en` at
+  the stitch would make the port known in every mode and keep it still
+  outside shift. It has not been done.
 - Cell counts are above the plan's estimates, and no setting was used to hide
   it: the slice has 40,805 cells against 27,000 at the smallest parking depth
   (runs/001), and the top 38,476 against 15,000, mostly the 16-deep column
