@@ -1,5 +1,5 @@
 Top: the registered host ports laid out, and the ready's select kept whole
-=========================================================================
+==========================================================================
 
 This record follows runs/011. The registered host ports of 7a9e4eb were laid
 out first. Their placement showed that synthesis had moved `hostN_ready` away
@@ -60,14 +60,14 @@ b6e762b).
 The top has 38,476 cells at synthesis (38,046 plus two selects of 215) and
 placed as follows:
 
-==================  =============  =============
-                    7a9e4eb        7d4adba
-==================  =============  =============
-WNS at SS           -128.29 ps     -9.45 ps
-TNS at SS           -1,155 ps      -35.84 ps
-cell area           --             200,993 um2, 78%
-worst endpoint      walk_req_valid walk_req_key[3]
-==================  =============  =============
+==================  ===============  ================
+figure              7a9e4eb          7d4adba
+==================  ===============  ================
+WNS at SS           -128.29 ps       -9.45 ps
+TNS at SS           -1,155 ps        -35.84 ps
+cell area           --               200,993 um2, 78%
+worst endpoint      walk_req_valid   walk_req_key[3]
+==================  ===============  ================
 
 The worst paths now run from the walker output buffer's select flop through
 its 2:1 mux and two BUFx12f repeaters to the north pins:
@@ -160,3 +160,27 @@ a 67 ps spread (about 650 ps late), and the capture takes the early arrival,
 budgets count from the mean of the late arrivals. Bringing the port
 registers up to the mean needs the tree to treat them as a group of their
 own, which is the next change to the tree stage.
+
+Detailed route, stopped
+-----------------------
+
+The first pass of the top's detailed route (8 threads) took 65 minutes and
+left 36,463 violations, about twice the slice's first pass on a far emptier
+layout:
+
+::
+
+  Viol/Layer      M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl        0      0      0      0    601      0    531      0    173      0     33      0
+  EOL              0   1624      0    471      0    389      0     47      0     10      0      1
+  Metal Spacing  119    818      0   2938      0   1405      0    416      0     59      0     12
+  Recheck         14   3329      0   2535      0    959      0    367      0    157      0     14
+  Short            0   3281    211   1414     21   1237     64    510     43    880     22     26
+  eolKeepOut       0   7527      0   1597      0   2216      0    279      0     95      0     18
+  Total wire length = 1387715 um.
+
+The second pass had reached 10% (35,822 violations) after eight minutes, so
+the route would not have ended within the working day, and it was stopped.
+The router writes its violation list only at the end, so where the faults lie
+is not known yet. A run of the first pass alone, which writes that list, is
+the next step.

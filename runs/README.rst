@@ -58,4 +58,5 @@ a5132fa  top    placement, scan_out budget   -9.45     -35.84    --         --  
 b6e762b  slice  whole sign-off, rebuilt      +3.2      0         +5.9       --        0      SIGNOFF OPEN: routing, ir, clocks     012
 a5132fa  top    clock tree                   -21.87    -411.6    +7.93      --        --     202,349 um2, 79%; host ready paths    012
 a5132fa  top    global route, repaired       -61.50    -7,461    +10.0      0         --     1,042 buffers from repair_design      012
+a5132fa  top    detailed route, stopped      --        --        --         0         --     36,463 router faults after pass 0     012
 =======  =====  ===========================  ========  ========  =========  ========  =====  ====================================  ======
