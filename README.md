@@ -15,7 +15,8 @@ repaired after routing and through a whole sign-off run, which ended SIGNOFF OPE
 26 checks pass, and three (routing, IR drop and clock slew) fail only on the rows
 of `signoff/pending`, each with its cause. The top has its scan chains, its
 clock tree and a global route without overflow at -61.50 ps (runs/012). Its
-detailed route and whole sign-off run are not finished (see Status).
+detailed route left 36,463 violations after its first pass and was stopped,
+so it has no GDS and no whole sign-off run yet (see Status).
 
 ## Targets and results
 
@@ -130,8 +131,15 @@ Open, with the reason:
   bring the port registers to the mean as a group of their own. The second
   is a candidate RTL change (the push decision from registered readies),
   which waits for the extracted figures of the whole sign-off run.
-- Top detailed route: started from the global route of a5132fa, and not
-  finished when this status was written.
+- Top detailed route (runs/012): the first pass from the global route of
+  a5132fa took 65 minutes at 8 threads and left 36,463 violations (most of
+  them end-of-line keep-out, shorts and spacing on M2 to M4), about twice the
+  slice's first pass. The second pass ran at about 80 minutes a pass, so the
+  route was stopped. Where the faults lie is not known yet, because the
+  router writes its list only at the end. So the top has no GDS yet, and its
+  whole sign-off run, `make signoff`, flat timing with SPEF, idle power and
+  the BIST drop on the routed top, and the scan shift and BIST on the final
+  top netlist have not run.
 - RTL changes in this pass: the walker arbiter picks from registers and
   holds two requests in an output buffer (9549d9b), the walker answer fields
   load every cycle (be919e1), the host ports are registered (7a9e4eb), and the
@@ -169,13 +177,12 @@ Open, with the reason:
     on that ready only in the two cycles after the slice's BIST ends, where
     the operation is carried out either way, or when BIST caught an
     outstanding operation, whose outcome the specification leaves open.
-- Not run yet: the top's routing and GDS, its whole sign-off and `make
-  signoff`, flat timing on the final netlists with SPEF (the script has run
-  only on the synthesized netlists with ideal clocks, where it failed hold by
-  15.2 ps at FF from the input `walk_rsp_gen[0]`), the BIST run and the scan
-  shift on the final top netlist, idle power and the BIST drop on the routed
-  top, and RTL freeze. The slice's drc read 50 of its 247 windows, the draw
-  that sign-off makes; other draws (`--seed`) were not run.
+- Not run yet: besides the top's route and what follows it, RTL freeze
+  (it waits for the top's whole sign-off run, which may call for RTL
+  changes such as the crossbar's push path), and flat timing, which has run
+  only on the synthesized netlists with ideal clocks (hold missed by 15.2 ps
+  at FF from the input `walk_rsp_gen[0]`). The slice's drc read 50 of its 247
+  windows, the draw that sign-off makes; other draws (`--seed`) were not run.
 - Known weaknesses: the host-write figure (1964 per 1000 cycles against 1960)
   depends on traffic being spread over both halves of the slices, because each
   host port serves fixed columns, and on the seed (1924 to 1985 over seeds 1 to
