@@ -184,3 +184,33 @@ the route would not have ended within the working day, and it was stopped.
 The router writes its violation list only at the end, so where the faults lie
 is not known yet. A run of the first pass alone, which writes that list, is
 the next step.
+
+Where the first pass leaves its faults
+--------------------------------------
+
+A run of the first pass alone from the same global route (7 threads, 87
+minutes, not part of the flow) wrote the router's list: 34,731 violations,
+91% of them inside the spine, 6% within 5 um of a slice's pin edge and 3%
+over the slices. They gather where the cells are densest. The ten 20 um
+squares with the most faults lie at x 180 to 240 um, y 200 to 280 um, the
+write merge's queues and the crossbar, and the cell area in those squares
+(a count on the global route's database, fillers and taps aside) is the
+highest in the design:
+
+::
+
+  square (um)        faults   cell density
+  x 200, y 200        1,470   66.9%
+  x 200, y 220        1,193   72.9%
+  x 220, y 220        1,054   70.2%
+  x 180, y 220        1,034   65.8%
+  x 120, y 220          852   68.9%
+  x 480, y 220          867   69.7%  (host box)
+
+The global placement targets 55%, but the merge's cells, the hold buffers
+of the tree stage and the repair buffers pack these squares to 65 to 73%,
+while the west third of the spine stays nearly empty. The global route sees
+no overflow there, because its grid cells count tracks and not pin access
+on M1 and M2. The next pass spreads the spine's logic (cell padding, or a
+lower density in the spine) and is judged by its density map and a first
+routing pass before the whole route.

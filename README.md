@@ -135,8 +135,11 @@ Open, with the reason:
   a5132fa took 65 minutes at 8 threads and left 36,463 violations (most of
   them end-of-line keep-out, shorts and spacing on M2 to M4), about twice the
   slice's first pass. The second pass ran at about 80 minutes a pass, so the
-  route was stopped. Where the faults lie is not known yet, because the
-  router writes its list only at the end. So the top has no GDS yet, and its
+  route was stopped. A run of the first pass alone wrote the router's list:
+  91% of the faults lie inside the spine, gathered in the squares where the
+  write merge, the crossbar, the host box and the tree stage's buffers pack
+  the cells to 65 to 73% against the placement's 55%. The next pass spreads
+  the spine's logic. So the top has no GDS yet, and its
   whole sign-off run, `make signoff`, flat timing with SPEF, idle power and
   the BIST drop on the routed top, and the scan shift and BIST on the final
   top netlist have not run.
