@@ -191,7 +191,7 @@ Where the first pass leaves its faults
 A run of the first pass alone from the same global route (7 threads, 87
 minutes, not part of the flow) wrote the router's list: 34,731 violations,
 91% of them inside the spine, 6% within 5 um of a slice's pin edge and 3%
-over the slices. They gather where the cells are densest. The ten 20 um
+over the slices. They gather where the cells are densest. Nine of the ten 20 um
 squares with the most faults lie at x 180 to 240 um, y 200 to 280 um, the
 write merge's queues and the crossbar, and the cell area in those squares
 (a count on the global route's database, fillers and taps aside) is the
