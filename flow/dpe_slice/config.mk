@@ -35,6 +35,7 @@ export DPE_ASPECT = 1.5
 
 # MACRO PLACEMENT
 export MACRO_PLACE_HALO = 2 2
+export DPE_SRAM_GAP = 0.576
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 # The handle table is raised 40 rows so the port pins below it stay reachable.

@@ -73,6 +73,9 @@ if {[llength $macro_clock_pins] && ![llength $leaves]} {
     error "the clock tree has no leaf buffers"
 }
 
+# One macro pin a leaf: the register file's two clock pins (25 fF each) on
+# one BUFx8 leaf gave 67 ps of slew at TT, against 60.
+set taken {}
 foreach pin $macro_clock_pins {
     lassign $pin iterm net
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -80,12 +83,17 @@ foreach pin $macro_clock_pins {
     set best_distance 0
     foreach leaf $leaves {
         lassign $leaf x y leaf_net
+        if {[lsearch -exact $taken $leaf_net] >= 0} continue
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $leaf_net
             set best_distance $distance
         }
     }
+    if {$best eq ""} {
+        error "no free clock leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend taken $best
     $iterm connect $best
     puts [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]

@@ -29,7 +29,10 @@ proc compare_names {a b} {
 
 # SRAM COLUMNS
 # Two columns at the north end, flush with the side edges. The west column is
-# mirrored so that both columns have their pins on the central channel.
+# mirrored so that both columns have their pins on the central channel. The
+# two macros of a column stand DPE_SRAM_GAP apart: abutting, the upper one's
+# lowest pin lay 48 nm above the lower one's M4 obstruction, which sign-off's
+# routing check counts as a spacing fault.
 set srams [instances_of fakeram7_64x256]
 if {[llength $srams] != 4} {
     error "expected four fakeram7_64x256, found [llength $srams]"
@@ -41,7 +44,7 @@ set sram_height [$sram_master getHeight]
 set west_x [$core xMin]
 set east_x [expr {[$core xMax] - $sram_width}]
 set upper_y [expr {[$core yMax] - $sram_height}]
-set lower_y [expr {$upper_y - $sram_height}]
+set lower_y [expr {$upper_y - $sram_height - round($::env(DPE_SRAM_GAP) * $dbu)}]
 
 foreach inst $srams x [list $west_x $west_x $east_x $east_x] y [list $lower_y $upper_y $lower_y $upper_y] \
         orient {MY MY R0 R0} {
