@@ -170,8 +170,10 @@ All slice ports lie on the edge that faces the spine, ordered west to east as
 descriptor in, control and revocation, walker and write out. The top-row slices
 sit R0 with their ports south, and the bottom row is mirrored (MX) with ports
 north. In each slice the four SRAMs stand in two columns at the far end, flush with
-the side edges and with their pins facing a central channel. The register file sits
-near the ports beside the intake and count logic.
+the side edges and with their pins facing a central channel. The two SRAMs of a
+column stand 0.576 um apart, because abutting banks put the upper bank's lowest
+pin 48 nm from the lower bank's M4 obstruction. The register file sits near the
+ports beside the intake and count logic.
 
 The top is two rows of four slices with a horizontal spine between them.
 Descriptors enter at the west end of the spine and host writes leave at the east
@@ -228,7 +230,8 @@ Its gating check at the root gate sees the clock before the slice's tree, about
 400 ps earlier at SS, so the top launches `wake` from a flop beside each slice and
 it must arrive within 25% of the period. All budgets are fractions of the period,
 so they hold unchanged in shift. The top's scan ports, and every top port in
-shift, get 40% of the 10 ns shift period.
+shift, get 40% of the 10 ns shift period. Outside shift `scan_out` has no
+receiver, and it keeps a tenth of the period.
 
 Power
 -----
@@ -238,7 +241,9 @@ nearest bumps are 71 um apart. Sign-off gets each bump as several source points 
 the M9 straps under its pad, because one point per bump overstates the drop. Static
 IR drop must be at most 3% per rail at 1.25 times the heavier of full-load traffic
 and BIST. Drop is linear in current, so that is 2.4% at the workload's own current,
-which we share as 0.4% within a slice and 2.0% at the top.
+which we share as 0.4% within a slice and 2.0% at the top. The slice's grid has
+its M5 straps every 2.7 um. At 5.4 um the M1 and M2 rails between the straps
+dropped 0.61% under the input buffers at the pin edge.
 
 Macros count at 4 mW per 64x256 and 3 mW per 128x64 at 1.1 GHz. Sign-off adds these
 figures to what a macro's Liberty states, so the flow hands it a run-time copy of
