@@ -59,4 +59,10 @@ b6e762b  slice  whole sign-off, rebuilt      +3.2      0         +5.9       --  
 a5132fa  top    clock tree                   -21.87    -411.6    +7.93      --        --     202,349 um2, 79%; host ready paths    012
 a5132fa  top    global route, repaired       -61.50    -7,461    +10.0      0         --     1,042 buffers from repair_design      012
 a5132fa  top    detailed route, stopped      --        --        --         0         --     36,463 router faults after pass 0     012
+1dd12b0  slice  second pass, placement       -2.17     -4.97     --         --        --     53.5%, SRAMs 0.576 um apart           013
+1dd12b0  slice  clock tree                   -6.49     -19.6     +11.3      --        --     12,784 um2, 55%                       013
+1dd12b0  slice  global route                 -11.49    --        +8.58      0         --     --                                    013
+1dd12b0  slice  detailed route, 6 passes     --        --        --         0         0      19,960 faults after the first pass    013
+1dd12b0  slice  whole sign-off               +3.1      0         +6.9       --        0      FAIL only on five stale pending rows  013
+1dd12b0  slice  whole sign-off, again        +3.1      0         +6.9       --        0      SIGNOFF PASS, 29 checks               013
 =======  =====  ===========================  ========  ========  =========  ========  =====  ====================================  ======

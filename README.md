@@ -10,10 +10,9 @@ full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 
 ![routed slice](runs/dpe_slice_routed.png)
 
-The design is not signed off, and the RTL is not frozen. The slice is routed,
-repaired after routing and through a whole sign-off run, which ended SIGNOFF OPEN:
-26 checks pass, and three (routing, IR drop and clock slew) fail only on the rows
-of `signoff/pending`, each with its cause. The top has its scan chains, its
+The design is not signed off, and the RTL is not frozen. The slice's second
+pass (1dd12b0, runs/013) is routed, repaired after routing and through a whole
+sign-off run, which ended SIGNOFF PASS. The top has its scan chains, its
 clock tree and a global route without overflow at -61.50 ps (runs/012). Its
 detailed route left 36,463 violations after its first pass and was stopped,
 so it has no GDS and no whole sign-off run yet (see Status).
@@ -28,13 +27,13 @@ so it has no GDS and no whole sign-off run yet (see Status).
 | slice outline | 1.5:1 | 126.3 x 189.4 um | cc11a37, runs/003 |
 | slice WNS at SS, placed | within about -45 ps | -0.2 ps | 61892ea, runs/007 |
 | slice WNS at SS, routed (extracted) | 0 | -22.8 ps before the post-route repair | 61892ea, runs/007 |
-| slice WNS at SS, routed and repaired (sign-off, extracted) | 0 | +3.2 ps, every mode (157 cells to SLVT after the post-route repair) | 4150b1a and 5f50011, runs/009 |
-| slice hold at FF, every mode (sign-off) | 0 or more | +5.9 ps | 4150b1a and 5f50011, runs/009 |
-| slice whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 pass, routing, ir and clocks open | b6e762b (rebuilt), as at 4150b1a and 5f50011; runs/009, runs/012 |
-| slice IR drop (sign-off, static) | at most 0.4% | 0.61% at the pin edge (open) | 4150b1a and 5f50011, runs/009 |
-| slice clock slew at TT (sign-off) | at most 60 ps | 67.1 ps on one leaf, 8 of 6,649 pins (open) | 4150b1a and 5f50011, runs/009 |
-| slice routing faults (sign-off routing) | 0 | 2 (M4 spacing where stacked banks abut; open) | 4150b1a and 5f50011, runs/009 |
-| slice DRC, LVS, equivalence, slew and capacitance, gate simulation (sign-off) | clean | pass (DRC on 50 of 247 windows) | 4150b1a and 5f50011, runs/009 |
+| slice WNS at SS, routed and repaired (sign-off, extracted) | 0 | +3.1 ps, every mode (156 cells to SLVT after the post-route repair) | 1dd12b0, runs/013 |
+| slice hold at FF, every mode (sign-off) | 0 or more | +6.9 ps | 1dd12b0, runs/013 |
+| slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS (the first pass: SIGNOFF OPEN with routing, ir and clocks open) | 1dd12b0, runs/013 (first pass b6e762b, runs/009 and 012) |
+| slice IR drop (sign-off, static) | at most 0.4% | 0.29% on VDD, 0.20% on VSS (0.61% in the first pass) | 1dd12b0, runs/013 |
+| slice clock slew at TT (sign-off) | at most 60 ps | 46.8 ps (67.1 ps in the first pass) | 1dd12b0, runs/013 |
+| slice routing faults (sign-off routing) | 0 | 0 (2 M4 spacing faults in the first pass) | 1dd12b0, runs/013 |
+| slice DRC, LVS, equivalence, slew and capacitance, gate simulation (sign-off) | clean | pass (DRC on 50 of 247 windows) | 1dd12b0, runs/013 |
 | top WNS at SS, placed with scan | near the slice's | -9.45 ps, TNS -35.8 ps | a5132fa, runs/012 |
 | top WNS at SS after the clock tree | 0 | -21.87 ps, TNS -411.6 ps (host ports); hold +7.93 ps at FF | a5132fa, runs/012 |
 | top global route | no overflow | 0 after seven extra iterations; -61.50 ps, TNS -7,461 ps, hold +10.0 ps after repair | a5132fa, runs/012 |
@@ -63,16 +62,13 @@ Done and checked:
   run, mutants pass the bars at both levels and coverage is above 90% at both
   levels (figures above).
 - The slice is placed within its floorplan targets, routed, repaired after
-  routing in two rounds (the second swaps 157 cells to SLVT and changes no
-  wire), and has its GDS and final views. Its whole sign-off run ended SIGNOFF
-  OPEN (runs/009): lock, placement, grid, size, structure, design, lvs, macros,
-  crossings, equiv, bench, coverage, parasitics, electrical, corners, slack,
-  power, exceptions, constrained, sdc, gatesim, drc (50 of 247 windows),
-  mutants, rtl and goals pass; routing, ir and clocks fail only on their rows
-  in `signoff/pending`. Its figures are recorded in `runs/signoff.csv`
-  (written by `signoff run --record`). The layout built again from the
-  checkout (5f50011) gave the same verdict and figures, and its record check
-  passes against that file.
+  routing in two rounds (the second swaps 156 cells to SLVT and changes no
+  wire), and has its GDS and final views. The second pass from the
+  floorplan (1dd12b0: the stacked SRAMs 0.576 um apart, M5 straps every
+  2.7 um, each macro clock pin on a leaf of its own) removed the first pass's
+  three open rows, and its whole sign-off run ended SIGNOFF PASS (runs/013).
+  Its figures are recorded in `runs/signoff.csv` (written by `signoff run
+  --record`).
 - The top has 16 scan chains through the slices with lockup latches, a chain
   list for hand-off (`make chains`), a chain check that fails on damaged lists,
   and a scan shift simulation through all 16 chains on the placed netlists.
@@ -98,19 +94,8 @@ Done and checked:
 
 Open, with the reason:
 
-- Slice, open on sign-off (rows in `signoff/pending`, runs/009): the IR drop
-  is 0.61% against 0.4% at an input buffer on the pin edge (cause not traced;
-  the likely one is the thin rails between M5 straps 5.4 um apart); one clock
-  leaf that also drives the register file's two clock pins (50 fF) has 67.1 ps
-  of slew at TT against 60; and the tag banks abut the data banks, so a tag
-  bank's `rd_out[0]` pin lies 48 nm from the data bank's M4 obstruction (two
-  spacing faults that the routing check reads and the DRC deck, which draws
-  black boxes as their pins, does not). All three need a new slice pass from the
-  floorplan. One was tried on a branch (the SRAMs 0.576 um apart, M5 straps
-  every 2.7 um, one macro clock pin to a leaf): it placed at -2.17 ps, and its
-  first detailed-route pass left 19,960 violations against the main slice's
-  17,075. It was stopped when the two routers running side by side left the
-  machine 3 GB of memory, so it gives no verdict yet (runs/011).
+- The top's layout (a5132fa) was built with the first pass's slice. It has
+  not been laid out with the second pass's slice yet.
 - Top layout (runs/010 to 012). A buffer at each shared slice input and a
   100.44 um spine removed the global route's overflow band. The tree builder
   runs on the top's registers and gates only, and the slices get an H-tree of
