@@ -81,11 +81,12 @@ Done and checked:
   slice repeated its placement (-0.22 ps), its post-route repair (157 cells to
   SLVT) and its whole sign-off run (SIGNOFF OPEN, the same figures) exactly.
 - The own checks on the current RTL (7d4adba) and layout (a5132fa) pass:
-  four-state reset on the RTL of both levels, scan shift through both slice
-  chains on the final slice netlist (3,324 and 3,323 flops) and through the
-  16 top chains on the placed netlists, the chain list's check, SLVT share,
-  and the BIST run through the TAP on the placed top netlist with the final
-  slice netlist, at 1.1 GHz, clean and with a fault that only the last march
+  four-state reset on the RTL of both levels and on the second pass's final
+  slice netlist, scan shift through both slice chains on that netlist (3,324
+  and 3,323 flops, 4 lockup latches) and through the 16 top chains on the
+  placed netlists, the chain list's check, SLVT share,
+  and the BIST run through the TAP on the placed top netlist with the first
+  pass's final slice netlist, at 1.1 GHz, clean and with a fault that only the last march
   element reads (slice 5, data bank 1, first seen at access 1233 in element
   5). Idle power (11.6% of full load) and the BIST drop (BIST 159.9 against
   traffic 168.6 mW, so traffic sets the IR limit) were last run on the
