@@ -29,3 +29,9 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_hit_accepts_per_1000_cycles"
 min = 1000
+
+# OUTLINE
+# 1.5:1 at 54% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 23910
