@@ -195,3 +195,82 @@ Cases of the second reading
      - The shift constraints leave `scan_en` free, so capture paths between the
        two clocks are timed together with the scan paths.
      - shift-mode timing at FF in the whole sign-off run, not run yet
+
+Findings of the spine-stage review
+----------------------------------
+
+The register stages of the plan's section "Spine register stages" were worked
+through cycle by cycle against the current top and slice logic, before their RTL
+was written. Cycle numbers count from the `desc` handshake in cycle 0, as in the
+plan's latency table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The intake does not allow a ready latency of two. An east slice takes one
+       descriptor a cycle, so its pin register holds one and `in_ready` has been
+       high for two cycles. Its head is then not taken for three cycles (for
+       example, `wr_ready` alternates with the other slice of its column and
+       `out_room` falls). The rule sees the pin register and the two descriptors
+       granted in the last two cycles, but not the one already at the pins, so
+       four descriptors meet three places and the third one overwrites the held
+       pin register. In a simulation of `dpe_intake` alone with a driver that
+       waits two cycles after `in_ready`, a three-cycle stall lost one
+       descriptor, and with one cycle it lost none.
+     - serious
+     - Keep the slice at a ready latency of one. At each east slice's pins the
+       relay's descriptor goes to `in_valid` only when the slice's `in_ready` was
+       high in the cycle before. Otherwise it waits in a one-entry hold register
+       (161 flops per east slice), which goes first once `in_ready` has been
+       high. A held descriptor and a new one from the relay never meet, because
+       the arbiter grants only on `in_ready`. The hold register also keeps
+       `wake` high. The slice handshake paragraph of the interface
+       specification goes back to one cycle for every slice. The same driver
+       with this register ran 20,000 cycles of random stalls with no loss or
+       reorder and took 1,995 descriptors in the first 2,000 cycles.
+     - top bench `test=mixed,east_west` (two ports at one a cycle into an east
+       and a west slice, then back-pressure), passing. The slice bench's
+       `+in_latency=2` option drives the slice as the plan first had it, and
+       the slice's own `test=hits` then loses descriptors.
+   * - S2
+     - A sleeping east slice loses its first descriptor. The slot holds it in
+       cycle 1, so `wake` is high in cycle 2. It is granted in cycle 1, sits in
+       the transport register in cycle 2 and in the relay in cycle 3, and the
+       slice pin register loads on the edge that ends cycle 3. That edge needs
+       `wake` in cycle 3, which comes from cycle 2, when the descriptor is in
+       neither a slot nor the relay. The gate stays closed and the descriptor is
+       gone.
+     - serious
+     - An east slice's wake request counts the east select bits of the four
+       transport registers as well as the slots and the relay.
+     - top bench `test=workload` (its isolated hits reach sleeping slices),
+       passing
+   * - S3
+     - A write can leave the drain count through the carry. Host port 0's
+       buffer is full and `host0_ready` low, and write X of the revoked key is
+       the only entry of column 0. `host0_ready` is high for one cycle, and in
+       the next one, the cycle of `drain_start`, X is picked into the carry.
+       The column count leaves X out as popped, the carry is still empty, and
+       the host count takes the buffer's two entries. If the older mark is
+       still made when X enters the buffer, column 0's count is zero by then
+       and X is not marked. `host0_ready` pulses twice and drain_done rises
+       with X still in the buffer, so the revocation completes and the freed
+       page is written later. A handle read drains the same way.
+     - serious
+     - At `drain_start` port 0's host count is loaded with the buffer's
+       entries, the carry and the command picked in that cycle. The older mark
+       is decided at the pick, from the count of the picked column, and travels
+       in the carry. The host count is reloaded when a marked command enters
+       the buffer.
+     - top bench `test=revoke_queued,revoke_drain` (writes queued behind a
+       long stretch of `host0_ready` low, with a revocation and a handle read
+       started among them), passing. With host stages that the drain does not
+       count, `revoke_drain` failed on seeds 2 and 3 and `revoke_queued` on
+       seed 1.

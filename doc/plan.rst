@@ -76,12 +76,71 @@ Top
   as held data.
 - TAP (`dpe_tap`) and BIST segments (`dpe_bist_segment`). See the TAP note.
 
+Spine register stages
+---------------------
+
+The fourth layout pass's whole sign-off run (runs/015) left four groups of
+paths failing setup in `func` at SS, each crossing most of the 541.8 um die in
+one 909 ps cycle under about 700 ps of clock insertion: the crossbar's
+transport select into the east slices' `in_desc` pins (-82.9 ps), the column
+queues' read selects into host port 0's command register, the walker answers
+into the far slices, and the walker request outputs behind the buffer's read
+select (-143.3 ps of output setup). Four flow passes moved these paths but did
+not close them, so each path that crosses more than about half of the spine
+gets a register stage of its own:
+
+- Crossbar relay. The transport buses pass through a relay register in the
+  middle of the spine on their way to the east slices (2, 3, 6 and 7, columns
+  2 and 3): the descriptor (160 bits) and the transport select's four east bits
+  move into the relay in the cycle after the transport register, and the 4:1
+  select at an east slice's pins reads the relay. The west slices read the
+  transport register as before. Every slice keeps its ready latency of one, so
+  an east slice's pins have a one-entry hold register as well: the relay's
+  descriptor goes to `in_valid` if `in_ready` was high in the cycle before and
+  waits in the hold register otherwise, and a held descriptor goes ahead of the
+  relay. The arbiter grants an east slice on its `in_ready` two cycles before
+  the pins, and the slice's intake counts only one cycle of grants, so without
+  the hold register a stall of its head drops a descriptor. A descriptor in
+  the transport register, the relay or the hold register keeps its slice's
+  `wake` high, since the slice's pin register loads only while its clock gate
+  is open.
+- Host carry. Host port 0 takes columns 0 and 1, which lie in the west half,
+  and its buffer sits at the east edge. The command that the port's column
+  arbiter picks moves into a carry register (valid, 97 bits) in the middle of
+  the spine and enters the port's buffer a cycle later. The buffer grows by
+  one entry, and its room flag counts the command in the carry, so that port 0
+  still takes one command a cycle while `host0_ready` is high. Host port 1
+  takes columns 2 and 3, within half a spine of its buffer, and keeps its path.
+  A drain counts the commands in the carry and the one picked in its first
+  cycle as still in the merge: the port's count is loaded with the buffer's
+  entries, the carry and that cycle's pick, and the mark of a command older
+  than the drain is set at the pick and travels with it through the carry.
+- Walker answer copies. The answer register at the walker pins, with its
+  one-hot slice valid bits, feeds two copy registers, one for the west slices (0, 1, 4, 5) and one for the east slices
+  (2, 3, 6, 7), and each slice reads its half's copy, one cycle later than
+  before. The answer has no back-pressure (`walk_rsp_ready` is high outside
+  reset and a slice takes every answer), so the copies need no flow control;
+  a slice holds the walk's tag and its stale mark until its answer arrives,
+  so the extra cycle is a longer walk to it.
+- Walker request head. The two-entry request buffer at the walker pins keeps
+  its head in a register that drives `walk_req_key`, `walk_req_vpn` and
+  `walk_req_tag` directly, with the second entry behind it, so that no read
+  select stands between a flop and these ports. The head reloads from the
+  second entry or the pick stage, and `walk_req_ready` selects between the
+  candidate heads in the last gate ahead of the register, as at the host
+  ports.
+
+Each stage is reset with `rst_unit_n` like the unit that holds it. With the
+relay and the carry on different halves, no hit passes both, so a hit takes
+10 cycles on every slice and host port (the table below is for a west slice;
+an east slice has the relay in place of the carry).
+
 Latency
 -------
 
 A hit must take at most 11 cycles from the cycle in which the descriptor handshake
 completes at a `desc` port to the cycle in which its write is valid at a `host`
-port. It takes 9:
+port. It takes 10:
 
 =====  ==================================================================  ======================
 cycle  work                                                                register loaded
@@ -94,12 +153,14 @@ cycle  work                                                                regis
 5      address split and permission, handle-table read                     count stage
 6      bound check and count update, write command formed                  slice output register
 7      `wr_valid` taken by the column queue                                column queue
-8      port arbitration and transport east                                 host output register
-9      `hostN_valid` high
+8      port 0's arbitration, half the spine east                           host carry register
+9      the rest of the spine east                                          host output register
+10     `hostN_valid` high
 =====  ==================================================================  ======================
 
-The slice's own part is 5 cycles from its `in_valid` transfer to `wr_valid`. The
-two spare cycles cover a slower spine if placement needs another register.
+The slice's own part is 5 cycles from its `in_valid` transfer to `wr_valid`. An
+east slice's hit has the crossbar relay between cycles 1 and 2 in place of the
+host carry, and also takes 10 cycles. The one spare cycle is left.
 
 The top raises a slice's `wake` as soon as a descriptor for it sits in a receive
 buffer, so the root gate is open before the descriptor reaches the slice.
