@@ -190,6 +190,9 @@ module dpe_slice_tb;
   bit          in_order;
   bit          walks_forbidden;
   bit          parked_known;
+  int          in_latency;             // ready latency of in_valid, 1 or 2
+  int          in_latency_default;
+  bit          descriptors_in_bist;    // descriptors follow in_ready alone, BIST or not
 
   // monitor state
   bit          checks_on;
@@ -197,6 +200,7 @@ module dpe_slice_tb;
   int          wake_hold;
   bit          wake_last;
   bit          in_ready_last;
+  bit          in_ready_older;  // two cycles back
   bit          ctl_ready_last;
   bit          wr_valid_last;
   bit          wr_ready_last;
@@ -224,6 +228,8 @@ module dpe_slice_tb;
   int          window_transfers;
   int          hit_latency;
   int          latency_id;
+  bit          entry_ordered [bit [6:0]];
+  int          entry_last_id [bit [6:0]];
 
   // handle operation in flight
   bit          op_pending;
@@ -485,6 +491,14 @@ module dpe_slice_tb;
       error($sformatf("packet %0d written after packet %0d, out of order", id, last_written_id));
     if (id > last_written_id)
       last_written_id = id;
+    entry = handle_entry(desc_handle(p.desc));
+    if (entry_ordered.exists(entry)) begin
+      if (entry_last_id.exists(entry) && id < entry_last_id[entry])
+        error($sformatf("packet %0d of entry %0d written after packet %0d of the same entry", id, entry,
+                        entry_last_id[entry]));
+      else
+        entry_last_id[entry] = id;
+    end
     if (id == latency_id && hit_latency < 0)
       hit_latency = int'(cycle - p.sent_cycle);
   endfunction
@@ -610,6 +624,7 @@ module dpe_slice_tb;
     rev_in_progress = 1'b0;
     model.reset_slice(0);
     last_written_id = 0;
+    entry_last_id.delete();
     for (int c = 0; c < 4; c++)
       last_count[c] = '0;
     foreach (bist_cleared[e])
@@ -737,6 +752,7 @@ module dpe_slice_tb;
     bit       ctl_sent;
     bit       wr_transfer;
     bit       walk_transfer;
+    bit       in_allowed;
     bit [6:0] sent_entry;
     cycle++;
     if (cycle > watchdog_cycles) begin
@@ -813,7 +829,8 @@ module dpe_slice_tb;
     bist_start = bist_request;
 
     // DESCRIPTORS AND OPERATIONS
-    // ready latency of one cycle
+    // Operations follow a ready latency of one cycle, descriptors one of in_latency.
+    in_allowed = (in_latency == 2) ? in_ready_older : in_ready_last;
     in_valid  = 1'b0;
     ctl_valid = 1'b0;
     in_sent   = 1'b0;
@@ -821,13 +838,13 @@ module dpe_slice_tb;
     sent_entry = '0;
     if (rst_n && checks_on && stream.size() != 0 && stream[0].gap > 0) begin
       stream[0].gap--;
-    end else if (rst_n && checks_on && wake_last && !bist_request && !bist_start) begin
+    end else if (rst_n && checks_on && wake_last && (descriptors_in_bist || (!bist_request && !bist_start))) begin
       for (int n = 0; n < 2 && stream.size() != 0; n++) begin
         if (stream[0].gap > 0) begin
           stream[0].gap--;
           break;
         end
-        if (!stream[0].is_op && !in_sent && in_ready_last) begin
+        if (!stream[0].is_op && !in_sent && in_allowed) begin
           // the slice would take it ahead of the operation
           if (ctl_sent && handle_entry(desc_handle(stream[0].desc)) == sent_entry)
             break;
@@ -837,7 +854,8 @@ module dpe_slice_tb;
           sent_entry = handle_entry(desc_handle(stream[0].desc));
           packet_sent(stream[0]);
           void'(stream.pop_front());
-        end else if (stream[0].is_op && !ctl_sent && ctl_ready_last && !op_pending) begin
+        end else if (stream[0].is_op && !ctl_sent && ctl_ready_last && !op_pending && !bist_request &&
+                     !bist_start) begin
           ctl_valid  = 1'b1;
           ctl_op     = stream[0].op;
           ctl_entry  = stream[0].entry;
@@ -877,6 +895,7 @@ module dpe_slice_tb;
 
     // HISTORY
     wake_last           = wake;
+    in_ready_older      = in_ready_last;
     in_ready_last       = in_ready === 1'b1;
     ctl_ready_last      = ctl_ready === 1'b1;
     wr_valid_last       = wr_valid === 1'b1;
@@ -2317,8 +2336,178 @@ module dpe_slice_tb;
     end
   endtask
 
+
+  // BUSY HITS
+  task automatic test_busy_hits();
+    bit [31:0] key;
+    bit [35:0] first;
+    bit [35:0] page;
+    int        id;
+    int        low_before;
+    int        cold;
+    item_t     later [$];
+    key   = 32'h1A7E_0002;
+    first = set_vpn(3, 0, 0);
+    map_range(key, first, 8);
+    open_entry(21, 6'd4, 32'hFFFF_0000);
+    open_entry(22, 6'd7, 32'hFFFF_0000);
+    open_entry(23, 6'd1, 32'hFFFF_0000);
+    warm_pages(key, first, 8, 21, 6'd4);
+    entry_ordered[21] = 1'b1;
+    entry_ordered[22] = 1'b1;
+
+    // back-to-back hits
+    walks_forbidden  = 1'b1;
+    in_order         = 1'b1;
+    window_start     = cycle + 40;
+    window_end       = window_start + 1000;
+    window_transfers = 0;
+    for (int n = 0; n < 1400; n++)
+      send_in_range(key, first, 8, (n % 3 == 0) ? 7'd22 : 7'd21, (n % 3 == 0) ? 6'd7 : 6'd4, id);
+    wait_idle();
+    if (cycle < window_end)
+      error("hit stream ended before the measuring window");
+    $display("FIGURE busy_hit_accepts_per_1000_cycles %0d", window_transfers);
+    if (window_transfers < 1000)
+      error($sformatf("%0d hits entered in 1000 cycles", window_transfers));
+    walks_forbidden = 1'b0;
+    in_order        = 1'b0;
+    read_entry(21);
+    read_entry(22);
+    wait_stream();
+
+    // Hits among misses. The misses use entry 23 and sets 8 to 63, so the
+    // hit pages in sets 0 to 3 are never evicted and keep their order.
+    cold = 0;
+    for (int round = 0; round < 3; round++) begin
+      walk_delay_min     = (round == 0) ? 100 : 5;
+      walk_delay_max     = (round == 0) ? 200 : 40;
+      walk_random_order  = round != 0;
+      walk_ready_percent = (round == 2) ? 50 : 100;
+      low_before         = in_ready_low_cycles;
+      for (int n = 0; n < 400; n++) begin
+        if (n % 9 == 4) begin
+          page = set_vpn(29'(16 + cold / 56), 8 + cold % 56, cold % 2);
+          map(key, page);
+          send_packet(key, page, random_range(0, 2000), random_range(1, 2000), 23, 6'd1, id);
+          cold++;
+        end else begin
+          send_in_range(key, first, 8, (n % 2) ? 7'd22 : 7'd21, (n % 2) ? 6'd7 : 6'd4, id, 0, 2048);
+        end
+      end
+      wait_idle();
+      if (in_ready_low_cycles == low_before)
+        error($sformatf("in_ready never fell in round %0d of hits among misses", round));
+    end
+    read_entry(21);
+    read_entry(22);
+    read_entry(23);
+    check_counters();
+    settle_defaults();
+
+    // write back-pressure
+    low_before = in_ready_low_cycles;
+    for (int round = 0; round < 4; round++) begin
+      wr_ready_percent = (round % 2) ? 30 : 80;
+      for (int n = 0; n < 300; n++)
+        send_in_range(key, first, 8, (n % 2) ? 7'd22 : 7'd21, (n % 2) ? 6'd7 : 6'd4, id);
+      wait_cycles(60);
+      wr_block = 1'b1;
+      wait_cycles(random_range(20, 60));
+      wr_block = 1'b0;
+      wait_idle();
+    end
+    if (in_ready_low_cycles == low_before)
+      error("in_ready never fell under write back-pressure");
+    wr_ready_percent = 100;
+    read_entry(21);
+    read_entry(22);
+    check_counters();
+
+    // Fills beside the hits. Short walks and cold pages keep the fill port
+    // busy, so lookups wait while hits arrive.
+    walk_delay_min = 0;
+    walk_delay_max = 3;
+    for (int n = 0; n < 600; n++) begin
+      if (n % 4 == 1) begin
+        page = set_vpn(29'(16 + cold / 56), 8 + cold % 56, cold % 2);
+        map(key, page);
+        send_packet(key, page, 64, 64, 23, 6'd1, id);
+        cold++;
+      end else begin
+        send_in_range(key, first, 8, (n % 2) ? 7'd22 : 7'd21, (n % 2) ? 6'd7 : 6'd4, id, 0, 1024);
+      end
+    end
+    wait_idle();
+    read_entry(23);
+    check_counters();
+    settle_defaults();
+
+    // Hits up to and across a BIST request. Descriptors keep to in_ready
+    // alone, so some are presented after bist_start rises; each must be
+    // taken and placed or failed and counted.
+    descriptors_in_bist = 1'b1;
+    for (int n = 0; n < 400; n++)
+      send_in_range(key, first, 8, (n % 2) ? 7'd22 : 7'd21, (n % 2) ? 6'd7 : 6'd4, id);
+    wait_cycles(150);
+    start_bist();
+    wait_cycles(8);
+    foreach (packets[pending_id])
+      if (!packets[pending_id].written)
+        allow_fail(pending_id);
+    entry_last_id.delete();
+
+    // The rest go after BIST, so that they are predicted on closed entries.
+    later = stream;
+    stream.delete();
+    finish_bist();
+    foreach (later[i])
+      stream.push_back(later[i]);
+    wait_idle();
+    descriptors_in_bist = 1'b0;
+    check_counters();
+
+    // after BIST, cold translations and fresh entries
+    open_entry(21, 6'd5, 32'hFFFF_0000);
+    open_entry(22, 6'd8, 32'hFFFF_0000);
+    warm_pages(key, first, 8, 21, 6'd5);
+    window_start     = cycle + 40;
+    window_end       = window_start + 500;
+    window_transfers = 0;
+    in_order         = 1'b1;
+    walks_forbidden  = 1'b1;
+    for (int n = 0; n < 700; n++)
+      send_in_range(key, first, 8, (n % 3 == 0) ? 7'd22 : 7'd21, (n % 3 == 0) ? 6'd8 : 6'd5, id);
+    wait_idle();
+    if (window_transfers < 500)
+      error($sformatf("%0d hits entered in 500 cycles after BIST", window_transfers));
+    read_entry(21);
+    read_entry(22);
+    check_counters();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "hits":      test_hits();
+      "fills":     test_fills();
+      "anchor":    test_anchor();
+      "replays":   test_replays();
+      "parking":   test_parking();
+      "handles":   test_handles();
+      "revoke":    test_revoke();
+      "stale":     test_stale();
+      "reset":     test_reset();
+      "bist":      test_bist();
+      "random":    test_random();
+      "busy_hits": test_busy_hits();
+      default:     error($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // MAIN
   initial begin
+    string names [$];
+    int    start;
     model = new();
     errors = 0;
     cycle = 0;
@@ -2340,6 +2529,7 @@ module dpe_slice_tb;
     wake_hold = 4;
     wake_last = 1'b1;
     in_ready_last = 1'b0;
+    in_ready_older = 1'b0;
     ctl_ready_last = 1'b0;
     wr_valid_last = 1'b0;
     wr_ready_last = 1'b0;
@@ -2400,29 +2590,44 @@ module dpe_slice_tb;
       test_name = "hits";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("in_latency=%d", in_latency_default))
+      in_latency_default = 1;
+    in_latency = in_latency_default;
+    descriptors_in_bist = 1'b0;
     random_state = {32'h9E37_79B9, seed} ^ 64'h2545_F491_4F6C_DD1D;
     void'(random32());
     slice_field = 3'(seed + 2);
-    $display("dpe_slice_tb test=%s seed=%0d period %0.3f ns", test_name, seed, period_ns);
+    $display("dpe_slice_tb test=%s seed=%0d in_latency %0d period %0.3f ns", test_name, seed, in_latency,
+             period_ns);
 
     wait_cycles(10);
     reset_request = 1'b0;
     wait_cycles(2);
 
-    case (test_name)
-      "hits":     test_hits();
-      "fills":    test_fills();
-      "anchor":   test_anchor();
-      "replays":  test_replays();
-      "parking":  test_parking();
-      "handles":  test_handles();
-      "revoke":   test_revoke();
-      "stale":    test_stale();
-      "reset":    test_reset();
-      "bist":     test_bist();
-      "random":   test_random();
-      default:    error($sformatf("unknown test %s", test_name));
-    endcase
+    // +test takes a comma-separated list, each test after a reset of its own
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (names[i]) begin
+      if (i > 0) begin
+        wait_idle();
+        check_counters();
+        apply_reset(4);
+        wait_cycles(4);
+        settle_defaults();
+        in_latency       = in_latency_default;
+        parked_known     = 1'b0;
+        latency_id       = -1;
+        window_start     = 0;
+        window_end       = 0;
+        window_transfers = 0;
+        entry_ordered.delete();
+      end
+      run_test(names[i]);
+    end
 
     wait_idle();
     check_counters();

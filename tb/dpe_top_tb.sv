@@ -23,6 +23,7 @@ module dpe_top_tb;
   localparam int FAULT = 2;
 
   localparam bit [31:0] OPEN_LENGTH = 32'h4000_0000;  // never reached in a run
+  localparam int HIT_LATENCY_MAX = 11;
 
   // CLOCKS
   real period_ns;
@@ -280,9 +281,11 @@ module dpe_top_tb;
     bit accepted;
     bit dropped;
     bit hit;
+    bit warm;               // hit when accepted, whatever forgot it later
     bit ordered;
     int overtaken_by;
     int writes;
+    int write_gen;          // generation of its first write
     int life;
     longint accept_cycle;
     longint valid_cycle;
@@ -457,11 +460,13 @@ module dpe_top_tb;
         packets_accepted++;
         if (!rst_n) begin
           p.dropped = 1'b1;
+          fail($sformatf("desc%0d accepted packet %0d while rst_n is low", port, p.id));
         end else begin
           slice_accepted[p.slice]++;
           outstanding.push_back(p.id);
           p.hit = p.outcome == PLACE && is_warm(p.slice, p.key, p.vpn) &&
                   (p.segments == 1 || is_warm(p.slice, p.key, p.vpn + 36'd1));
+          p.warm = p.hit;
           if (p.hit) begin
             order_queue[port][p.slice].push_back(p.id);
             p.ordered = 1'b1;
@@ -554,6 +559,7 @@ module dpe_top_tb;
     end
     if (segment == 0) begin
       gen = check_page(p, command[51:12], p.vpn);
+      p.write_gen = gen;
       slice_command = wr_cmd_make(p.desc, page_ppn(p.key, p.vpn, gen), page_ppn(p.key, p.vpn + 36'd1, gen));
     end else begin
       gen = check_page(p, command[51:12], p.vpn + 36'd1);
@@ -1607,6 +1613,9 @@ module dpe_top_tb;
       end
     expect_equal("walks during the isolated hits", walks_total, walks_before);
     $display("FIGURE hit_latency_cycles %0d", worst);
+    checks++;
+    if (worst > HIT_LATENCY_MAX)
+      fail($sformatf("hit latency %0d cycles, more than %0d", worst, HIT_LATENCY_MAX));
 
     // Sustained hits
     writes_before = host_write_count;
@@ -2655,8 +2664,371 @@ module dpe_top_tb;
     expect_idle();
   endtask
 
+
+  // REVOCATION AND READ BEHIND A HELD HOST0 TEST
+  localparam bit [7:0] WEST_SLICES = 8'b0011_0011;
+  localparam bit [7:0] EAST_SLICES = 8'b1100_1100;
+
+  int unfinished [$];  // packets of host0 not yet written when completion was seen
+  longint revoke_cycle;
+  bit released;
+
+  task automatic note_unfinished();
+    unfinished.delete();
+    foreach (packets[i])
+      if (packets[i].accepted && !packets[i].dropped && packets[i].outcome != FAIL &&
+          host_port_of(packets[i].slice) == 0 && packets[i].accept_cycle < revoke_cycle &&
+          packets[i].writes != packets[i].segments)
+        unfinished.push_back(i);
+  endtask
+
+  // A packet written with the revoked generation passed lookup before the revocation, and so did every
+  // earlier hit from its port to its slice. Such a hit must have left before the completion was seen.
+  task automatic check_unfinished(input bit [31:0] key, input int gen);
+    checks++;
+    foreach (unfinished[u]) begin
+      Packet early;
+      early = packets[unfinished[u]];
+      if (!early.warm)
+        continue;
+      foreach (packets[i]) begin
+        Packet late;
+        late = packets[i];
+        if (late.key == key && late.port == early.port && late.slice == early.slice && late.writes != 0 &&
+            late.write_gen <= gen && late.accept_cycle > early.accept_cycle && late.accept_cycle < revoke_cycle) begin
+          fail($sformatf("packet %0d to slice %0d was ahead of packet %0d, written with revoked generation %0d, and still unwritten when the revocation completed",
+                         early.id, early.slice, late.id, late.write_gen));
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic poll_until_done(input int polls, output int count);
+    bit busy;
+    count = 0;
+    do begin
+      poll_revocation(busy);
+      count++;
+    end while (busy && count < polls);
+    checks++;
+    if (busy)
+      fail("revocation did not complete after host0 was released");
+  endtask
+
+  task automatic test_revoke_drain();
+    bit [31:0] key;
+    bit [31:0] placed;
+    bit busy;
+    int gen;
+    int polls;
+    int writes_before;
+    longint request_cycle;
+    longint release_cycle;
+    key = 32'h0D1A_0001;
+    open_all(1, 1);
+    warm_all(2);
+
+    for (int round = 0; round < 2; round++) begin
+      // The key's pages cached again after the last revocation
+      for (int slice = 0; slice < SLICES; slice++)
+        if (WEST_SLICES[slice])
+          warm_pages(slice, 1, key, WARM_VPN, 2);
+      drain();
+      tick(60);
+
+      // Writes for host0 queued behind a held port, host1 busy
+      host_hold[0] = 1'b1;
+      writes_before = host_port_writes[0];
+      feed(EAST_SLICES);
+      for (int n = 0; n < 48; n++) begin
+        int slice;
+        bit [11:0] page_offset;
+        slice = (n % 4 < 2) ? n % 4 : n % 4 + 2;
+        page_offset = $urandom_range(2047);
+        send_one((n / 4) % PORTS, slice, 1, 1, (n % 3 == 0) ? slice_key(slice) : key,
+                 WARM_VPN + $urandom_range(1), page_offset, $urandom_range(2048, 1));
+      end
+      tick(200);
+      expect_equal("host0 writes while held", host_port_writes[0], writes_before);
+
+      // Revocation, and in the second round a handle read behind it
+      gen = current_gen(key);
+      register_key(key, gen + 1);
+      watch_key = key;
+      watch_gen = gen;
+      watch_writes = 0;
+      revoke_cycle = cycle;
+      revoke(key, gen);
+      watch_from = cycle;
+
+      // Revoked-key packets after the revocation may place with either generation. The first round sends
+      // none, so that the last writes to leave host0 are from before the revocation.
+      for (int n = 0; n < 12 && round == 1; n++) begin
+        Packet p;
+        p = send(n % PORTS, (n % 2) ? 1 : 4, 1, 1, key, WARM_VPN + n % 2, 12'h040, 100 + n, 16'd0, EITHER);
+      end
+
+      if (round == 0) begin
+        for (int n = 0; n < 12; n++) begin
+          tick(60);
+          poll_revocation(busy);
+          expect_equal("STATUS[0] while host0 holds writes from before the revocation", busy, 1);
+        end
+      end else begin
+        watch_index = 0 * ENTRIES + 1;
+        csr_write(REG_HANDLE, handle_make(0, 1, 1));
+        request_cycle = cycle;
+        fork
+          begin
+            tick(800);
+            checks++;
+            if (csr_ack_cycle > request_cycle)
+              fail("handle read acknowledged while host0 holds the writes it counts");
+            released = 1'b1;
+            host_rate = 15;
+            host_hold[0] = 1'b0;
+          end
+        join_none
+        csr_write(REG_HANDLE_OP, HANDLE_OP_READ, 100000);
+        csr_read(REG_PLACED, placed);
+        checks++;
+        if (placed > written_at_ack)
+          fail($sformatf("handle read counts %0d bytes, only %0d had left the host ports at its acknowledgement",
+                         placed, written_at_ack));
+        wait (released);
+        released = 1'b0;
+      end
+
+      // Slow release, completion polled as it drains
+      release_cycle = cycle;
+      host_rate = 4;
+      host_hold[0] = 1'b0;
+      poll_until_done(400, polls);
+      note_unfinished();
+      checks++;
+      if (watch_writes == 0)
+        fail("no write of the revoked generation was queued behind host0");
+      host_rate = 100;
+      feeding = 1'b0;
+      drain();
+      check_unfinished(key, gen);
+      $display("revoke_drain round %0d: revocation seen complete %0d cycles after the release, %0d polls",
+               round, cycle - release_cycle, polls);
+    end
+
+    check_packets();
+    check_all_counters();
+    for (int slice = 0; slice < SLICES; slice++)
+      check_handle(slice, 1);
+    expect_idle();
+  endtask
+
+  // RST_N IN SUSTAINED TRAFFIC TEST
+  bit toggling;
+
+  task automatic toggle_host0();
+    toggling = 1'b1;
+    fork
+      while (toggling) begin
+        host_hold[0] = !host_hold[0];
+        tick($urandom_range(12, 1));
+      end
+    join_none
+  endtask
+
+  function automatic void mixed_traffic(input int count, input int epoch);
+    for (int port = 0; port < PORTS; port++)
+      for (int n = 0; n < count; n++) begin
+        int slice;
+        bit [11:0] page_offset;
+        slice = $urandom_range(SLICES - 1);
+        page_offset = $urandom;
+        send_one(port, slice, 1, epoch, slice_key(slice),
+                 $urandom_range(7) == 0 ? fresh_page() : WARM_VPN + $urandom_range(1),
+                 page_offset, random_length(page_offset));
+      end
+  endfunction
+
+  task automatic test_reset_traffic();
+    bit [31:0] status;
+    int walks_before [SLICES];
+    int epoch;
+    int accepted_in_reset;
+    int writes_in_reset;
+    longint release_cycle;
+    real offset_ns;
+    epoch = 1;
+    open_all(1, epoch);
+    warm_all(3);
+
+    for (int round = 0; round < 3; round++) begin
+      // Sustained traffic to every slice, host0 toggling
+      walk_delay_max = 30;
+      mixed_traffic(400, epoch);
+      toggle_host0();
+      tick(300 + 150 * round);
+
+      // A revocation in progress in the second round
+      if (round == 1) begin
+        register_key(slice_key(0), current_gen(slice_key(0)) + 1);
+        revoke(slice_key(0), current_gen(slice_key(0)) - 1);
+      end
+
+      // rst_n for four csr_clk cycles, asserted between clk edges, with a register write inside it
+      offset_ns = period_ns * $urandom_range(9, 1) / 10.0;
+      #(offset_ns);
+      rst_n = 1'b0;
+      reset_write_cycle = -1;
+      fork
+        begin
+          csr_write(REG_REV_KEY, 32'h5EE0_0000 + round, 2000);
+          reset_write_cycle = csr_ack_cycle;
+        end
+      join_none
+      accepted_in_reset = packets_accepted;
+      writes_in_reset = host_write_count;
+      #(4.0 * 4.0 + 0.1);
+      rst_n = 1'b1;
+      release_cycle = cycle;
+      expect_equal("descriptors accepted while rst_n was low", packets_accepted, accepted_in_reset);
+      expect_equal("host writes while rst_n was low", host_write_count, writes_in_reset);
+      wait (reset_write_cycle >= 0);
+      checks++;
+      if (reset_write_cycle < release_cycle)
+        fail("register write made during rst_n acknowledged before the reset ended");
+      csr_expect(REG_REV_KEY);
+      wait_ready();
+
+      // Queued descriptors go on and fail on the closed entries
+      drain();
+      toggling = 1'b0;
+      tick(2);
+      host_hold[0] = 1'b0;
+      drain();
+      check_packets();
+      check_all_counters();
+      csr_read(REG_STATUS, status);
+      expect_equal("STATUS after rst_n in traffic", status, 0);
+      csr_expect(REG_HANDLE);
+      for (int slice = 0; slice < SLICES; slice++)
+        check_handle(slice, 1);
+
+      // Entries closed, translations invalid, then traffic again
+      for (int slice = 0; slice < SLICES; slice++)
+        send_one(slice % PORTS, slice, 1, epoch, slice_key(slice), WARM_VPN, 12'h000, 64);
+      drain();
+      epoch++;
+      open_all(1, epoch);
+      // The third warm page is left out of the traffic, so it is first used here.
+      for (int slice = 0; slice < SLICES; slice++) begin
+        walks_before[slice] = slice_walks[slice];
+        send_one((slice + 1) % PORTS, slice, 1, epoch, slice_key(slice), WARM_VPN + 2, 12'h100, 64);
+      end
+      drain();
+      for (int slice = 0; slice < SLICES; slice++)
+        expect_equal($sformatf("slice %0d walks after rst_n in traffic", slice), slice_walks[slice],
+                     walks_before[slice] + 1);
+      warm_all(3);
+      toggle_host0();
+      mixed_traffic(200, epoch);
+      drain();
+      toggling = 1'b0;
+      tick(2);
+      host_hold[0] = 1'b0;
+      drain();
+      check_packets();
+      check_all_counters();
+      for (int slice = 0; slice < SLICES; slice++)
+        check_handle(slice, 1);
+      expect_idle();
+    end
+
+    // A revocation works after the one dropped by the reset
+    register_key(slice_key(0), current_gen(slice_key(0)) + 1);
+    revoke(slice_key(0), current_gen(slice_key(0)) - 1);
+    wait_revocation();
+    expect_idle();
+  endtask
+
+  // EAST AND WEST HITS TEST
+  task automatic test_east_west();
+    int pairs [2][2];
+    int accepted_before [2];
+    int writes_before [HOSTS];
+    int rate;
+    longint window_start;
+    pairs = '{'{3, 0}, '{6, 5}};
+    open_all(1, 1);
+    warm_all(2);
+
+    foreach (pairs[round]) begin
+      int east;
+      int west;
+      east = pairs[round][0];
+      west = pairs[round][1];
+
+      // Two ports for each slice, one-page hits
+      for (int n = 0; n < 2600; n++)
+        for (int port = 0; port < PORTS; port++) begin
+          int slice;
+          bit [11:0] page_offset;
+          slice = (port < 2) ? east : west;
+          page_offset = $urandom_range(4000);
+          send_one(port, slice, 1, 1, slice_key(slice), WARM_VPN + $urandom_range(1), page_offset,
+                   $urandom_range(4096 - page_offset, 1));
+        end
+      tick(200);
+      window_start = cycle;
+      accepted_before[0] = slice_accepted[east];
+      accepted_before[1] = slice_accepted[west];
+      for (int port = 0; port < HOSTS; port++)
+        writes_before[port] = host_port_writes[port];
+      tick(2000);
+      for (int port = 0; port < PORTS; port++)
+        if (port_queue[port].size() == 0)
+          fail($sformatf("port %0d ran dry inside the throughput window", port));
+
+      rate = (slice_accepted[east] - accepted_before[0]) * 1000 / (cycle - window_start);
+      $display("FIGURE slice%0d_accepts_per_1000_cycles %0d", east, rate);
+      checks++;
+      if (rate < 999)
+        fail($sformatf("east slice %0d took %0d descriptors per 1000 cycles at full rate", east, rate));
+      rate = (slice_accepted[west] - accepted_before[1]) * 1000 / (cycle - window_start);
+      $display("FIGURE slice%0d_accepts_per_1000_cycles %0d", west, rate);
+      checks++;
+      if (rate < 999)
+        fail($sformatf("west slice %0d took %0d descriptors per 1000 cycles at full rate", west, rate));
+      for (int port = 0; port < HOSTS; port++) begin
+        rate = (host_port_writes[port] - writes_before[port]) * 1000 / (cycle - window_start);
+        $display("FIGURE host%0d_writes_per_1000_cycles_from_two_slices %0d", port, rate);
+        checks++;
+        if (rate < 999)
+          fail($sformatf("host%0d issued %0d writes per 1000 cycles from one slice at full rate", port, rate));
+      end
+
+      // Host back-pressure, so that both slices' in_ready falls with descriptors on the way
+      host_rate = 40;
+      tick(1500);
+      host_rate = 100;
+      drain();
+      check_packets();
+      check_counters(east);
+      check_counters(west);
+      check_handle(east, 1);
+      check_handle(west, 1);
+    end
+    check_all_counters();
+    expect_idle();
+  endtask
+
   // MAIN
   string test_name;
+  string test_names [$];
+  int current_index;
+  string known_tests [14] = '{"workload", "reset_clk", "reset_csr", "reset_tap", "tap", "revoke_queued",
+                              "revoke_slow_walk", "revoke_row", "handles", "registers", "mixed",
+                              "revoke_drain", "reset_traffic", "east_west"};
   int seed;
   bit test_start;
   bit test_end;
@@ -2664,101 +3036,107 @@ module dpe_top_tb;
   // Run each test in its own process, because one coroutine that holds every test takes
   // minutes to compile.
   initial begin
-    wait (test_start);
-    if (test_name == "workload") begin
-      test_workload();
-      test_end = 1'b1;
-    end
+    wait (test_start && current_index == 0);
+    test_workload();
+    test_end = 1'b1;
   end
 
   initial begin
-    wait (test_start);
-    if (test_name == "reset_clk") begin
-      test_reset_clk();
-      test_end = 1'b1;
-    end
+    wait (test_start && current_index == 1);
+    test_reset_clk();
+    test_end = 1'b1;
   end
 
   initial begin
-    wait (test_start);
-    if (test_name == "reset_csr") begin
-      test_reset_csr();
-      test_end = 1'b1;
-    end
+    wait (test_start && current_index == 2);
+    test_reset_csr();
+    test_end = 1'b1;
   end
 
   initial begin
-    wait (test_start);
-    if (test_name == "reset_tap") begin
-      test_reset_tap();
-      test_end = 1'b1;
-    end
+    wait (test_start && current_index == 3);
+    test_reset_tap();
+    test_end = 1'b1;
   end
 
   initial begin
-    wait (test_start);
-    if (test_name == "tap") begin
-      test_tap();
-      test_end = 1'b1;
-    end
+    wait (test_start && current_index == 4);
+    test_tap();
+    test_end = 1'b1;
   end
 
   initial begin
-    wait (test_start);
-    if (test_name == "revoke_queued") begin
-      test_revoke_queued();
-      test_end = 1'b1;
-    end
+    wait (test_start && current_index == 5);
+    test_revoke_queued();
+    test_end = 1'b1;
   end
 
   initial begin
-    wait (test_start);
-    if (test_name == "revoke_slow_walk") begin
-      test_revoke_slow_walk();
-      test_end = 1'b1;
-    end
+    wait (test_start && current_index == 6);
+    test_revoke_slow_walk();
+    test_end = 1'b1;
   end
 
   initial begin
-    wait (test_start);
-    if (test_name == "revoke_row") begin
-      test_revoke_row();
-      test_end = 1'b1;
-    end
+    wait (test_start && current_index == 7);
+    test_revoke_row();
+    test_end = 1'b1;
   end
 
   initial begin
-    wait (test_start);
-    if (test_name == "handles") begin
-      test_handles();
-      test_end = 1'b1;
-    end
+    wait (test_start && current_index == 8);
+    test_handles();
+    test_end = 1'b1;
   end
 
   initial begin
-    wait (test_start);
-    if (test_name == "registers") begin
-      test_registers();
-      test_end = 1'b1;
-    end
+    wait (test_start && current_index == 9);
+    test_registers();
+    test_end = 1'b1;
   end
 
   initial begin
-    wait (test_start);
-    if (test_name == "mixed") begin
-      test_mixed();
-      test_end = 1'b1;
-    end
+    wait (test_start && current_index == 10);
+    test_mixed();
+    test_end = 1'b1;
   end
 
   initial begin
-    wait (test_start);
-    if (!(test_name inside {"workload", "reset_clk", "reset_csr", "reset_tap", "tap", "revoke_queued",
-                            "revoke_slow_walk", "revoke_row", "handles", "registers", "mixed"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      test_end = 1'b1;
-    end
+    wait (test_start && current_index == 11);
+    test_revoke_drain();
+    test_end = 1'b1;
   end
+
+  initial begin
+    wait (test_start && current_index == 12);
+    test_reset_traffic();
+    test_end = 1'b1;
+  end
+
+  initial begin
+    wait (test_start && current_index == 13);
+    test_east_west();
+    test_end = 1'b1;
+  end
+
+  // Back to the state after start-up between tests of one run
+  task automatic next_test();
+    feeding = 1'b0;
+    toggling = 1'b0;
+    tick(2);
+    for (int port = 0; port < HOSTS; port++)
+      host_hold[port] = 1'b0;
+    desc_rate = 100;
+    host_rate = 100;
+    walk_delay_min = 2;
+    walk_delay_max = 12;
+    walk_ready_rate = 100;
+    drain();
+    rst_n = 1'b0;
+    tick(24);
+    rst_n = 1'b1;
+    wait_ready();
+  endtask
 
   initial begin
     model = new;
@@ -2766,6 +3144,7 @@ module dpe_top_tb;
     feeding = 1'b0;
     test_start = 1'b0;
     test_end = 1'b0;
+    current_index = -1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -2778,11 +3157,34 @@ module dpe_top_tb;
         finish_run();
       end
     join_none
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_names.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+    end
     #1;
     start_up();
-    test_start = 1'b1;
-    wait (test_end);
-    $display("test=%s seed=%0d ended at %0t ns, cycle %0d", test_name, seed, $realtime, cycle);
+    foreach (test_names[i]) begin
+      current_index = -1;
+      foreach (known_tests[k])
+        if (known_tests[k] == test_names[i])
+          current_index = k;
+      if (current_index < 0) begin
+        fail($sformatf("unknown test %s", test_names[i]));
+        continue;
+      end
+      if (i > 0)
+        next_test();
+      test_end = 1'b0;
+      test_start = 1'b1;
+      wait (test_end);
+      test_start = 1'b0;
+      $display("test=%s seed=%0d ended at %0t ns, cycle %0d", test_names[i], seed, $realtime, cycle);
+    end
     finish_run();
   end
 
