@@ -73,11 +73,16 @@ wire [287:0]  slice_walk_req_vpn;
 wire [39:0]   slice_walk_req_tag;
 wire [7:0]    slice_walk_req_ready;
 wire [7:0]    slice_walk_rsp_valid;
-wire [4:0]    walk_answer_tag;
-wire          walk_answer_ok;
-wire [39:0]   walk_answer_ppn;
-wire          walk_answer_write;
-wire [15:0]   walk_answer_gen;
+wire [4:0]    west_answer_tag;        // slices 0, 1, 4 and 5
+wire          west_answer_ok;
+wire [39:0]   west_answer_ppn;
+wire          west_answer_write;
+wire [15:0]   west_answer_gen;
+wire [4:0]    east_answer_tag;        // slices 2, 3, 6 and 7
+wire          east_answer_ok;
+wire [39:0]   east_answer_ppn;
+wire          east_answer_write;
+wire [15:0]   east_answer_gen;
 wire          rev_valid;
 wire [31:0]   rev_key;
 wire [15:0]   rev_gen;
@@ -235,11 +240,16 @@ dpe_walk_arb u_walk_arb (
     .walk_rsp_write  (walk_rsp_write),
     .walk_rsp_gen    (walk_rsp_gen),
     .slice_rsp_valid (slice_walk_rsp_valid),
-    .slice_rsp_tag   (walk_answer_tag),
-    .slice_rsp_ok    (walk_answer_ok),
-    .slice_rsp_ppn   (walk_answer_ppn),
-    .slice_rsp_write (walk_answer_write),
-    .slice_rsp_gen   (walk_answer_gen)
+    .west_rsp_tag    (west_answer_tag),
+    .west_rsp_ok     (west_answer_ok),
+    .west_rsp_ppn    (west_answer_ppn),
+    .west_rsp_write  (west_answer_write),
+    .west_rsp_gen    (west_answer_gen),
+    .east_rsp_tag    (east_answer_tag),
+    .east_rsp_ok     (east_answer_ok),
+    .east_rsp_ppn    (east_answer_ppn),
+    .east_rsp_write  (east_answer_write),
+    .east_rsp_gen    (east_answer_gen)
 );
 
 // REGISTER PORT AND REVOCATION
@@ -393,11 +403,11 @@ dpe_slice u_slice0 (
     .walk_req_tag   (slice_walk_req_tag[4:0]),
     .walk_req_ready (slice_walk_req_ready[0]),
     .walk_rsp_valid (slice_walk_rsp_valid[0]),
-    .walk_rsp_tag   (walk_answer_tag),
-    .walk_rsp_ok    (walk_answer_ok),
-    .walk_rsp_ppn   (walk_answer_ppn),
-    .walk_rsp_write (walk_answer_write),
-    .walk_rsp_gen   (walk_answer_gen),
+    .walk_rsp_tag   (west_answer_tag),
+    .walk_rsp_ok    (west_answer_ok),
+    .walk_rsp_ppn   (west_answer_ppn),
+    .walk_rsp_write (west_answer_write),
+    .walk_rsp_gen   (west_answer_gen),
     .rev_valid      (rev_valid),
     .rev_key        (rev_key),
     .rev_gen        (rev_gen),
@@ -439,11 +449,11 @@ dpe_slice u_slice1 (
     .walk_req_tag   (slice_walk_req_tag[9:5]),
     .walk_req_ready (slice_walk_req_ready[1]),
     .walk_rsp_valid (slice_walk_rsp_valid[1]),
-    .walk_rsp_tag   (walk_answer_tag),
-    .walk_rsp_ok    (walk_answer_ok),
-    .walk_rsp_ppn   (walk_answer_ppn),
-    .walk_rsp_write (walk_answer_write),
-    .walk_rsp_gen   (walk_answer_gen),
+    .walk_rsp_tag   (west_answer_tag),
+    .walk_rsp_ok    (west_answer_ok),
+    .walk_rsp_ppn   (west_answer_ppn),
+    .walk_rsp_write (west_answer_write),
+    .walk_rsp_gen   (west_answer_gen),
     .rev_valid      (rev_valid),
     .rev_key        (rev_key),
     .rev_gen        (rev_gen),
@@ -485,11 +495,11 @@ dpe_slice u_slice2 (
     .walk_req_tag   (slice_walk_req_tag[14:10]),
     .walk_req_ready (slice_walk_req_ready[2]),
     .walk_rsp_valid (slice_walk_rsp_valid[2]),
-    .walk_rsp_tag   (walk_answer_tag),
-    .walk_rsp_ok    (walk_answer_ok),
-    .walk_rsp_ppn   (walk_answer_ppn),
-    .walk_rsp_write (walk_answer_write),
-    .walk_rsp_gen   (walk_answer_gen),
+    .walk_rsp_tag   (east_answer_tag),
+    .walk_rsp_ok    (east_answer_ok),
+    .walk_rsp_ppn   (east_answer_ppn),
+    .walk_rsp_write (east_answer_write),
+    .walk_rsp_gen   (east_answer_gen),
     .rev_valid      (rev_valid),
     .rev_key        (rev_key),
     .rev_gen        (rev_gen),
@@ -531,11 +541,11 @@ dpe_slice u_slice3 (
     .walk_req_tag   (slice_walk_req_tag[19:15]),
     .walk_req_ready (slice_walk_req_ready[3]),
     .walk_rsp_valid (slice_walk_rsp_valid[3]),
-    .walk_rsp_tag   (walk_answer_tag),
-    .walk_rsp_ok    (walk_answer_ok),
-    .walk_rsp_ppn   (walk_answer_ppn),
-    .walk_rsp_write (walk_answer_write),
-    .walk_rsp_gen   (walk_answer_gen),
+    .walk_rsp_tag   (east_answer_tag),
+    .walk_rsp_ok    (east_answer_ok),
+    .walk_rsp_ppn   (east_answer_ppn),
+    .walk_rsp_write (east_answer_write),
+    .walk_rsp_gen   (east_answer_gen),
     .rev_valid      (rev_valid),
     .rev_key        (rev_key),
     .rev_gen        (rev_gen),
@@ -577,11 +587,11 @@ dpe_slice u_slice4 (
     .walk_req_tag   (slice_walk_req_tag[24:20]),
     .walk_req_ready (slice_walk_req_ready[4]),
     .walk_rsp_valid (slice_walk_rsp_valid[4]),
-    .walk_rsp_tag   (walk_answer_tag),
-    .walk_rsp_ok    (walk_answer_ok),
-    .walk_rsp_ppn   (walk_answer_ppn),
-    .walk_rsp_write (walk_answer_write),
-    .walk_rsp_gen   (walk_answer_gen),
+    .walk_rsp_tag   (west_answer_tag),
+    .walk_rsp_ok    (west_answer_ok),
+    .walk_rsp_ppn   (west_answer_ppn),
+    .walk_rsp_write (west_answer_write),
+    .walk_rsp_gen   (west_answer_gen),
     .rev_valid      (rev_valid),
     .rev_key        (rev_key),
     .rev_gen        (rev_gen),
@@ -623,11 +633,11 @@ dpe_slice u_slice5 (
     .walk_req_tag   (slice_walk_req_tag[29:25]),
     .walk_req_ready (slice_walk_req_ready[5]),
     .walk_rsp_valid (slice_walk_rsp_valid[5]),
-    .walk_rsp_tag   (walk_answer_tag),
-    .walk_rsp_ok    (walk_answer_ok),
-    .walk_rsp_ppn   (walk_answer_ppn),
-    .walk_rsp_write (walk_answer_write),
-    .walk_rsp_gen   (walk_answer_gen),
+    .walk_rsp_tag   (west_answer_tag),
+    .walk_rsp_ok    (west_answer_ok),
+    .walk_rsp_ppn   (west_answer_ppn),
+    .walk_rsp_write (west_answer_write),
+    .walk_rsp_gen   (west_answer_gen),
     .rev_valid      (rev_valid),
     .rev_key        (rev_key),
     .rev_gen        (rev_gen),
@@ -669,11 +679,11 @@ dpe_slice u_slice6 (
     .walk_req_tag   (slice_walk_req_tag[34:30]),
     .walk_req_ready (slice_walk_req_ready[6]),
     .walk_rsp_valid (slice_walk_rsp_valid[6]),
-    .walk_rsp_tag   (walk_answer_tag),
-    .walk_rsp_ok    (walk_answer_ok),
-    .walk_rsp_ppn   (walk_answer_ppn),
-    .walk_rsp_write (walk_answer_write),
-    .walk_rsp_gen   (walk_answer_gen),
+    .walk_rsp_tag   (east_answer_tag),
+    .walk_rsp_ok    (east_answer_ok),
+    .walk_rsp_ppn   (east_answer_ppn),
+    .walk_rsp_write (east_answer_write),
+    .walk_rsp_gen   (east_answer_gen),
     .rev_valid      (rev_valid),
     .rev_key        (rev_key),
     .rev_gen        (rev_gen),
@@ -715,11 +725,11 @@ dpe_slice u_slice7 (
     .walk_req_tag   (slice_walk_req_tag[39:35]),
     .walk_req_ready (slice_walk_req_ready[7]),
     .walk_rsp_valid (slice_walk_rsp_valid[7]),
-    .walk_rsp_tag   (walk_answer_tag),
-    .walk_rsp_ok    (walk_answer_ok),
-    .walk_rsp_ppn   (walk_answer_ppn),
-    .walk_rsp_write (walk_answer_write),
-    .walk_rsp_gen   (walk_answer_gen),
+    .walk_rsp_tag   (east_answer_tag),
+    .walk_rsp_ok    (east_answer_ok),
+    .walk_rsp_ppn   (east_answer_ppn),
+    .walk_rsp_write (east_answer_write),
+    .walk_rsp_gen   (east_answer_gen),
     .rev_valid      (rev_valid),
     .rev_key        (rev_key),
     .rev_gen        (rev_gen),

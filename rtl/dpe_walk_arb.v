@@ -21,11 +21,16 @@ module dpe_walk_arb (
     input  wire         walk_rsp_write,
     input  wire [15:0]  walk_rsp_gen,
     output wire [7:0]   slice_rsp_valid,
-    output wire [4:0]   slice_rsp_tag,
-    output wire         slice_rsp_ok,
-    output wire [39:0]  slice_rsp_ppn,
-    output wire         slice_rsp_write,
-    output wire [15:0]  slice_rsp_gen
+    output wire [4:0]   west_rsp_tag,       // slices 0, 1, 4 and 5
+    output wire         west_rsp_ok,
+    output wire [39:0]  west_rsp_ppn,
+    output wire         west_rsp_write,
+    output wire [15:0]  west_rsp_gen,
+    output wire [4:0]   east_rsp_tag,       // slices 2, 3, 6 and 7
+    output wire         east_rsp_ok,
+    output wire [39:0]  east_rsp_ppn,
+    output wire         east_rsp_write,
+    output wire [15:0]  east_rsp_gen
 );
 
 // HOLDING REGISTERS
@@ -94,7 +99,7 @@ assign pick_next  = rr_pick(hold_valid & ~hold_pop, last_slice);
 assign pick_load  = move | ~|pick;
 assign hold_pop   = move ? pick : 8'd0;
 
-// Hold the pick while its entry is full. last_slice already names the picked
+// Hold the pick while the buffer is full. last_slice already names the picked
 // slice, so a new pick then would pass over the waiting request.
 always @(posedge clk)
     if (!rst_n) begin
@@ -113,42 +118,55 @@ always @(*) begin
 end
 
 // OUTPUT BUFFER
-// The entries load only from registers: walk_req_ready clears a valid bit
-// and moves the read pointer, and reaches no clock gate's enable.
-reg  [75:0] entry_request [0:1];    // key, vpn, tag
-reg  [1:0]  entry_valid;
-reg         write_ptr;
-reg         read_ptr;
+// The head register drives the walker port with no select behind it, and the
+// second entry waits behind the head. Loads are enabled by registers alone:
+// as at the host ports, walk_req_ready only clears valid bits and picks one
+// of two candidate heads in the last gate ahead of the head register.
+reg  [75:0] head_request;           // key, vpn, tag
+reg  [75:0] second_request;
+reg         head_valid;
+reg         second_valid;
+wire [75:0] pick_entry;
+wire [75:0] head_after_pop;
+wire [75:0] head_kept;
+wire [75:0] head_next;
 wire        pop;
-wire [1:0]  entry_set;
-wire [1:0]  entry_clear;
 
-assign move        = |pick & ~entry_valid[write_ptr];
-assign pop         = walk_req_valid & walk_req_ready;
-assign entry_set   = move ? (write_ptr ? 2'b10 : 2'b01) : 2'b00;
-assign entry_clear = pop ? (read_ptr ? 2'b10 : 2'b01) : 2'b00;
+assign move       = |pick & ~second_valid;
+assign pop        = walk_req_valid & walk_req_ready;
+assign pick_entry = {pick_request[72:5], pick_slice, pick_request[4:0]};
 
 always @(posedge clk)
-    if (move)
-        entry_request[write_ptr] <= {pick_request[72:5], pick_slice, pick_request[4:0]};
+    if (move & head_valid)
+        second_request <= pick_entry;
+
+assign head_after_pop = second_valid ? second_request : pick_entry;
+assign head_kept      = head_valid ? head_request : pick_entry;
+
+dpe_late_select #(.WIDTH(76)) u_head_select (
+    .select    (pop),
+    .when_high (head_after_pop),
+    .when_low  (head_kept),
+    .selected  (head_next)
+);
+
+always @(posedge clk)
+    if (move | second_valid)
+        head_request <= head_next;
 
 always @(posedge clk)
     if (!rst_n) begin
-        entry_valid <= 2'b00;
-        write_ptr   <= 1'b0;
-        read_ptr    <= 1'b0;
+        head_valid   <= 1'b0;
+        second_valid <= 1'b0;
     end else begin
-        if (move)
-            write_ptr <= ~write_ptr;
-        if (pop)
-            read_ptr <= ~read_ptr;
-        entry_valid <= (entry_valid & ~entry_clear) | entry_set;
+        head_valid   <= second_valid | move | (head_valid & ~pop);
+        second_valid <= (second_valid | (move & head_valid)) & ~pop;
     end
 
-assign walk_req_valid = entry_valid[read_ptr] & ports_enable;
-assign walk_req_key   = entry_request[read_ptr][75:44];
-assign walk_req_vpn   = entry_request[read_ptr][43:8];
-assign walk_req_tag   = entry_request[read_ptr][7:0];
+assign walk_req_valid = head_valid & ports_enable;
+assign walk_req_key   = head_request[75:44];
+assign walk_req_vpn   = head_request[43:8];
+assign walk_req_tag   = head_request[7:0];
 
 // ANSWERS
 reg        rsp_ready_q;
@@ -174,11 +192,46 @@ always @(posedge clk)
 always @(posedge clk)
     rsp_q <= {walk_rsp_tag[4:0], walk_rsp_ok, walk_rsp_ppn, walk_rsp_write, walk_rsp_gen};
 
-assign slice_rsp_valid = rsp_valid_q;
-assign slice_rsp_tag   = rsp_q[62:58];
-assign slice_rsp_ok    = rsp_q[57];
-assign slice_rsp_ppn   = rsp_q[56:17];
-assign slice_rsp_write = rsp_q[16];
-assign slice_rsp_gen   = rsp_q[15:0];
+// ANSWER COPIES
+// One copy for each half of the slices, so that no answer crosses the whole
+// spine in one cycle. Bit i of the west valid names slice 0, 1, 4 or 5 and
+// of the east valid slice 2, 3, 6 or 7.
+reg [3:0]  west_valid;
+reg [3:0]  east_valid;
+reg [62:0] west_answer;
+reg [62:0] east_answer;
+wire [3:0] west_take = {rsp_valid_q[5], rsp_valid_q[4], rsp_valid_q[1], rsp_valid_q[0]};
+wire [3:0] east_take = {rsp_valid_q[7], rsp_valid_q[6], rsp_valid_q[3], rsp_valid_q[2]};
+
+always @(posedge clk)
+    if (!rst_n) begin
+        west_valid <= 4'd0;
+        east_valid <= 4'd0;
+    end else begin
+        west_valid <= west_take;
+        east_valid <= east_take;
+    end
+
+always @(posedge clk)
+    if (|west_take)
+        west_answer <= rsp_q;
+
+always @(posedge clk)
+    if (|east_take)
+        east_answer <= rsp_q;
+
+assign slice_rsp_valid = {east_valid[3:2], west_valid[3:2], east_valid[1:0], west_valid[1:0]};
+
+assign west_rsp_tag   = west_answer[62:58];
+assign west_rsp_ok    = west_answer[57];
+assign west_rsp_ppn   = west_answer[56:17];
+assign west_rsp_write = west_answer[16];
+assign west_rsp_gen   = west_answer[15:0];
+
+assign east_rsp_tag   = east_answer[62:58];
+assign east_rsp_ok    = east_answer[57];
+assign east_rsp_ppn   = east_answer[56:17];
+assign east_rsp_write = east_answer[16];
+assign east_rsp_gen   = east_answer[15:0];
 
 endmodule

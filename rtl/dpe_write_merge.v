@@ -138,18 +138,19 @@ endgenerate
 
 // HOST PORTS
 // Port 0 takes columns 0 and 1, port 1 columns 2 and 3. Each port ends in a
-// two-entry buffer at the east edge, and the buffer's room flag is the only
-// signal that runs back west to the column arbiters. hostN_valid and
-// hostN_cmd come from flops, and hostN_ready reaches only this buffer's
-// registers.
+// buffer at the east edge, and the buffer's room flag is the only signal that
+// runs back west to the column arbiters. hostN_valid and hostN_cmd come from
+// flops, and hostN_ready reaches only this buffer's registers.
 wire [1:0] host_ready = {host1_ready, host0_ready};
 wire [1:0] host_valid;
-wire [1:0] host_push;
+wire [1:0] host_room;
+wire [1:0] host_push;           // the column arbiter's pick
 wire [1:0] host_pop;
-wire [1:0] host_held [0:1];     // count after the push, before any pop
+wire [1:0] host_held [0:1];     // count with the carry and the pick, before any pop
 wire [1:0] host_popped;         // pop of the cycle before
 wire [1:0] host_source;         // column of the push, within the port
 wire [193:0] host_cmd;
+wire [1:0] carry_entered;       // port 0's count with the carry's entry, before any pop
 
 genvar p;
 generate
@@ -158,29 +159,15 @@ generate
         wire        valid_high = column_valid[2*p+1];
         wire        pick_high;
         wire [96:0] write;
-        wire [1:0]  count_next;
-        wire        next_pointer;
-        wire [96:0] head_after_pop;
-        wire [96:0] head_kept;
-        wire [96:0] head_next;
 
         reg         last_high;
-        reg         room_q;
-        reg         valid_q;
-        reg         pop_q;
-        reg  [1:0]  count;
-        reg         write_pointer;
-        reg         read_pointer;
-        reg  [96:0] entry0;
-        reg  [96:0] entry1;
-        reg  [96:0] cmd_q;
 
         // Column arbiter
         assign pick_high = valid_high & (~valid_low | ~last_high);
-        assign host_push[p] = room_q & (valid_low | valid_high);
+        assign host_push[p] = host_room[p] & (valid_low | valid_high);
         assign host_source[p] = pick_high;
-        assign column_take[2*p]   = room_q & valid_low & ~pick_high;
-        assign column_take[2*p+1] = room_q & pick_high;
+        assign column_take[2*p]   = host_room[p] & valid_low & ~pick_high;
+        assign column_take[2*p+1] = host_room[p] & pick_high;
         assign write = pick_high ? column_write[2*p+1] : column_write[2*p];
 
         always @(posedge clk)
@@ -189,63 +176,183 @@ generate
             else if (host_push[p])
                 last_high <= pick_high;
 
-        // Buffer entries
-        assign host_valid[p] = valid_q & ports_enable;
-        assign host_pop[p]   = host_valid[p] & host_ready[p];
-        assign host_held[p]  = count + host_push[p];
-        assign count_next    = host_held[p] - host_pop[p];
+        if (p == 0) begin : g_carry
+            wire [1:0]  count_next;
+            wire [2:0]  read_next;
+            wire [96:0] head;
+            wire [96:0] head_second;
+            wire [96:0] head_after_pop;
+            wire [96:0] head_kept;
+            wire [96:0] head_next;
 
-        always @(posedge clk)
-            if (host_push[p] & ~write_pointer)
-                entry0 <= write;
+            reg         carry_valid;
+            reg  [96:0] carry_cmd;
+            reg         room_q;
+            reg         valid_q;
+            reg         pop_q;
+            reg  [1:0]  count;          // entries, the carry not included
+            reg  [2:0]  write_select;   // one-hot
+            reg  [2:0]  read_select;    // one-hot
+            reg  [96:0] entry0;
+            reg  [96:0] entry1;
+            reg  [96:0] entry2;
+            reg  [96:0] cmd_q;
 
-        always @(posedge clk)
-            if (host_push[p] & write_pointer)
-                entry1 <= write;
+            // Carry
+            // Columns 0 and 1 lie in the west half and the buffer at the east
+            // edge, so the pick waits a cycle halfway along the spine. The third
+            // entry keeps one write a cycle with the carry in the loop.
+            always @(posedge clk)
+                if (!rst_n)
+                    carry_valid <= 1'b0;
+                else
+                    carry_valid <= host_push[0];
 
-        always @(posedge clk)
-            if (!rst_n) begin
-                count         <= 2'd0;
-                write_pointer <= 1'b0;
-                read_pointer  <= 1'b0;
-                room_q        <= 1'b0;
-                valid_q       <= 1'b0;
-                pop_q         <= 1'b0;
-            end else begin
-                count         <= count_next;
-                write_pointer <= write_pointer ^ host_push[p];
-                read_pointer  <= next_pointer;
-                room_q        <= count_next != 2'd2;
-                valid_q       <= count_next != 2'd0;
-                pop_q         <= host_pop[p];
-            end
+            always @(posedge clk)
+                if (host_push[0])
+                    carry_cmd <= write;
 
-        // Port register
-        // cmd_q reloads the next head from the entries or the push rather than
-        // holding, so its enable (a push or a full buffer) comes from registers.
-        // Holding would put hostN_ready on the enable of its clock gate. Both
-        // candidate heads are formed from registers, and hostN_ready selects
-        // between them in the last gate ahead of cmd_q. The select is a module
-        // of its own because logic synthesis, which sees no input delay, had
-        // moved the pop to the front of the head's mux and left four gates
-        // behind hostN_ready.
-        assign next_pointer   = read_pointer ^ host_pop[p];
-        assign head_after_pop = count != 2'd2 ? write : read_pointer ? entry0 : entry1;
-        assign head_kept      = count == 2'd0 ? write : read_pointer ? entry1 : entry0;
+            // Buffer entries
+            // The room flag counts the carry as an entry.
+            assign host_room[0]  = room_q;
+            assign host_valid[0] = valid_q & ports_enable;
+            assign host_pop[0]   = host_valid[0] & host_ready[0];
+            assign host_held[0]  = count + carry_valid + host_push[0];
+            assign carry_entered = count + carry_valid;
+            assign count_next    = carry_entered - host_pop[0];
 
-        dpe_late_select #(.WIDTH(97)) u_head_select (
-            .select    (host_pop[p]),
-            .when_high (head_after_pop),
-            .when_low  (head_kept),
-            .selected  (head_next)
-        );
+            always @(posedge clk)
+                if (carry_valid & write_select[0])
+                    entry0 <= carry_cmd;
 
-        always @(posedge clk)
-            if (host_push[p] | ~room_q)
-                cmd_q <= head_next;
+            always @(posedge clk)
+                if (carry_valid & write_select[1])
+                    entry1 <= carry_cmd;
 
-        assign host_popped[p]       = pop_q;
-        assign host_cmd[p*97 +: 97] = cmd_q;
+            always @(posedge clk)
+                if (carry_valid & write_select[2])
+                    entry2 <= carry_cmd;
+
+            always @(posedge clk)
+                if (!rst_n) begin
+                    count        <= 2'd0;
+                    write_select <= 3'b001;
+                    read_select  <= 3'b001;
+                    room_q       <= 1'b0;
+                    valid_q      <= 1'b0;
+                    pop_q        <= 1'b0;
+                end else begin
+                    count        <= count_next;
+                    if (carry_valid)
+                        write_select <= {write_select[1:0], write_select[2]};
+                    read_select  <= read_next;
+                    room_q       <= (count_next + host_push[0]) != 2'd3;
+                    valid_q      <= count_next != 2'd0;
+                    pop_q        <= host_pop[0];
+                end
+
+            // Port register
+            // As at port 1, cmd_q reloads rather than holds, so that its enable
+            // (the carry, or two entries or more) comes from registers. The read
+            // select moves by an exclusive or, not an enable, for the same reason.
+            assign read_next   = read_select ^ ({3{host_pop[0]}} & (read_select ^ {read_select[1:0], read_select[2]}));
+            assign head        = ({97{read_select[0]}} & entry0) | ({97{read_select[1]}} & entry1)
+                               | ({97{read_select[2]}} & entry2);
+            assign head_second = ({97{read_select[2]}} & entry0) | ({97{read_select[0]}} & entry1)
+                               | ({97{read_select[1]}} & entry2);
+
+            assign head_after_pop = count[1] ? head_second : carry_cmd;
+            assign head_kept      = count == 2'd0 ? carry_cmd : head;
+
+            dpe_late_select #(.WIDTH(97)) u_head_select (
+                .select    (host_pop[0]),
+                .when_high (head_after_pop),
+                .when_low  (head_kept),
+                .selected  (head_next)
+            );
+
+            always @(posedge clk)
+                if (carry_valid | count[1])
+                    cmd_q <= head_next;
+
+            assign host_popped[0] = pop_q;
+            assign host_cmd[96:0] = cmd_q;
+        end else begin : g_direct
+            wire [1:0]  count_next;
+            wire        next_pointer;
+            wire [96:0] head_after_pop;
+            wire [96:0] head_kept;
+            wire [96:0] head_next;
+
+            reg         room_q;
+            reg         valid_q;
+            reg         pop_q;
+            reg  [1:0]  count;
+            reg         write_pointer;
+            reg         read_pointer;
+            reg  [96:0] entry0;
+            reg  [96:0] entry1;
+            reg  [96:0] cmd_q;
+
+            // Buffer entries
+            assign host_room[p]  = room_q;
+            assign host_valid[p] = valid_q & ports_enable;
+            assign host_pop[p]   = host_valid[p] & host_ready[p];
+            assign host_held[p]  = count + host_push[p];
+            assign count_next    = host_held[p] - host_pop[p];
+
+            always @(posedge clk)
+                if (host_push[p] & ~write_pointer)
+                    entry0 <= write;
+
+            always @(posedge clk)
+                if (host_push[p] & write_pointer)
+                    entry1 <= write;
+
+            always @(posedge clk)
+                if (!rst_n) begin
+                    count         <= 2'd0;
+                    write_pointer <= 1'b0;
+                    read_pointer  <= 1'b0;
+                    room_q        <= 1'b0;
+                    valid_q       <= 1'b0;
+                    pop_q         <= 1'b0;
+                end else begin
+                    count         <= count_next;
+                    write_pointer <= write_pointer ^ host_push[p];
+                    read_pointer  <= next_pointer;
+                    room_q        <= count_next != 2'd2;
+                    valid_q       <= count_next != 2'd0;
+                    pop_q         <= host_pop[p];
+                end
+
+            // Port register
+            // cmd_q reloads the next head from the entries or the push rather than
+            // holding, so its enable (a push or a full buffer) comes from registers.
+            // Holding would put hostN_ready on the enable of its clock gate. Both
+            // candidate heads are formed from registers, and hostN_ready selects
+            // between them in the last gate ahead of cmd_q. The select is a module
+            // of its own because logic synthesis, which sees no input delay, had
+            // moved the pop to the front of the head's mux and left four gates
+            // behind hostN_ready.
+            assign next_pointer   = read_pointer ^ host_pop[p];
+            assign head_after_pop = count != 2'd2 ? write : read_pointer ? entry0 : entry1;
+            assign head_kept      = count == 2'd0 ? write : read_pointer ? entry1 : entry0;
+
+            dpe_late_select #(.WIDTH(97)) u_head_select (
+                .select    (host_pop[p]),
+                .when_high (head_after_pop),
+                .when_low  (head_kept),
+                .selected  (head_next)
+            );
+
+            always @(posedge clk)
+                if (host_push[p] | ~room_q)
+                    cmd_q <= head_next;
+
+            assign host_popped[p]       = pop_q;
+            assign host_cmd[p*97 +: 97] = cmd_q;
+        end
     end
 endgenerate
 
@@ -266,8 +373,10 @@ generate
     for (k = 0; k < 2; k = k + 1) begin : g_drain
         reg  [COLUMN_BITS:0] column_left [0:3];
         reg  [1:0]           host_left   [0:1];
+        reg                  carry_older;   // the carry holds a command of the event
         wire [3:0] column_clear;
         wire [1:0] host_clear;
+        wire       older_push;
 
         for (c = 0; c < 4; c = c + 1) begin : g_column_left
             always @(posedge clk)
@@ -281,21 +390,44 @@ generate
             assign column_clear[c] = column_left[c] == 0;
         end
 
-        for (p = 0; p < 2; p = p + 1) begin : g_host_left
-            wire older_push = host_push[p] & ~column_clear[2*p + host_source[p]];
+        // Port 0
+        // The start counts the carry and that cycle's pick with the buffer. A
+        // later pick is marked at the pick, while its column still counts it,
+        // and the mark rides the carry and reloads the count as the command
+        // enters the buffer. The marked carry also holds drain_done low, since
+        // its column may already read clear.
+        always @(posedge clk)
+            if (!rst_n)
+                carry_older <= 1'b0;
+            else
+                carry_older <= host_push[0] & ~(host_source[0] ? column_clear[1] : column_clear[0]);
 
-            // A write popped in this cycle is still counted here and leaves
-            // the count with its pop_q in the next.
-            always @(posedge clk)
-                if (!rst_n)
-                    host_left[p] <= 2'd0;
-                else if (drain_start[k] || older_push)
-                    host_left[p] <= host_held[p];
-                else if (host_popped[p] && host_left[p] != 2'd0)
-                    host_left[p] <= host_left[p] - 2'd1;
+        always @(posedge clk)
+            if (!rst_n)
+                host_left[0] <= 2'd0;
+            else if (drain_start[k])
+                host_left[0] <= host_held[0];
+            else if (carry_older)
+                host_left[0] <= carry_entered;
+            else if (host_popped[0] && host_left[0] != 2'd0)
+                host_left[0] <= host_left[0] - 2'd1;
 
-            assign host_clear[p] = host_left[p] == 2'd0;
-        end
+        assign host_clear[0] = host_left[0] == 2'd0 && !carry_older;
+
+        // Port 1
+        // A write popped in this cycle is still counted here and leaves the
+        // count with its pop_q in the next.
+        assign older_push = host_push[1] & ~column_clear[2 + host_source[1]];
+
+        always @(posedge clk)
+            if (!rst_n)
+                host_left[1] <= 2'd0;
+            else if (drain_start[k] || older_push)
+                host_left[1] <= host_held[1];
+            else if (host_popped[1] && host_left[1] != 2'd0)
+                host_left[1] <= host_left[1] - 2'd1;
+
+        assign host_clear[1] = host_left[1] == 2'd0;
 
         assign drain_done[k] = (&column_clear) & (&host_clear);
     end

@@ -152,25 +152,120 @@ generate
     end
 endgenerate
 
-// SLICE INPUT SELECT
+// SLICE HALVES
+// Slices 0, 1, 4 and 5 form the west half and read the transport registers.
+// Slices 2, 3, 6 and 7 form the east half and read the relay. Bit i of a
+// half's vectors is the half's i-th slice in that order.
+wire [3:0]   west_select [0:3];
+wire [3:0]   east_select [0:3];
+wire [3:0]   west_valid;
+wire [3:0]   east_valid;
+wire [639:0] west_desc;
+wire [639:0] east_desc;
+wire [3:0]   east_ready = {in_ready[7], in_ready[6], in_ready[3], in_ready[2]};
+wire [3:0]   east_flight;       // a descriptor for the slice is past the slots
+
 generate
-    for (s = 0; s < 8; s = s + 1) begin : g_select
+    for (p = 0; p < 4; p = p + 1) begin : g_half
+        assign west_select[p] = {transport_select[p][5], transport_select[p][4],
+                                 transport_select[p][1], transport_select[p][0]};
+        assign east_select[p] = {transport_select[p][7], transport_select[p][6],
+                                 transport_select[p][3], transport_select[p][2]};
+    end
+endgenerate
+
+assign in_valid = {east_valid[3:2], west_valid[3:2], east_valid[1:0], west_valid[1:0]};
+assign in_desc  = {east_desc[639:320], west_desc[639:320], east_desc[319:0], west_desc[319:0]};
+
+// WEST SLICE PINS
+genvar i;
+generate
+    for (i = 0; i < 4; i = i + 1) begin : g_west
         wire [3:0] from_port;
 
-        assign from_port[0] = transport_select[0][s];
-        assign from_port[1] = transport_select[1][s];
-        assign from_port[2] = transport_select[2][s];
-        assign from_port[3] = transport_select[3][s];
+        assign from_port[0] = west_select[0][i];
+        assign from_port[1] = west_select[1][i];
+        assign from_port[2] = west_select[2][i];
+        assign from_port[3] = west_select[3][i];
 
-        assign in_valid[s] = |from_port;
-        assign in_desc[s*160 +: 160] = ({160{from_port[0]}} & transport_desc[0])
-                                     | ({160{from_port[1]}} & transport_desc[1])
-                                     | ({160{from_port[2]}} & transport_desc[2])
-                                     | ({160{from_port[3]}} & transport_desc[3]);
+        assign west_valid[i] = |from_port;
+        assign west_desc[i*160 +: 160] = ({160{from_port[0]}} & transport_desc[0])
+                                       | ({160{from_port[1]}} & transport_desc[1])
+                                       | ({160{from_port[2]}} & transport_desc[2])
+                                       | ({160{from_port[3]}} & transport_desc[3]);
+    end
+endgenerate
+
+// RELAY
+// The east slices lie too far along the spine for one cycle, so their
+// descriptors stop halfway, a cycle after the transport register.
+reg [159:0] relay_desc   [0:3];
+reg [3:0]   relay_select [0:3];
+
+generate
+    for (p = 0; p < 4; p = p + 1) begin : g_relay
+        always @(posedge clk)
+            if (|east_select[p])
+                relay_desc[p] <= transport_desc[p];
+
+        always @(posedge clk)
+            if (!rst_n)
+                relay_select[p] <= 4'd0;
+            else
+                relay_select[p] <= east_select[p];
+    end
+endgenerate
+
+// EAST SLICE PINS
+// The arbiter granted on in_ready two cycles before the relay reaches the
+// pins, a cycle more than the slice allows. A relay descriptor goes to
+// in_valid only if in_ready was high in the cycle before, and waits in the
+// hold register otherwise. The two never hold one for the same slice at
+// once, because no grant is made while in_ready is low.
+generate
+    for (i = 0; i < 4; i = i + 1) begin : g_east
+        wire [3:0]   from_relay;
+        wire         relay_valid;
+        wire [159:0] relay_pick;
+        reg          ready_before;   // in_ready of the cycle before
+        reg          hold_valid;
+        reg  [159:0] hold_desc;
+
+        assign from_relay[0] = relay_select[0][i];
+        assign from_relay[1] = relay_select[1][i];
+        assign from_relay[2] = relay_select[2][i];
+        assign from_relay[3] = relay_select[3][i];
+        assign relay_valid   = |from_relay;
+        assign relay_pick    = ({160{from_relay[0]}} & relay_desc[0])
+                             | ({160{from_relay[1]}} & relay_desc[1])
+                             | ({160{from_relay[2]}} & relay_desc[2])
+                             | ({160{from_relay[3]}} & relay_desc[3]);
+
+        always @(posedge clk)
+            if (!rst_n) begin
+                ready_before <= 1'b0;
+                hold_valid   <= 1'b0;
+            end else begin
+                ready_before <= east_ready[i];
+                hold_valid   <= (hold_valid | relay_valid) & ~ready_before;
+            end
+
+        always @(posedge clk)
+            if (relay_valid & ~ready_before)
+                hold_desc <= relay_pick;
+
+        assign east_valid[i]           = (hold_valid | relay_valid) & ready_before;
+        assign east_desc[i*160 +: 160] = ({160{hold_valid}} & hold_desc) | relay_pick;
+        assign east_flight[i]          = east_select[0][i] | east_select[1][i] | east_select[2][i]
+                                       | east_select[3][i] | relay_valid | hold_valid;
     end
 endgenerate
 
 // WAKE REQUESTS
+// A slice's pin register loads only while its gate is open, so a descriptor
+// keeps its slice awake from the slot until it reaches the pins.
+wire [7:0] in_flight = {east_flight[3:2], west_valid[3:2], east_flight[1:0], west_valid[1:0]};
+
 generate
     for (s = 0; s < 8; s = s + 1) begin : g_pending
         wire [3:0] in_slot0;
@@ -185,7 +280,7 @@ generate
         assign in_slot1[2] = slot1_valid[2] & (slot1_desc[2][82:80] == s);
         assign in_slot1[3] = slot1_valid[3] & (slot1_desc[3][82:80] == s);
 
-        assign pending[s] = (|in_slot0) | (|in_slot1) | in_valid[s];
+        assign pending[s] = (|in_slot0) | (|in_slot1) | in_flight[s];
     end
 endgenerate
 
