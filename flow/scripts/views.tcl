@@ -1,4 +1,5 @@
 source flow/scripts/common.tcl
+source flow/scripts/cover_obstructions.tcl
 read_db $::env(DPE_BUILD)/placed.odb
 
 # One corner a session, so that each view keeps its own clock-to-output.
@@ -26,4 +27,5 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(D
     $::env(DPE_BUILD)/views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "typical"} {
     write_abstract_lef -bloat_occupied_layers $::env(DPE_BUILD)/views/$::env(DESIGN_NAME).lef
+    cover_obstructions $::env(DPE_BUILD)/views/$::env(DESIGN_NAME).lef
 }
