@@ -80,8 +80,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
+# Thirteen M7 pairs to a column (137.088 um), one centred on each slice, since
+# sign-off feeds a slice's M6 pins at their centre. At 10.8 um the straps met
+# the pins up to 4.4 um off centre. M8 runs four times denser than M9, so that
+# the current of each bump spreads over several M7 straps (runs/016).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.545 -offset 9.761
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 6.25 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
