@@ -73,20 +73,14 @@ proc port_cone {port_pattern} {
     return [dict values $cone]
 }
 
-# move_cone NAME {x0 y0 x1 y1} (um) PORT_PATTERN...: the cones of the ports
-# go into the box, spread over it where they stood outside it.
-proc move_cone {name box args} {
+# move_into_box NAME {x0 y0 x1 y1} (um) INSTANCES: the instances go into the
+# box, spread over it where they stood outside it.
+proc move_into_box {name box instances} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
-    set members [dict create]
-    foreach pattern $args {
-        foreach inst [port_cone $pattern] {
-            dict set members [$inst getName] $inst
-        }
-    }
     set index 0
-    foreach inst [dict values $members] {
+    foreach inst $instances {
         set master [$inst getMaster]
         lassign [$inst getLocation] x y
         set width [expr {$x1 - $x0 - [$master getWidth]}]
@@ -100,7 +94,18 @@ proc move_cone {name box args} {
         $inst setLocation $x $y
         incr index
     }
-    puts [format "%s: %d instances in (%.1f %.1f) to (%.1f %.1f)" $name [dict size $members] {*}$box]
+    puts [format "%s: %d instances in (%.1f %.1f) to (%.1f %.1f)" $name [llength $instances] {*}$box]
+}
+
+# move_cone NAME BOX PORT_PATTERN...: the cones of the ports go into the box.
+proc move_cone {name box args} {
+    set members [dict create]
+    foreach pattern $args {
+        foreach inst [port_cone $pattern] {
+            dict set members [$inst getName] $inst
+        }
+    }
+    move_into_box $name $box [dict values $members]
 }
 
 set width $::env(DPE_HOST_BOX_WIDTH)
@@ -111,3 +116,28 @@ lassign $::env(DPE_WALK_BOX_SIZE) width height
 move_cone walk_answer [list [expr {$channel_centre - $width / 2}] [expr {$spine_top - $height}] \
     [expr {$channel_centre + $width / 2}] $spine_top] \
     walk_rsp_* walk_req_*
+
+# SPINE STAGES
+# The crossbar's relay and host port 0's carry split a path across the
+# spine in two. The placer sees only two-pin nets on them and may leave a
+# stage at either end of its path, so each is moved to a box where its two
+# halves are about equal: the relay between the transport registers at the
+# west end and the east slices' descriptor pins, the carry between columns 0
+# and 1 and the host buffers.
+foreach {name centre patterns} [list relay $::env(DPE_RELAY_X) {u_xbar.relay_*} \
+                                     carry $::env(DPE_CARRY_X) {u_write_merge.g_host?0?.g_carry.carry_*}] {
+    set members {}
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+                lappend members $inst
+            }
+        }
+    }
+    if {![llength $members]} {
+        error "no instance matches $patterns"
+    }
+    set half [expr {$::env(DPE_STAGE_BOX_WIDTH) / 2.0}]
+    move_into_box $name [list [expr {$centre - $half}] $spine_bottom [expr {$centre + $half}] $spine_top] $members
+}
+
