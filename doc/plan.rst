@@ -277,9 +277,9 @@ that the tool sizes on placement estimates. The router's estimate read that
 branch 160 ps late, but the extracted layout has it within 2 ps of the gated
 registers; what is late is single leaves that span a corner of the spine.
 Port registers must lie within a twentieth of the period (45 ps) of that mean,
-so after the tree a late port register moves to a leaf buffer of its own on
-the net ahead of its leaf, and an early one gets delay stages, until each is
-within 30 ps of it.
+so after the tree an early port register gets delay stages until it is within
+30 ps of it. Moving late ones to leaf buffers of their own higher up the tree
+made them later still, so they stay where the tree builder put them.
 
 In shift `csr_clk` pulses in phase with `clk`, so its registers must be clocked
 level with `clk`'s. Its own tree is small and clocked them about 430 ps before

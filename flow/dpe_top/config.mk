@@ -66,6 +66,13 @@ export DPE_M2_ADJUSTMENT = 0.5
 # (top_port_logic.tcl).
 export DPE_HOST_BOX_WIDTH = 100
 export DPE_WALK_BOX_SIZE = 40 30
+# Centres (um) of the boxes of the crossbar's relay and host port 0's carry,
+# halfway along their paths: the relay between the transport registers at the
+# west end and slice 3's descriptor pins near x 430, the carry between the
+# write pins of columns 0 and 1 near x 180 and the host box.
+export DPE_RELAY_X = 220
+export DPE_CARRY_X = 330
+export DPE_STAGE_BOX_WIDTH = 60
 
 # PIN BUFFERS
 # A buffer in the spine at each slice input pin whose net has other loads,
@@ -135,8 +142,10 @@ export DPE_PORT_SKEW_SKIP = scan_en scan_in[*] scan_out[*] test_mode rst_n csr_r
 # does, so that the first full pass reaches sign-off; faults left after it
 # stand in sign-off's routing check.
 export DPE_ECO_END_ITER = 11
-# Only new and resized cells move in the post-route repair (eco.tcl).
+# Only new and resized cells move in the post-route repair (eco.tcl), which
+# repairs hold in shift and bist after func.
 export DPE_ECO_LOCK = 1
+export DPE_ECO_HOLD_MODES = shift bist
 # The global route ends with a full route of the repaired placement.
 export DPE_GR_FINAL_ROUTE = 1
 export MIN_ROUTING_LAYER = M2

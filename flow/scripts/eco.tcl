@@ -56,11 +56,21 @@ repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -repair_tns 100 -setup_margin 3
 repair_timing -hold -hold_margin 6
 
-unset_case_analysis [get_ports scan_en]
-set ::env(MODE) shift
-read_constraints
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 6
+# The top repairs hold in bist as well, whose clocking differs from func's at
+# the BIST segments and the slices' wake.
+set hold_modes shift
+if {[info exists ::env(DPE_ECO_HOLD_MODES)]} {
+    set hold_modes $::env(DPE_ECO_HOLD_MODES)
+}
+foreach mode $hold_modes {
+    set ::env(MODE) $mode
+    read_constraints
+    set_propagated_clock [all_clocks]
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+    }
+    repair_timing -hold -hold_margin 6
+}
 
 set ::env(MODE) func
 read_constraints

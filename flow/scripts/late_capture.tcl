@@ -113,12 +113,11 @@ proc late_capture {clock_pins} {
 
 # PORT REGISTER SKEW
 # The port budgets count from the mean arrival of the top's registers, and a
-# port register must lie within a twentieth of the period of it. The tree
-# builder's leaves over the walker's corner clocked the walker answer and
-# request registers 110 ps after the mean (198 of 1,743 port registers over
-# on the layout of 8c355b6). A late port register moves to a leaf buffer of
-# its own on the net ahead of its leaf, and an early one gets delay stages
-# ahead of its clock pin, until each lies within DPE_PORT_SKEW ps of the mean.
+# port register must lie within a twentieth of the period of it. An early
+# port register gets delay stages ahead of its clock pin until it lies within
+# DPE_PORT_SKEW ps of the mean. Late ones are left on their leaves: moved to
+# leaves of their own one or two buffers up the tree, they came out later
+# still (worst 42.9 ps before the move, 65.4 ps after it, runs/016).
 # Registers that a port reaches through logic, or that reach a port, found
 # through the database's connections. Registers and blocks end the search.
 proc is_register {inst} {
@@ -140,6 +139,8 @@ proc port_registers {clock_pins} {
         if {$net eq "NULL" || [$port getName] in $skip || [$net getSigType] in {CLOCK POWER GROUND}} continue
         if {[llength [get_clocks -quiet [$port getName]]]} continue
         set forward [expr {[$port getIoType] eq "INPUT"}]
+        set interface [$port getName]
+        regexp {^(desc|host|walk|csr)} $interface -> interface
         set nets [list $net]
         while {[llength $nets]} {
             set next {}
@@ -150,7 +151,9 @@ proc port_registers {clock_pins} {
                     if {$forward != [$iterm isInputSignal]} continue
                     set inst [$iterm getInst]
                     if {[is_register $inst]} {
-                        dict set names [$inst getName] 1
+                        if {![dict exists $names [$inst getName]]} {
+                            dict set names [$inst getName] $interface
+                        }
                         continue
                     }
                     foreach other [$inst getITerms] {
@@ -165,12 +168,36 @@ proc port_registers {clock_pins} {
         }
     }
     set pins {}
+    set ::port_interface [dict create]
     foreach pin $clock_pins {
-        if {[dict exists $names [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+        set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+        if {[dict exists $names $name]} {
             lappend pins $pin
+            dict set ::port_interface [get_full_name $pin] [dict get $names $name]
         }
     }
     return $pins
+}
+
+# Spread of the port registers' clock arrivals about the mean, by interface.
+proc report_port_spread {ports mean} {
+    set spread [dict create]
+    foreach pin $ports {
+        set arrival [clock_arrival $pin]
+        if {$arrival eq ""} continue
+        set interface [dict get $::port_interface [get_full_name $pin]]
+        set offset [expr {$arrival - $mean}]
+        if {![dict exists $spread $interface]} {
+            dict set spread $interface [list 0 $offset $offset]
+        }
+        lassign [dict get $spread $interface] count low high
+        dict set spread $interface [list [incr count] [expr {min($low, $offset)}] [expr {max($high, $offset)}]]
+    }
+    puts [format "port spread about the mean arrival %.1f ps" $mean]
+    foreach interface [lsort [dict keys $spread]] {
+        lassign [dict get $spread $interface] count low high
+        puts [format "  %-16s %5d registers  %+7.1f to %+7.1f ps" $interface $count $low $high]
+    }
 }
 
 proc register_mean_arrival {clock_pins} {
@@ -187,51 +214,10 @@ proc register_mean_arrival {clock_pins} {
 }
 
 proc port_skew {clock_pins} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $::env(DPE_LATE_CAPTURE_BUFFER)]
     set limit $::env(DPE_PORT_SKEW)
     set ports [port_registers $clock_pins]
     set mean [register_mean_arrival $clock_pins]
-
-    # Late registers, by leaf net, to new leaves on the net ahead.
-    set late [dict create]
-    foreach pin $ports {
-        set arrival [clock_arrival $pin]
-        if {$arrival eq "" || $arrival <= $mean + $limit} continue
-        set iterm [sta::sta_to_db_pin $pin]
-        dict lappend late [[$iterm getNet] getName] $iterm
-    }
-    set leaves 0
-    foreach net_name [dict keys $late] {
-        set net [$block findNet $net_name]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set input [[$driver getInst] findITerm A]
-        if {$input eq "NULL"} continue
-        set name port_leaf_$leaves
-        set buffer [odb::dbInst_create $block $master $name]
-        $buffer setSourceType TIMING
-        set leaf_net [odb::dbNet_create $block ${name}_clk]
-        $leaf_net setSigType CLOCK
-        [$buffer findITerm A] connect [$input getNet]
-        [$buffer findITerm Y] connect $leaf_net
-        set sum_x 0
-        set sum_y 0
-        set iterms [dict get $late $net_name]
-        foreach iterm $iterms {
-            lassign [[$iterm getInst] getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-            $iterm disconnect
-            $iterm connect $leaf_net
-        }
-        $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-        $buffer setPlacementStatus PLACED
-        incr leaves
-    }
-    estimate_parasitics -placement
-    puts [format "port skew: %d late port registers moved to %d leaves of their own" \
-        [llength [concat {*}[dict values $late]]] $leaves]
+    report_port_spread $ports $mean
 
     # Early registers, one delay stage a round.
     set total 0
@@ -271,4 +257,5 @@ proc port_skew {clock_pins} {
     }
     puts [format "port skew: %d port registers, worst %.1f ps from the mean %.1f ps, %d over %s ps, %d delay stages" \
         [llength $ports] $worst $mean $over $limit $total]
+    report_port_spread $ports $mean
 }
