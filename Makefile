@@ -135,15 +135,39 @@ check-vt: check-vt-slice check-vt-top
 # Every level from the checkout to GDS, the whole sign-off run of each, and the
 # project's own checks on the final netlists. Each step runs even when an
 # earlier one fails, and the target fails if any did.
-SIGNOFF_STEPS := slice-signoff top-signoff check-scan-final top-chains-check top-chains-check-fails \
-	check-reset-netlist check-bist-tap check-bist-tap-fails check-vt check-flat-timing check-flat-timing-fails \
-	check-idle-power-fails check-ir-bist-fails
+# The slice's run goes beside the top's back end, and the top's own checks
+# beside its run. A step's failure is recorded and the others go on; the
+# target fails if any step failed or did not run.
+SLICE_STEPS := slice-signoff
+TOP_STEPS := top-signoff check-scan-final top-chains-check top-chains-check-fails check-reset-netlist \
+	check-bist-tap check-bist-tap-fails check-vt
+RUN_STEPS := check-flat-timing check-flat-timing-fails check-idle-power-fails check-ir-bist-fails
+SIGNOFF_STEPS := $(SLICE_STEPS) $(TOP_STEPS) $(RUN_STEPS) handoff
+STEP_LOGS := build/signoff_steps
 
-.PHONY: signoff
-signoff: build/dpe_slice/final.gds build/dpe_top/final.gds handoff
+.PHONY: signoff $(addprefix step-,$(SIGNOFF_STEPS))
+signoff:
+	rm -rf $(STEP_LOGS)
+	mkdir -p $(STEP_LOGS)
+	$(MAKE) --no-print-directory -j 3 $(addprefix step-,$(SIGNOFF_STEPS)) || true
 	failed=0; for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; failed=1; }; \
+	    result=$$(cat $(STEP_LOGS)/$$step.result 2>/dev/null || echo "did not run"); \
+	    echo "signoff: $$step $$result"; \
+	    [ "$$result" = PASS ] || failed=1; \
 	done; exit $$failed
+
+SLICE_DONE := build/dpe_slice/final.gds build/dpe_slice/final.v $(SLICE_FINAL) $(SLICE_MACRO_LIBERTY)
+TOP_DONE := $(SLICE_DONE) build/dpe_top/final.gds build/dpe_top/final.v build/dpe_top/final.spef \
+	build/dpe_top/scan_chains.txt signoff/dpe_top_bumps.toml
+
+$(addprefix step-,$(SLICE_STEPS)): $(SLICE_DONE)
+$(addprefix step-,$(TOP_STEPS) handoff): $(TOP_DONE)
+$(addprefix step-,$(RUN_STEPS)): $(TOP_DONE) step-slice-signoff step-top-signoff
+
+$(addprefix step-,$(SIGNOFF_STEPS)):
+	if $(MAKE) --no-print-directory $(@:step-%=%) >$(STEP_LOGS)/$(@:step-%=%).log 2>&1; then \
+	    echo PASS >$(STEP_LOGS)/$(@:step-%=%).result; \
+	else echo FAIL >$(STEP_LOGS)/$(@:step-%=%).result; fi
 
 # CI
 test: ci
