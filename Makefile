@@ -30,6 +30,7 @@ model:
 
 -include flow/Makefile.inc
 -include flow/Makefile.backend.inc
+-include flow/Makefile.handoff.inc
 
 # The slice's sign-off reads run-time copies of the macro Liberty.
 slice-early: slice-macro-liberty

@@ -20,7 +20,7 @@ code      name     data register    length  use
 ========  =======  ===============  ======  =========================================
 `0001`    IDCODE   identification   32      selected in Test-Logic-Reset
 `0010`    SEGSEL   segment select   8       chooses the slices for BIST
-`0011`    BIST     BIST segments    varies  starts BIST and reads its result
+`0011`    BIST     BIST segments    8-56    starts BIST and reads its result
 `1111`    BYPASS   bypass           1       also taken by every other code
 ========  =======  ===============  ======  =========================================
 
@@ -75,8 +75,9 @@ position  bit                  Capture-DR loads
 ========  ===================  ====================================================
 
 `fail` bits 0 and 1 are tag banks 0 and 1, bits 2 and 3 data banks 0 and 1, and
-bit 4 the handle table. At Update-DR a selected segment takes its start bit from
-position 6. The start of an unselected segment holds.
+bit 4 the handle table. A selected segment takes its start bit from position 6
+on the rising edge of `tck` that leaves Update-DR. The start of an unselected
+segment holds.
 
 Running BIST
 ------------
@@ -126,7 +127,9 @@ The block has no boundary-scan register. EXTEST, SAMPLE and PRELOAD are not
 provided, and code `0000`, which the standard gives to EXTEST, selects BYPASS.
 Chip integration must provide these instructions with the chip-level boundary
 scan. `tdo` is not put in high impedance outside the shift states, and is
-driven low there instead.
+driven low there instead. The BIST start bits load on the rising edge of `tck`
+that leaves Update-DR, half a cycle after the falling edge on which the
+standard updates a data register's outputs.
 
 BIST check on the netlist
 -------------------------
