@@ -42,9 +42,10 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=mixed +seed=1", "+test=mixed,east_west +seed=2", "+test=handles",
-                 "+test=registers", "+test=revoke_queued,revoke_drain", "+test=revoke_slow_walk", "+test=revoke_row",
-                 "+test=reset_clk,reset_traffic", "+test=reset_csr", "+test=reset_tap", "+test=tap"]
+    "plusargs": ["+test=workload", "+test=mixed +seed=1", "+test=mixed,east_west +seed=2",
+                 "+test=handles,read_drain", "+test=registers", "+test=revoke_queued,revoke_drain",
+                 "+test=revoke_slow_walk", "+test=revoke_row", "+test=reset_clk,reset_traffic", "+test=reset_csr",
+                 "+test=reset_tap", "+test=tap"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/dpe_model.sv",

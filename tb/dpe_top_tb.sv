@@ -2497,6 +2497,104 @@ module dpe_top_tb;
     csr_write(REG_HANDLE_OP, code);
   endtask
 
+  // READ DRAIN TEST
+  // Each round fills one column queue with writes of one handle behind its held host port, so that the
+  // handle read starts its drain with eight or more of them still in the column.
+  localparam int DRAIN_SLICES [4] = '{2, 0, 5, 7};
+  localparam int DRAIN_PACKETS [4] = '{12, 12, 16, 17};
+  localparam int DRAIN_EPOCH = 2;
+  localparam bit [31:0] DRAIN_LENGTH = 32'd1_000_000;
+
+  bit drain_released;
+
+  task automatic test_read_drain();
+    bit [31:0] key;
+    bit [31:0] placed;
+    bit [31:0] counted;
+    bit queued;
+    int slice;
+    int entry;
+    int port;
+    int writes_before;
+    longint request_cycle;
+    open_all(1, 1);
+    warm_all(2);
+
+    foreach (DRAIN_SLICES[round]) begin
+      slice = DRAIN_SLICES[round];
+      entry = 40 + round;
+      port = host_port_of(slice);
+      key = slice_key(slice);
+      open_handle(slice, entry, DRAIN_EPOCH, DRAIN_LENGTH);
+
+      // Writes queued behind a held port
+      // Every fourth packet crosses into the second warm page, so it leaves as two host writes.
+      host_hold[port] = 1'b1;
+      writes_before = host_port_writes[port];
+      counted = 0;
+      for (int n = 0; n < DRAIN_PACKETS[round]; n++) begin
+        bit [11:0] page_offset;
+        int length;
+        page_offset = (n % 4 == 3) ? 12'hF00 : 12'h100 + 12'h020 * n;
+        length = 300 + 8 * n;
+        send_one(n % PORTS, slice, entry, DRAIN_EPOCH, key, WARM_VPN, page_offset, length);
+        counted += length;
+      end
+
+      // All accepted and counted
+      do begin
+        tick();
+        queued = 1'b0;
+        for (int receive = 0; receive < PORTS; receive++)
+          if (port_queue[receive].size() != 0)
+            queued = 1'b1;
+      end while (queued);
+      tick(100);
+      expect_equal($sformatf("host%0d writes while held", port), host_port_writes[port], writes_before);
+
+      // Read held, then released slowly
+      watch_index = slice * ENTRIES + entry;
+      csr_write(REG_HANDLE, handle_make(slice, entry, DRAIN_EPOCH));
+      request_cycle = cycle;
+      drain_released = 1'b0;
+      fork
+        begin
+          tick(300);
+          checks++;
+          if (csr_ack_cycle > request_cycle)
+            fail($sformatf("handle read of slice %0d acknowledged while host%0d holds every write it counts",
+                           slice, port));
+          expect_equal($sformatf("host%0d writes while held behind the read", port), host_port_writes[port],
+                       writes_before);
+          host_rate = 5;
+          host_hold[port] = 1'b0;
+          drain_released = 1'b1;
+        end
+      join_none
+      csr_write(REG_HANDLE_OP, HANDLE_OP_READ, 4000);
+      wait (drain_released);
+
+      // Answer against the writes before it
+      checks++;
+      if (written_at_ack != counted)
+        fail($sformatf("handle read of slice %0d acknowledged with %0d of the %0d bytes it counts written",
+                       slice, written_at_ack, counted));
+      csr_read(REG_PLACED, placed);
+      expect_equal($sformatf("slice %0d entry %0d bytes placed behind the held port", slice, entry), placed,
+                   counted);
+      csr_expect(REG_HANDLE_STATE);
+      csr_expect(REG_LENGTH);
+
+      host_rate = 100;
+      drain();
+      check_handle(slice, entry);
+    end
+
+    check_packets();
+    check_all_counters();
+    expect_idle();
+  endtask
+
   // REGISTERS AND COUNTERS TEST
   task automatic test_registers();
     bit [31:0] key;
@@ -3026,9 +3124,9 @@ module dpe_top_tb;
   string test_name;
   string test_names [$];
   int current_index;
-  string known_tests [14] = '{"workload", "reset_clk", "reset_csr", "reset_tap", "tap", "revoke_queued",
+  string known_tests [15] = '{"workload", "reset_clk", "reset_csr", "reset_tap", "tap", "revoke_queued",
                               "revoke_slow_walk", "revoke_row", "handles", "registers", "mixed",
-                              "revoke_drain", "reset_traffic", "east_west"};
+                              "revoke_drain", "reset_traffic", "east_west", "read_drain"};
   int seed;
   bit test_start;
   bit test_end;
@@ -3116,6 +3214,12 @@ module dpe_top_tb;
   initial begin
     wait (test_start && current_index == 13);
     test_east_west();
+    test_end = 1'b1;
+  end
+
+  initial begin
+    wait (test_start && current_index == 14);
+    test_read_drain();
     test_end = 1'b1;
   end
 
