@@ -8,15 +8,29 @@ host physical pages, check bounds and permissions, count the bytes placed for th
 message and issue host write commands. The block is built in ASAP7 for 1.1 GHz
 (909 ps at SS, 0.63 V, 100 C) as two levels:
 
-==============  =========================================================  ======  ==============  ==================================
-level           contents                                                   copies  cells (plan)    macros
-==============  =========================================================  ======  ==============  ==================================
-`dpe_slice`     hardened placement slice                                   8       27,000          4 fakeram7_64x256, 1 fakeregfile_128x64
-`dpe_top`       receive crossbar, write merge, walker arbiter, revocation  1       15,000          the eight slices
+==============  =========================================================  ======  ==============  ==============  ==================================
+level           contents                                                   copies  cells (plan)    at synthesis    macros
+==============  =========================================================  ======  ==============  ==============  ==================================
+`dpe_slice`     hardened placement slice                                   8       27,000          40,805          4 fakeram7_64x256, 1 fakeregfile_128x64
+`dpe_top`       receive crossbar, write merge, walker arbiter, revocation  1       15,000          41,421          the eight slices
                 control, register port, TAP
-==============  =========================================================  ======  ==============  ==================================
+==============  =========================================================  ======  ==============  ==============  ==================================
 
-That is about 231,000 cells and 40 SRAM macros placed, 42,000 of them unique. The
+The plan counted about 231,000 cells and 40 SRAM macros placed, 42,000 of them
+unique. Synthesis gives about 368,000 placed and 82,000 unique, and the size
+limit (1.5 times twice the plan) holds at both levels:
+
+- The slice's base, with no parking entry, is about 28,400 cells, already over
+  the estimate, and each parked entry adds about 1,660 (runs/001). Its valid
+  bits, replacement state and parked descriptors are flops so that a hit never
+  writes an SRAM, and every macro has BIST multiplexers. `PARK_DEPTH` is 8,
+  the smallest accepted depth.
+- The top holds four column queues of 16 entries of 150 bits in flops (about
+  9,600 flops), the receive slots and transport registers of the crossbar, and
+  the spine's register stages (about 1,640 flops, de24574). Its port logic,
+  pin buffers and the slice-pin select trees are counted in the top as well.
+
+The
 ports, formats, registers and the outcome of every request that can meet another
 are specified in the interface specification. This plan gives how the block is
 built, its budgets and its floorplan.
