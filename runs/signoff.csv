@@ -1,5 +1,6 @@
 name,figure,value
 dpe_slice,bench_bist_cycles,1284
+dpe_slice,bench_busy_hit_accepts_per_1000_cycles,1000
 dpe_slice,bench_hit_accepts_per_1000_cycles,1000
 dpe_slice,bench_hit_latency_cycles,5
 dpe_slice,cell_area_um2,6235.65
