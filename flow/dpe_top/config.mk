@@ -150,10 +150,12 @@ export DPE_ECO_HOLD_MODES = shift bist
 export DPE_GR_FINAL_ROUTE = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# The first pass routes the top with its setup misses, so that sign-off finds
-# every class of fault. They need the walker arbiter's RTL and the tree
-# changed, not the router (runs/008, runs/010).
-export DPE_ROUTE_SETUP_FLOOR = -250
+# The top is routed with its setup misses, so that sign-off finds every class
+# of fault. The fifth pass's global route ended at -301.8 ps on long wires
+# that its final full route made after the repair, and a repair on that route
+# stopped in the router (GRT-0183), so the post-route repair takes them
+# (runs/016).
+export DPE_ROUTE_SETUP_FLOOR = -350
 # The global route of 8c355b6 missed hold by 12.7 ps at FF, after the tree's
 # free branch came out about 160 ps later than at the tree stage; the first
 # pass routes it, and the post-route repair works on the extracted layout
