@@ -12,18 +12,20 @@ full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 
 ![routed top](runs/dpe_top_routed.png)
 
-The design is not signed off. The RTL is frozen at 7d4adba (see RTL freeze).
-The slice (1dd12b0, runs/013) is routed and signs off (SIGNOFF PASS). The top
-has been routed and through a whole sign-off run (8c355b6, runs/014), which
-ended SIGNOFF FAIL with every miss in `signoff/pending`; its fourth pass, which
-targets those misses, is in runs/015.
+The design is not signed off. The slice, rebuilt from this checkout, signs off
+(SIGNOFF PASS, 6bac575, runs/013). The top's RTL changed once after the freeze
+(de24574, see RTL freeze) to put a register stage on each path across the
+spine, and its fifth pass, which carries that change and the flow fixes that
+the fourth pass's sign-off run called for, is in runs/016. The top's last
+whole sign-off run (ca39c26, runs/015) ended SIGNOFF FAIL, with every miss in
+`signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | slice cells at synthesis | 27,000 planned, bar 81,000 | 40,805 at `PARK_DEPTH` 8 | 75f46e7, runs/001 and 003 |
-| top cells at synthesis | 15,000 planned, bar 45,000 | 38,476 | 7d4adba, runs/012 |
+| top cells at synthesis | 15,000 planned, bar 45,000 | 41,421 with the spine stages (38,476 before) | de24574, runs/016 (7d4adba, runs/012) |
 | slice utilization, placed | 54% | 53.5% | cc11a37, runs/003 |
 | slice outline | 1.5:1 | 126.3 x 189.4 um | cc11a37, runs/003 |
 | slice WNS at SS, placed | within about -45 ps | -0.2 ps | 61892ea, runs/007 |
@@ -35,9 +37,9 @@ targets those misses, is in runs/015.
 | slice clock slew at TT (sign-off) | at most 60 ps | 46.8 ps (67.1 ps in the first pass) | 1dd12b0, runs/013 |
 | slice routing faults (sign-off routing) | 0 | 0 (2 M4 spacing faults in the first pass) | 1dd12b0, runs/013 |
 | slice DRC, LVS, equivalence, slew and capacitance, gate simulation (sign-off) | clean | pass (DRC on 50 of 247 windows) | 1dd12b0, runs/013 |
-| top WNS at SS, placed with scan | near the slice's | -12.15 ps, TNS -34.4 ps (third pass: -12.90 ps, TNS -77.2 ps) | 430d45a, runs/015 (8c355b6, runs/014) |
-| top WNS at SS after the clock tree | 0 | -35.11 ps, TNS -651 ps; hold +9.29 ps at FF (third pass: -40.95 ps, +8.79 ps) | 430d45a, runs/015 |
-| top global route | no overflow | 0; -108.90 ps, TNS -6,618 ps, hold -7.55 ps after repair and a full route (third pass: -237.73 ps, -12.73 ps) | ca39c26, runs/015 |
+| top WNS at SS, placed with scan | near the slice's | -55.72 ps, TNS -548 ps, on the push from the east slices' `in_ready` (fourth pass: -12.15 ps, TNS -34.4 ps) | de24574 with 6610418, runs/016 (430d45a, runs/015) |
+| top WNS at SS after the clock tree | 0 | -33.40 ps, TNS -672 ps; hold +9.26 ps at FF (fourth pass: -35.11 ps, +9.29 ps) | fa4afe3, runs/016 (430d45a, runs/015) |
+| top global route | no overflow | 0; -301.76 ps, TNS -18,225 ps, hold -14.05 ps after repair (-44.3 ps) and a full route of 27 extra iterations (fourth pass: -108.90 ps, -7.55 ps) | fa4afe3, runs/016 (ca39c26, runs/015) |
 | top detailed route (sign-off routing) | 0 | 0 faults after seven router passes, extracted -131.97 ps and hold -5.35 ps (third pass: -180.79 ps, -10.18 ps) | ca39c26, runs/015 |
 | top whole sign-off, fourth pass | SIGNOFF PASS | SIGNOFF FAIL on the routed top without post-route repair: 24 checks pass; setup -82.9 ps, output setup -143.3 ps, hold -6.0 ps (func), -81.1 ps (shift) | ca39c26, runs/015 |
 | top whole sign-off, third pass | SIGNOFF PASS | SIGNOFF FAIL on the routed top before its post-route repair: 22 checks pass; setup -181.3 ps, hold -9.8 ps at SS in func | 8c355b6, runs/014 |
@@ -45,12 +47,12 @@ targets those misses, is in runs/015.
 | top power (sign-off) | -- | 321.76 mW | ca39c26, runs/015 |
 | top channels | at most 12 um | 10.836 um | 2e80de0, runs/006 |
 | hit accepts per 1000 cycles (slice) | at least 1000 | 1000 | slice testbench `test=hits`, 0264688 |
-| hit latency (top) | at most 11 cycles | 9 | top testbench `test=workload`, 7d4adba |
-| host writes per 1000 cycles (top) | at least 1960 | 1964 | top testbench `test=workload`, 7d4adba |
+| hit latency (top) | at most 11 cycles | 10 with the spine stages (9 before) | top testbench `test=workload`, de24574 |
+| host writes per 1000 cycles (top) | at least 1960 | 1963 (1964 before) | top testbench `test=workload`, de24574 |
 | mutants caught (slice) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 0264688, again in the whole run at 4150b1a |
-| mutants caught (top) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 7d4adba (28 of 30 at 5f50011, 7a9e4eb and 05db15d) |
+| mutants caught (top) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (93.3%, 95%) | de24574 with the benches of 3f59ef4 (29 of 30, 18 of 20 at 7d4adba) |
 | line and branch coverage (slice) | 90% each | 100%, 100% | 4150b1a (whole run) |
-| line and branch coverage (top) | 90% each | 100%, 99.8% | 7d4adba |
+| line and branch coverage (top) | 90% each | 100%, 99.85% | de24574 |
 | SLVT share, placed | at most 32% | 12.2% slice, 13.3% top | 0c19025, runs/002; 430d45a |
 | scan chains (slice) | within 2% | 3,324 and 3,323 flops | cc11a37, runs/003 |
 | scan chains (top, 16) | within 2%, at most 16 | 4,184 to 4,185 flops, 518 lockup latches, longest other hop 28.0 um, shift through all 16 on the placed netlists | 430d45a, runs/015 |
@@ -58,14 +60,18 @@ targets those misses, is in runs/015.
 
 ## RTL freeze
 
-The RTL and testbenches are frozen at 7d4adba, the last commit that changed
-`rtl/` or `tb/`. The third pass's sign-off misses were traced to the layout and
-the flow, not to the RTL (runs/015): the crossbar's push path lost 320 ps in
-the wire behind a slice's output buffer, which a buffer at the slice pin
-removes without the interface change that a registered ready would have
-needed. From here on an RTL change needs a reason from a report, a review or a
-failing test, named in its commit. CI runs line and branch coverage of both
-levels.
+The RTL was frozen at 7d4adba and changed once since, at de24574, with its
+reason named in the commit: the fourth pass's whole sign-off run (runs/015)
+failed setup on four groups of paths that cross most of the die in one
+cycle, which four flow passes had not closed. The top now has a register
+stage on each of them (the plan's section on spine register stages): a
+relay with a hold register at each east slice, a carry on host port 0, the
+walker answers copied per half, and a head register behind the walker
+request outputs. The plan was reviewed before the RTL was written, and the
+three faults found (S1 to S3 in the design review) are fixed and covered by
+bench runs. A hit takes 10 cycles. The slice's RTL is unchanged. Any further
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit. CI runs line and branch coverage of both levels.
 
 The slice outline at the plan's 54% is 126.252 x 189.378 um (1.5:1), a die of
 23,909 um2 with a core of 23,219 um2, which the placed slice fills to 53.5%
