@@ -34,15 +34,15 @@ The top bench gained runs for drains behind a long `host0_ready` stall,
 `rst_n` alone under traffic, and full-rate traffic to an east and a west
 slice. Every run passes:
 
-==========================================  ==============  ===============
-figure                                      7d4adba         de24574
-==========================================  ==============  ===============
-hit latency (cycles, at most 11)            9               10
-host writes per 1000 cycles (at least 1960) 1964            1963
-top cells at synthesis (bar 45,000)         38,476          41,421
-top flops                                   about 13,600    about 15,240
-line and branch coverage                    100%, 99.8%     100%, 99.85%
-==========================================  ==============  ===============
+=============================================  ==============  ===============
+figure                                         7d4adba         de24574
+=============================================  ==============  ===============
+hit latency (cycles, at most 11)               9               10
+host writes per 1000 cycles (at least 1960)    1964            1963
+top cells at synthesis (bar 45,000)            38,476          41,421
+top flops                                      about 13,600    about 15,240
+line and branch coverage                       100%, 99.8%     100%, 99.85%
+=============================================  ==============  ===============
 
 Flow
 ----

@@ -79,4 +79,9 @@ ca39c26  top    global route, final route    -108.90   -6,618    -7.55      0   
 ca39c26  top    detailed route, 7 passes     --        --        --         0         0      29,041 faults after the first pass    015
 ca39c26  top    extracted route              -131.97   -7,144    -5.35      --        0      before the post-route repair          015
 ca39c26  top    whole sign-off, routed       -143.3    --        -6.0       --        0      SIGNOFF FAIL, 24 passed, 4 failed     015
+6bac575  slice  whole sign-off, rebuilt      +3.1      0         +6.9       --        0      SIGNOFF PASS, 28 passed               016
+6610418  top    placement, spine stages      -55.72    -548      --         --        --     202,007 um2, 78%; 41,421 cells        016
+fa4afe3  top    trial tree, port moves       --        --        --         --        --     4th-pass RTL; port spread 42.9->65.4  016
+fa4afe3  top    clock tree, spread report    -33.40    -671.9    +9.26      --        --     3,795 hold buffers; port worst 46.1   016
+fa4afe3  top    global route, final route    -301.76   -18,225   -14.05     0         --     27 extra iterations, full route       016
 =======  =====  ===========================  ========  ========  =========  ========  =====  ====================================  ======
