@@ -107,40 +107,42 @@ Done and checked:
 
 Open, with the reason (each sign-off miss is a row of `signoff/pending`):
 
-- The top's fourth pass (430d45a, ca39c26, runs/015) targets the third
-  pass's sign-off misses: a buffer at each slice output that runs far along
-  the spine (the crossbar's push from `in_ready` lost 320 ps behind the
-  slice's output buffer), buffer trees on `scan_en` and `test_mode`, buffered
-  `scan_out` ports, tied test enables on the TAP's clock gates, a clock
-  inverter for each falling-edge flop on tck, `csr_clk`'s tree chained level
-  with `clk`'s for shift, and late port registers on leaves of their own. It
-  placed at -12.15 ps, ended the tree stage at -35.11 ps (hold +9.29 ps) and
-  the global route with no overflow at -108.90 ps (hold -7.55 ps), against
-  -237.73 ps and -12.73 ps in the third pass. Its detailed route ended
-  with no fault after seven passes, the extracted route reads -131.97 ps
-  (TNS -7,144 ps) and -5.35 ps of hold (third pass: -180.79 ps, TNS
-  -32,980 ps, -10.18 ps), and its whole sign-off run, on the routed
-  top without a post-route repair, ended SIGNOFF FAIL with 24 checks passed
-  (crossings, equiv, rtl, routing, drc, lvs among them): setup -82.9 ps and
-  output setup -143.3 ps in func, hold -6.0 ps in func and -81.1 ps in shift,
-  port skew 76.6 ps; shift setup, test_mode's slew, the scan_out buffers and
-  the TAP's clock slew now pass (runs/015). Flat timing and the checks on
-  the final netlists were not run on this pass. Port registers still lie up to 54 ps after the
-  mean at the tree stage, against sign-off's 45.45 ps.
-- IR drop at the top with the bumps as sources: 3.87% against 2.0% on the
-  third pass's layout. A model built from sign-off's own segment currents
-  puts 10 mV in the slices' M6 pins, which the top's M7 straps meet 4.4 um
-  from their centre, and 16 mV in the mesh, mostly the single M8 strap a rail
-  under each pad. An M7 pitch aligned with the slice columns and M8 straps
-  every 6.25 um read 1.5% in that model; the change needs the top built again
-  from its grid stage and has not been run.
-- The slice's LEF: the top's database holds the placed slice's LEF, whose
-  obstructions end 65 nm inside the final LEF's, because a routed net runs
-  past the slice's core edge. The view scripts should write obstructions over
-  the die outline, and the top then needs a floorplan from that LEF.
+- The top's fifth pass (runs/016) carries the RTL change and the flow fixes
+  that the fourth pass's sign-off run (ca39c26, runs/015: setup -82.9 ps,
+  output setup -143.3 ps, port skew 76.6 ps, IR 3.87%) called for. Its tree
+  stage reads -33.40 ps with +9.26 ps of hold, and the transport, column and
+  walker paths are gone from its worst paths. Its global route, however,
+  ended at -301.76 ps: the full route that follows the repair took 27 extra
+  iterations and left long wires that no step repairs before detailed
+  routing, and a second repair on that route stopped in the router
+  (GRT-0183). The push from the east slices' `in_ready` to the receive slots
+  (-55.7 ps placed, -33.4 ps at the tree) and `host0_ready` into host port
+  0's command register (-28.3 ps at the tree) are the next timing causes.
+- Port skew: the tree builder leaves the receive ports' registers up to
+  46.1 ps after the mean at the tree stage (sign-off allows 45.45 ps, and
+  routing has added about 20 ps on earlier passes). Moving late registers up
+  the tree made them later, so the designed trunk that the plan asks for is
+  still to be built.
+- The top's IR drop with the new grid (M7 aligned with the slices, M8 at
+  6.25 um) can be judged only on a routed top; sign-off's `ir` needs
+  extracted parasitics.
+- The slice abstracts now cover the die outline, and the placed and final
+  LEFs are identical; sign-off's `macros` check on the fifth pass's top
+  passes (7 of 8 items, the eighth being the stale pending row).
 - `make signoff` has not run as one command from a clean checkout.
-- Mutant survivors at the top, none of which a test at the ports that the
-  specification supports can catch (the draw at 7d4adba):
+- Mutant survivors at the top in the draw of de24574 (the CI run on
+  6bac575): bit 3 of the handle read's drain count stuck at 0 where
+  the drain reads it, `walk_enable` with test mode stuck, and the fill
+  duplicate check. The first one is new with the carry. The bench run
+  `read_drain` starts a read with 10 to 15 of its writes queued in a column
+  and fails when the bit is stuck in the count itself, but not when it is
+  stuck only where the count is read: the count then reads zero only at
+  exactly 8, and while a column still holds older writes the port's column
+  arbiter keeps pushing them, each of which reloads the host count, so we
+  found no sequence in which the drain ends early. That is reasoning, not a
+  proof, and the survivor stands until a test or a proof settles it. The
+  survivors of earlier draws, none of which a test at the ports that the
+  specification supports can catch:
   - `walk_enable` with test mode stuck, so the walker port's gate follows
     `rst_n` itself. When `rst_n` rises after the specified four cycles, the
     arbiter's valid and ready flops are already clear, so the ports differ
@@ -166,7 +168,7 @@ Open, with the reason (each sign-off miss is a row of `signoff/pending`):
   kit's flop and latch primitives with two-valued models, so it simulates no
   unknown values. `flow/scripts/top_port_logic.tcl` spreads the cells it moves
   over their box by index, so cells of one cone may land apart. The port skew
-  step moves a late register only one level up the tree. The top's IR reading
+  step only delays early port registers. The top's IR reading
   feeds each slice pin at its centre, while the slice's M5 straps feed its M6
   pins along their length, so the top's figure carries some drop that the
   slice's own run does not share.
