@@ -136,3 +136,23 @@ signal net of the crossbar's arbiter beside the relay box:
 It was not kept. The detailed route started from the global route as it
 stood, with the top's floor for starting it lowered from -250 to -350 ps,
 and the post-route repair takes the long wires.
+
+Detailed route
+--------------
+
+The detailed route (12 threads) ended with no fault after eight passes
+(30,182, 4,682, 3,209, 153, 57, 5, 3, 0) in 2 hours 45 minutes, against 2
+hours and seven passes at the fourth pass. The extracted route reads:
+
+::
+
+  worst slack max -268.13   tns max -23381.97
+  worst slack min   -8.53   tns min   -16.52
+
+against -131.97 ps, TNS -7,144 ps and -5.35 ps at the fourth pass: the long
+wires of the global route's final full route are still in it. The
+post-route repair (`eco.tcl`, hold in func, shift and bist) was started on
+it. Because of the session's time, the whole sign-off run was started at
+the same time on the routed database itself (`finish.tcl` with
+`DPE_FINISH_FROM=routed` and `gds.tcl`, in a folder of its own outside the
+Make chain), as on the fourth pass.
