@@ -91,7 +91,9 @@ Findings of the first review
      - serious
      - Each bump is given to sign-off as several points under its pad. The split
        is 0.4% in the slice and 2.0% at the top.
-     - sign-off `ir` at both levels, not run yet
+     - sign-off `ir` at both levels: the slice 0.29% on VDD (6bac575), the
+       top 1.34% on VDD and 1.44% on VSS with the bumps as sources (the fifth
+       pass's routed top, b8ded38), passing
    * - DR10
      - The cell ceiling was read as the size check's bar.
      - minor
@@ -194,7 +196,10 @@ Cases of the second reading
      - serious
      - The shift constraints leave `scan_en` free, so capture paths between the
        two clocks are timed together with the scan paths.
-     - shift-mode timing at FF in the whole sign-off run, not run yet
+     - shift-mode timing at FF in the whole sign-off run, which runs it: the
+       slice passes; the top's fifth pass misses hold by 52.6 ps at FF on the
+       register port's read data into `csr_rdata`, listed in
+       `signoff/pending`
 
 Findings of the spine-stage review
 ----------------------------------

@@ -95,12 +95,6 @@ to = ["g_bist[*].u_segment.segment"]
 reason = "a slice's fail bits take their last value in the clk cycle that raises bist_done and hold until start falls, and Capture-DR loads them only while the synchronized done is 1"
 
 # Scan
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-to = ["u_slice*.scan_in"]
-reason = "the slice's scan flops read scan_in only while scan_en is 1, which is shift alone, and there the tester pulses clk and csr_clk in phase and the lockup latch on the launching clock holds the bit for half a cycle"
-
 # SCAN
 [[allow]]
 what = "latch"
