@@ -161,7 +161,18 @@ Whole sign-off
 --------------
 
 The whole run (`signoff run signoff/dpe_top.toml -D top=FOLDER -j 10
---record`) on the routed top without a post-route repair:
+--record`, 54 minutes, drc the longest) on the routed top without a
+post-route repair:
+
+::
+
+  SIGNOFF FAIL dpe_top (not signed off): 23 passed; failed: crossings,
+  macros, ir, electrical; open: slack, clocks
+
+Macros, ir and one item of electrical failed only on pending rows of the
+fourth pass with nothing left under them, which are now removed. Power is
+321.20 mW, 305.0 mW of it in the macros.
+
 
 =====================================  ======================  =======================
 item                                   fourth pass (ca39c26)   fifth pass (b8ded38)
@@ -182,7 +193,9 @@ ps against 45.45. Routing, LVS, equivalence, RTL, gate simulation, power,
 mutants, the bench and coverage pass. The crossings check failed only on
 its entry for lockup latches into the slices' `scan_in`, which matched no
 crossing of this layout and has been removed. Setup, slew and hold are
-dominated by the global route's long wires, which the post-route repair
-(running at the end of the session, not judged) is there to take. The
+dominated by the global route's long wires, which the post-route repair is there to take. The post-route repair that
+ran beside the sign-off run was stopped by the system in its detailed
+route (exit 137) while DRC ran beside it, and was started again alone at
+the end of the session; it is not judged here. The
 flat timing, idle power, BIST drop and the checks on the final netlists
 were not run on this pass.

@@ -84,4 +84,7 @@ ca39c26  top    whole sign-off, routed       -143.3    --        -6.0       --  
 fa4afe3  top    trial tree, port moves       --        --        --         --        --     4th-pass RTL; port spread 42.9->65.4  016
 fa4afe3  top    clock tree, spread report    -33.40    -671.9    +9.26      --        --     3,795 hold buffers; port worst 46.1   016
 fa4afe3  top    global route, final route    -301.76   -18,225   -14.05     0         --     27 extra iterations, full route       016
+b8ded38  top    detailed route, 8 passes     --        --        --         0         0      30,182 faults after the first pass    016
+b8ded38  top    extracted route              -268.13   -23,382   -8.53      --        0      before the post-route repair          016
+b8ded38  top    whole sign-off, routed       -268.1    --        -19.7      --        0      SIGNOFF FAIL, 23 passed; IR 1.44%     016
 =======  =====  ===========================  ========  ========  =========  ========  =====  ====================================  ======

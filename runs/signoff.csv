@@ -15,18 +15,24 @@ dpe_slice,setup_slack_ns,0.003101
 dpe_slice,synth_cells,40800
 dpe_slice,timed_endpoints,50874
 dpe_slice,wire_length_um,419470
-dpe_top,bench_hit_latency_cycles,9
-dpe_top,bench_host_writes_per_1000_cycles,1964
-dpe_top,cell_area_um2,11203.5
+dpe_top,bench_hit_latency_cycles,10
+dpe_top,bench_host0_writes_per_1000_cycles_from_two_slices,1000
+dpe_top,bench_host1_writes_per_1000_cycles_from_two_slices,1000
+dpe_top,bench_host_writes_per_1000_cycles,1963
+dpe_top,bench_slice0_accepts_per_1000_cycles,1000
+dpe_top,bench_slice3_accepts_per_1000_cycles,1000
+dpe_top,bench_slice5_accepts_per_1000_cycles,1000
+dpe_top,bench_slice6_accepts_per_1000_cycles,1000
+dpe_top,cell_area_um2,11822.6
 dpe_top,core_area_um2,257459
 dpe_top,die_area_um2,261986
-dpe_top,excepted_endpoints,1986
+dpe_top,excepted_endpoints,2130
 dpe_top,exceptions,14
-dpe_top,hold_slack_ns,-0.081136
+dpe_top,hold_slack_ns,-0.076362
 dpe_top,max_delays_ns,10.909
 dpe_top,period_ns,0.909
-dpe_top,power_mw,321.759
-dpe_top,setup_slack_ns,-0.143252
-dpe_top,synth_cells,38468
-dpe_top,timed_endpoints,110248
-dpe_top,wire_length_um,1.47121e+06
+dpe_top,power_mw,321.198
+dpe_top,setup_slack_ns,-0.26813
+dpe_top,synth_cells,42012
+dpe_top,timed_endpoints,122024
+dpe_top,wire_length_um,1.47172e+06

@@ -42,7 +42,7 @@ whole sign-off run (ca39c26, runs/015) ended SIGNOFF FAIL, with every miss in
 | top global route | no overflow | 0; -301.76 ps, TNS -18,225 ps, hold -14.05 ps after repair (-44.3 ps) and a full route of 27 extra iterations (fourth pass: -108.90 ps, -7.55 ps) | fa4afe3, runs/016 (ca39c26, runs/015) |
 | top detailed route (sign-off routing) | 0 | 0 faults after seven router passes, extracted -131.97 ps and hold -5.35 ps (third pass: -180.79 ps, -10.18 ps) | ca39c26, runs/015 |
 | top detailed route, fifth pass (sign-off routing) | 0 | 0 faults after eight router passes, extracted -268.13 ps and hold -8.53 ps | b8ded38, runs/016 |
-| top whole sign-off, fifth pass | SIGNOFF PASS | SIGNOFF FAIL on the routed top without post-route repair: IR, the slice LEF, capacitance, routing, LVS, equivalence, gatesim and mutants pass; setup -268.1 ps, output setup -97.6 ps, hold -19.7 ps (func), -76.4 ps (shift), slew 1.103 ns, port skew 49.0 ps (73 registers over) | b8ded38, runs/016 |
+| top whole sign-off, fifth pass | SIGNOFF PASS | SIGNOFF FAIL (23 passed) on the routed top without post-route repair: IR, the slice LEF, capacitance, routing, DRC, LVS, equivalence, gatesim and mutants pass; setup -268.1 ps, output setup -97.6 ps, hold -19.7 ps (func), -76.4 ps (shift), slew 1.103 ns, port skew 49.0 ps (73 registers over) | b8ded38, runs/016 |
 | top whole sign-off, fourth pass | SIGNOFF PASS | SIGNOFF FAIL on the routed top without post-route repair: 24 checks pass; setup -82.9 ps, output setup -143.3 ps, hold -6.0 ps (func), -81.1 ps (shift) | ca39c26, runs/015 |
 | top whole sign-off, third pass | SIGNOFF PASS | SIGNOFF FAIL on the routed top before its post-route repair: 22 checks pass; setup -181.3 ps, hold -9.8 ps at SS in func | 8c355b6, runs/014 |
 | top IR drop (sign-off, static) | at most 2.0% | 1.34% VDD, 1.44% VSS with the bumps as sources, M7 aligned with the slices and M8 at 6.25 um (3.87% and 3.82% at the fourth pass) | b8ded38, runs/016 (ca39c26, runs/015) |
@@ -126,7 +126,7 @@ Open, with the reason (each sign-off miss is a row of `signoff/pending`):
   the tree made them later, so the designed trunk that the plan asks for is
   still to be built.
 - The fifth pass's whole sign-off run (b8ded38, runs/016) on its routed top
-  without the post-route repair: IR drop (1.34% and 1.44% against 2.0%),
+  without the post-route repair ended SIGNOFF FAIL with 23 checks passed: IR drop (1.34% and 1.44% against 2.0%),
   the slice LEF and capacitance now pass, and port skew fell from 76.6 to
   49.0 ps. Setup (-268.1 ps), slew (1.103 ns) and hold (-19.7 ps in func,
   -76.4 ps in shift on the register port's read data) fail, mostly on the
