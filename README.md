@@ -136,6 +136,10 @@ Open, with the reason (each sign-off miss is a row of `signoff/pending`):
 - The slice abstracts now cover the die outline, and the placed and final
   LEFs are identical; sign-off's `macros` check on the fifth pass's top
   passes (7 of 8 items, the eighth being the stale pending row).
+- The chain check on the fifth pass's placed top fails on one hop of
+  30.0 um without a lockup latch (chain 0, two `transport_desc` flops), which
+  the placement repair stretched after the stitch had measured it; its other
+  items pass (16 chains of 4,286 to 4,287 flops, 514 top lockup latches).
 - `make signoff` has not run as one command from a clean checkout.
 - Mutant survivors at the top in the draw of de24574 (the CI run on
   6bac575): bit 3 of the handle read's drain count stuck at 0 where
