@@ -130,8 +130,9 @@ Open, with the reason (each sign-off miss is a row of `signoff/pending`):
   the slice LEF and capacitance now pass, and port skew fell from 76.6 to
   49.0 ps. Setup (-268.1 ps), slew (1.103 ns) and hold (-19.7 ps in func,
   -76.4 ps in shift on the register port's read data) fail, mostly on the
-  global route's long wires. The post-route repair was running at the end of
-  the session and is not judged. Flat timing, idle power, the BIST drop and
+  global route's long wires. The post-route repair changed 827 nets, and the
+  first pass of its detailed route had not ended after 30 minutes when it
+  was stopped at the end of the session; it is not judged. Flat timing, idle power, the BIST drop and
   the checks on the final netlists were not run on this pass.
 - The slice abstracts now cover the die outline, and the placed and final
   LEFs are identical; sign-off's `macros` check on the fifth pass's top
