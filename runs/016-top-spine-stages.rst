@@ -197,8 +197,7 @@ dominated by the global route's long wires, which the post-route repair is there
 ran beside the sign-off run was stopped by the system in its detailed
 route (exit 137) while DRC ran beside it, and was started again alone at
 the end of the session. Its repair changed 827 nets, and the first pass of
-its detailed route had not ended after 30 minutes (the route cannot be
-limited to the changed nets), so it was stopped for the session's end and
+its detailed route had not ended after 30 minutes, so it was stopped for the session's end and
 is not judged here. The
 flat timing, idle power, BIST drop and the checks on the final netlists
 were not run on this pass.
