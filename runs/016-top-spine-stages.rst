@@ -201,3 +201,19 @@ its detailed route had not ended after 30 minutes, so it was stopped for the ses
 is not judged here. The
 flat timing, idle power, BIST drop and the checks on the final netlists
 were not run on this pass.
+
+Chain check
+-----------
+
+The chain check on the fifth pass's placed top (`make top-chains-check`)
+fails on one item:
+
+::
+
+  ok   chains         16 chains, 4287 ... 4286 flops
+  FAIL hops           1 over the limit, longest other 27.8 um
+       chain 0: u_xbar.transport_desc\[2\]\[41\]$_DFF_P_ to u_xbar.transport_desc\[2\]\[89\]$_DFF_P_, 30.0 um
+  ok   branches       0 crossings without a lockup latch
+
+The stitch measures hops at global placement, and the placement repair moved
+these two flops apart afterwards. It stands in `signoff/pending`.

@@ -87,4 +87,5 @@ fa4afe3  top    global route, final route    -301.76   -18,225   -14.05     0   
 b8ded38  top    detailed route, 8 passes     --        --        --         0         0      30,182 faults after the first pass    016
 b8ded38  top    extracted route              -268.13   -23,382   -8.53      --        0      before the post-route repair          016
 b8ded38  top    whole sign-off, routed       -268.1    --        -19.7      --        0      SIGNOFF FAIL, 23 passed; IR 1.44%     016
+b8ded38  top    chain check, placed          --        --        --         --        --     FAIL: one 30.0 um hop, no latch       016
 =======  =====  ===========================  ========  ========  =========  ========  =====  ====================================  ======

@@ -32,7 +32,7 @@ whole sign-off run (ca39c26, runs/015) ended SIGNOFF FAIL, with every miss in
 | slice WNS at SS, routed (extracted) | 0 | -22.8 ps before the post-route repair | 61892ea, runs/007 |
 | slice WNS at SS, routed and repaired (sign-off, extracted) | 0 | +3.1 ps, every mode (156 cells to SLVT after the post-route repair) | 1dd12b0, runs/013 |
 | slice hold at FF, every mode (sign-off) | 0 or more | +6.9 ps | 1dd12b0, runs/013 |
-| slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS (the first pass: SIGNOFF OPEN with routing, ir and clocks open) | 1dd12b0, runs/013 (first pass b6e762b, runs/009 and 012) |
+| slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, again on the slice rebuilt from this checkout with die-outline abstracts (the first pass: SIGNOFF OPEN with routing, ir and clocks open) | 6bac575, runs/016; 1dd12b0, runs/013 (first pass b6e762b, runs/009 and 012) |
 | slice IR drop (sign-off, static) | at most 0.4% | 0.29% on VDD, 0.20% on VSS (0.61% in the first pass) | 1dd12b0, runs/013 |
 | slice clock slew at TT (sign-off) | at most 60 ps | 46.8 ps (67.1 ps in the first pass) | 1dd12b0, runs/013 |
 | slice routing faults (sign-off routing) | 0 | 0 (2 M4 spacing faults in the first pass) | 1dd12b0, runs/013 |
@@ -46,7 +46,7 @@ whole sign-off run (ca39c26, runs/015) ended SIGNOFF FAIL, with every miss in
 | top whole sign-off, fourth pass | SIGNOFF PASS | SIGNOFF FAIL on the routed top without post-route repair: 24 checks pass; setup -82.9 ps, output setup -143.3 ps, hold -6.0 ps (func), -81.1 ps (shift) | ca39c26, runs/015 |
 | top whole sign-off, third pass | SIGNOFF PASS | SIGNOFF FAIL on the routed top before its post-route repair: 22 checks pass; setup -181.3 ps, hold -9.8 ps at SS in func | 8c355b6, runs/014 |
 | top IR drop (sign-off, static) | at most 2.0% | 1.34% VDD, 1.44% VSS with the bumps as sources, M7 aligned with the slices and M8 at 6.25 um (3.87% and 3.82% at the fourth pass) | b8ded38, runs/016 (ca39c26, runs/015) |
-| top power (sign-off) | -- | 321.76 mW | ca39c26, runs/015 |
+| top power (sign-off) | -- | 321.20 mW, 305.0 mW of it in the macros (fourth pass: 321.76 mW) | b8ded38, runs/016 |
 | top channels | at most 12 um | 10.836 um | 2e80de0, runs/006 |
 | hit accepts per 1000 cycles (slice) | at least 1000 | 1000 | slice testbench `test=hits`, 0264688 |
 | hit latency (top) | at most 11 cycles | 10 with the spine stages (9 before) | top testbench `test=workload`, de24574 |
@@ -57,7 +57,7 @@ whole sign-off run (ca39c26, runs/015) ended SIGNOFF FAIL, with every miss in
 | line and branch coverage (top) | 90% each | 100%, 99.85% | de24574 |
 | SLVT share, placed | at most 32% | 12.2% slice, 13.3% top | 0c19025, runs/002; 430d45a |
 | scan chains (slice) | within 2% | 3,324 and 3,323 flops | cc11a37, runs/003 |
-| scan chains (top, 16) | within 2%, at most 16 | 4,184 to 4,185 flops, 518 lockup latches, longest other hop 28.0 um, shift through all 16 on the placed netlists | 430d45a, runs/015 |
+| scan chains (top, 16) | within 2%, at most 16 | 4,286 to 4,287 flops, 514 top lockup latches; the chain check fails on one 30.0 um hop without a latch (fourth pass: 4,184 to 4,185, longest other hop 28.0 um, shift through all 16 on the placed netlists) | b8ded38, runs/016 (430d45a, runs/015) |
 | idle standard-cell power | at most 15% of full load | 9.5% (14.6 against 153.4 mW, the routed top's sign-off run) | 8c355b6, runs/014 |
 
 ## RTL freeze
@@ -94,6 +94,16 @@ Done and checked:
   routing and has its GDS and final views. Its whole sign-off run ended SIGNOFF
   PASS, and its figures are in `runs/signoff.csv` (runs/013). Scan shift and
   the four-state reset check pass on its final netlist.
+- The slice, rebuilt from this checkout with abstracts whose obstructions
+  cover its die outline, signs off again (SIGNOFF PASS, 6bac575, runs/016).
+- The top's RTL has a register stage on each path across more than half the
+  spine (de24574). The plan's change was reviewed before the RTL, and its
+  three faults are fixed and covered by bench runs. Both benches, mutants and
+  coverage pass on it, and CI passed on a clean clone with an empty HOME
+  (6bac575).
+- On the fifth pass's routed top (b8ded38, runs/016) sign-off's IR drop
+  (1.34% and 1.44% against 2.0%), the slice LEF check, capacitance, DRC, LVS,
+  routing, equivalence and gate simulation pass.
 - The top has 16 scan chains through the slices with lockup latches, a chain
   list for hand-off (`make chains`) and a chain check that fails on damaged
   lists.
@@ -211,7 +221,7 @@ Other targets:
 | `make slice-gds`, `slice-final-views` | the slice's back end: clock tree, routing, post-route repair, GDS and final views |
 | `make top-cts`, `top-route`, `top-gds` | the top's back end |
 | `make slice-signoff`, `top-signoff` | the whole sign-off run of each level |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and the chain list, in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode of both levels, with the chain definitions (STIL and tables), in `build/handoff`, each read back by OpenROAD or Yosys (run on stand-in layouts only so far) |
 | `make chains`, `top-chains-check` | the top's chain list and its check |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make check-reset`, `check-scan`, `check-scan-top`, `check-scan-final`, `check-vt`, `check-bist-tap`, `check-flat-timing`, `check-idle-power`, `check-ir-bist` | the project's own checks, each with a `-fails` case where it has one |
