@@ -169,6 +169,9 @@ export DPE_ECO_END_ITER = 11
 # repairs hold in shift and bist after func.
 export DPE_ECO_LOCK = 1
 export DPE_ECO_HOLD_MODES = shift bist
+# Fill that the repair's cells leave alone stays where the router saw it, and
+# new gaps get fillers without decaps (eco.tcl, runs/021).
+export DPE_ECO_KEEP_FILL = 1
 # Global route: 10% of the nets, those of least slack, on low-resistance
 # layers first, and the overflow that the incremental routes leave kept for
 # the detailed router rather than cleared by a full route (global_route.tcl).

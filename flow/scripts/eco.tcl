@@ -39,8 +39,18 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
 }
 set masters [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
+}
+
+# The fillers and decaps that the router saw, to put back after the repair.
+set old_fillers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+    lappend old_fillers [list [$inst getName] [$inst getMaster] [$inst getOrient] \
+        {*}[$inst getLocation] [$inst getPlacementStatus]]
 }
 
 # The incremental router starts from the guides saved with the routed
@@ -98,8 +108,61 @@ legalize
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+
+# FILL
+# With DPE_ECO_KEEP_FILL set, the fillers and decaps that no new, moved or
+# resized cell overlaps go back where the router saw them, and only the gaps
+# left over get new fillers, without decaps. The top's post-route repair had
+# placed all fill anew, and its router then met 1,681 M1 spacing faults,
+# which its second pass left at 1,678: decap cells carry M1 shapes, and new
+# ones stood beside pins whose access the untouched nets had already routed
+# (runs/021). The slice's router cleared its 6 such faults in its own passes,
+# and the slice places all fill anew as before.
+if {![info exists ::env(DPE_ECO_KEEP_FILL)]} {
+    set old_fillers {}
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [dict get $places $name] eq [$inst getLocation]} continue
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+        dict lappend changed $y [list [$box xMin] [$box xMax]]
+    }
+}
+set restored 0
+foreach filler $old_fillers {
+    lassign $filler name master orient x y status
+    set clash 0
+    if {[dict exists $changed $y]} {
+        set right [expr {$x + [$master getWidth]}]
+        foreach span [dict get $changed $y] {
+            if {$x < [lindex $span 1] && $right > [lindex $span 0]} {
+                set clash 1
+                break
+            }
+        }
+    }
+    if {$clash} continue
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    incr restored
+}
+if {[info exists ::env(DPE_ECO_KEEP_FILL)]} {
+    puts "$restored of [llength $old_fillers] fillers back in place"
+    set plain_fillers [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]
+    if {![llength $plain_fillers]} {
+        error "FILL_CELLS has no FILLER cell for the gaps"
+    }
+    filler_placement $plain_fillers
+} else {
+    filler_placement $::env(FILL_CELLS)
+}
 check_placement -verbose
-filler_placement $::env(FILL_CELLS)
 global_connect
 
 # INCREMENTAL ROUTE
@@ -153,7 +216,8 @@ if {$touched + [dict size $violating] > 0} {
     # and the route runs again, at most three times.
     for {set attempt 1} {1} {incr attempt} {
         set failed [catch {tee -variable route_log \
-            [list detailed_route -output_drc $::env(DPE_BUILD)/eco_drc.rpt -verbose 1 {*}$passes]} message]
+            [list detailed_route -output_drc $::env(DPE_BUILD)/eco_drc.rpt -drc_report_iter_step 1 \
+                -verbose 1 {*}$passes]} message]
         if {!$failed} break
         if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log - pin]} {
             error $message

@@ -60,6 +60,68 @@ for {set round 1} {$round <= 10} {incr round} {
 }
 puts "$swapped cells swapped to SLVT"
 
+# REGISTERS
+# Flops that launch or capture a path still under the margin become SLVT as
+# well: the slice rebuilt with the R7 fix kept a walker request output 11 ps
+# late after the rounds above, on a path whose every gate was SLVT already and
+# whose flop gave 74 ps of clock-to-output in LVT (runs/021). Hold is read
+# again in both modes below, and a flop whose swap breaks it goes back.
+set flop_swaps {}
+set ends [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $margin]
+foreach end $ends {
+    set points [get_property $end points]
+    foreach point [list [lindex $points 0] [lindex $points end]] {
+        set inst [[get_property $point pin] instance]
+        if {$inst eq "NULL" || $inst eq ""} continue
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {$db_inst eq "NULL"} continue
+        set master [$db_inst getMaster]
+        if {![$master isSequential] || ![regexp {^(SDF|DFF)} [$master getName]]} continue
+        set twin [slvt_twin $master]
+        if {$twin eq "" || $twin eq "NULL"} continue
+        if {[lsearch -exact $flop_swaps $db_inst] >= 0} continue
+        lappend flop_swaps $db_inst $master
+        $db_inst swapMaster $twin
+    }
+}
+puts "[expr {[llength $flop_swaps] / 2}] flops to SLVT on [llength $ends] endpoints under $margin ps,\
+    setup now [sta::worst_slack -max] ps"
+
+# SLEW
+# The driver of a net whose pins exceed the slew limit becomes its SLVT twin:
+# the same rebuild left nine loads of one NAND2x1 in RVT at 353.5 ps against
+# 320 ps (runs/021).
+tee -quiet -variable slew_log {report_check_types -max_slew -violators}
+set slew_drivers [dict create]
+set slew_pins 0
+foreach line [split $slew_log \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - pin_name]} continue
+    incr slew_pins
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $pin_name]
+    }
+    if {$pin eq ""} {
+        error "the slew report names $pin_name, which the timer does not find"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set db_inst [sta::sta_to_db_inst [$driver instance]]
+        if {$db_inst eq "NULL" || [[$db_inst getMaster] isSequential] || [[$db_inst getMaster] isBlock]} continue
+        set twin [slvt_twin [$db_inst getMaster]]
+        if {$twin eq "" || $twin eq "NULL"} continue
+        dict set slew_drivers [$db_inst getName] [list $db_inst $twin]
+    }
+}
+if {[regexp {VIOLATED} $slew_log] && $slew_pins == 0} {
+    error "the slew report has violations but no line was read"
+}
+dict for {name item} $slew_drivers {
+    lassign $item db_inst twin
+    $db_inst swapMaster $twin
+}
+puts "$slew_pins pins over the slew limit, [dict size $slew_drivers] drivers to SLVT"
+
 # CLOCK SLEW
 # A clock driver whose sinks see more than DPE_VT_ECO_CLOCK_SLEW (ps) at SS
 # becomes its SLVT twin. Sign-off holds clock slew to 60 ps at TT; the
@@ -108,20 +170,34 @@ foreach net [$block getNets] {
 }
 puts "$clock_swaps clock drivers swapped to SLVT"
 
-# Hold is read in both modes: a faster cell may shorten a hold path.
-puts "after: setup [sta::worst_slack -max] ps, hold [sta::worst_slack -min] ps (func)"
-unset_case_analysis [get_ports scan_en]
-set ::env(MODE) shift
-read_constraints
-set_propagated_clock [all_clocks]
-puts "after: hold [sta::worst_slack -min] ps (shift)"
-if {[sta::worst_slack -min] < 0} {
+# Hold is read in both modes: a faster cell may shorten a hold path. A flop
+# swap that breaks hold goes back to its own flavour.
+proc hold_by_mode {} {
+    set result {}
+    foreach mode {shift func} {
+        set ::env(MODE) $mode
+        read_constraints
+        set_propagated_clock [all_clocks]
+        if {$mode eq "shift"} {
+            unset_case_analysis [get_ports scan_en]
+        }
+        lappend result $mode [sta::worst_slack -min]
+    }
+    return $result
+}
+set holds [hold_by_mode]
+if {[lindex $holds 1] < 0 || [lindex $holds 3] < 0} {
+    foreach {db_inst master} $flop_swaps {
+        $db_inst swapMaster $master
+    }
+    puts "hold broken ($holds): [expr {[llength $flop_swaps] / 2}] flops back to their own flavour"
+    set holds [hold_by_mode]
+}
+puts "after: setup [sta::worst_slack -max] ps, hold [lindex $holds 3] ps (func), [lindex $holds 1] ps (shift)"
+if {[lindex $holds 1] < 0} {
     error "the swaps broke hold in shift"
 }
-set ::env(MODE) func
-read_constraints
-set_propagated_clock [all_clocks]
-if {[sta::worst_slack -min] < 0} {
+if {[lindex $holds 3] < 0} {
     error "the swaps broke hold in func"
 }
 
