@@ -154,15 +154,117 @@ foreach filler $old_fillers {
 }
 if {[info exists ::env(DPE_ECO_KEEP_FILL)]} {
     puts "$restored of [llength $old_fillers] fillers back in place"
-    set plain_fillers [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*]
+    # The placer's filler_placement does not see fillers as taken sites, so
+    # the gaps are filled here: every row that a change, a filler left out or
+    # a moved cell's old place touches is swept, and its free sites get
+    # plain fillers, widest first.
+    set plain_fillers {}
+    foreach name [lsearch -all -inline -glob $::env(FILL_CELLS) FILLER*] {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} {
+            error "FILL_CELLS names $name, which is not in the libraries"
+        }
+        lappend plain_fillers $master
+    }
+    set plain_fillers [lsort -command {apply {{a b} {expr {[$b getWidth] - [$a getWidth]}}}} $plain_fillers]
     if {![llength $plain_fillers]} {
         error "FILL_CELLS has no FILLER cell for the gaps"
     }
-    filler_placement $plain_fillers
+    set rows_to_fill [dict create]
+    foreach y [dict keys $changed] {
+        dict set rows_to_fill $y 1
+    }
+    foreach filler $old_fillers {
+        if {[$block findInst [lindex $filler 0]] eq "NULL"} {
+            dict set rows_to_fill [lindex $filler 4] 1
+        }
+    }
+    dict for {name old_master} $masters {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && $old_master eq [[$inst getMaster] getName]
+            && [dict get $places $name] eq [$inst getLocation]} continue
+        set height [[[ord::get_db] findMaster $old_master] getHeight]
+        set y0 [lindex [dict get $places $name] 1]
+        for {set y $y0} {$y < $y0 + $height} {incr y $row_height} {
+            dict set rows_to_fill $y 1
+        }
+    }
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+            if {[dict exists $rows_to_fill $y]} {
+                dict lappend taken $y [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set new_fillers 0
+    set overlaps 0
+    # Plain fillers, widest first, from left up to right in a row.
+    proc fill_gap {block row left right fillers count_var} {
+        upvar $count_var count
+        lassign [$row getOrigin] x0 y
+        set site [[$row getSite] getWidth]
+        if {($left - $x0) % $site || ($right - $x0) % $site} {
+            error "a gap in row [$row getName] from $left to $right is off the site grid"
+        }
+        while {$left < $right} {
+            set placed 0
+            foreach master $fillers {
+                if {$left + [$master getWidth] <= $right} {
+                    set inst [odb::dbInst_create $block $master FILLER_ECO_$count]
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation $left $y
+                    $inst setPlacementStatus PLACED
+                    incr left [$master getWidth]
+                    incr count
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                error "a gap of [expr {$right - $left}] in row [$row getName] is narrower than any filler"
+            }
+        }
+    }
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x0 y
+        if {![dict exists $rows_to_fill $y]} continue
+        set x1 [expr {$x0 + [$row getSiteCount] * [[$row getSite] getWidth]}]
+        set spans {}
+        if {[dict exists $taken $y]} {
+            set spans [lsort -integer -index 0 [dict get $taken $y]]
+        }
+        set cursor $x0
+        foreach span $spans {
+            lassign $span left right
+            if {$right <= $x0 || $left >= $x1} continue
+            if {$left < $cursor && $cursor > $x0} {
+                incr overlaps
+            }
+            if {$left > $cursor} {
+                fill_gap $block $row $cursor $left $plain_fillers new_fillers
+            }
+            if {$right > $cursor} {
+                set cursor $right
+            }
+        }
+        if {$cursor < $x1} {
+            fill_gap $block $row $cursor $x1 $plain_fillers new_fillers
+        }
+    }
+    if {$overlaps} {
+        error "$overlaps cells overlap in the rows swept for fill"
+    }
+    puts "$new_fillers new fillers in [dict size $rows_to_fill] rows"
 } else {
     filler_placement $::env(FILL_CELLS)
 }
-check_placement -verbose
+# check_placement reports overlapping fillers as a warning only.
+tee -variable placement_log {check_placement -verbose}
+if {[regexp {DPL-0005|overlaps} $placement_log]} {
+    error "the repaired placement has overlapping cells"
+}
 global_connect
 
 # INCREMENTAL ROUTE
@@ -200,6 +302,22 @@ foreach name [dict keys $violating] {
     }
 }
 puts "[dict size $violating] nets with routing violations routed again"
+
+# DPE_ECO_REROUTE_NETS names nets that lose their wiring as well: those on
+# which an earlier run of this repair saw the router stop (DRT-1231), so that
+# a run again does not spend a whole route to reach the retry below.
+if {[info exists ::env(DPE_ECO_REROUTE_NETS)]} {
+    foreach name $::env(DPE_ECO_REROUTE_NETS) {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "DPE_ECO_REROUTE_NETS names $name, which is not in the database"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "[llength $::env(DPE_ECO_REROUTE_NETS)] nets named in DPE_ECO_REROUTE_NETS routed again"
+}
 
 global_route -end_incremental -congestion_report_file $::env(DPE_BUILD)/congestion_eco.rpt
 
