@@ -106,4 +106,7 @@ e68d5ab  top    global route, fitted table   -35.46    -723.1    -0.72      3   
 1288096  slice  R7 rebuild, whole sign-off   -10.9     --        +6.3       --        0      SIGNOFF FAIL, 26 passed; slew 353.5   020
 0bc8546  top    post-route repair, stopped   -34.04    -1,062    --         --        --     DRT-1231 in pass 2; route restarted   020
 0bc8546  top    chain check, placed          --        --        --         --        --     pass; longest unlatched hop 25.0 um   020
+a0d28d9  slice  Vt round, flops and slew     +1.35     --        +6.54      --        --     13 flops, 1 slew driver to SLVT       021
+a0d28d9  slice  whole sign-off, Vt round     +1.4      0         +6.3       --        0      SIGNOFF PASS, 28 passed; IR 0.30%     021
+6825b89  top    repair with the fill kept    --        --        --         --        --     first pass 13,788 faults, as before   021
 =======  =====  ===========================  ========  ========  =========  ========  =====  ====================================  ======

@@ -10,8 +10,8 @@ dpe_slice,excepted_endpoints,0
 dpe_slice,exceptions,3
 dpe_slice,hold_slack_ns,0.00628
 dpe_slice,period_ns,0.909
-dpe_slice,power_mw,38.15
-dpe_slice,setup_slack_ns,-0.010889
+dpe_slice,power_mw,38.1524
+dpe_slice,setup_slack_ns,0.001353
 dpe_slice,synth_cells,40021
 dpe_slice,timed_endpoints,50871
 dpe_slice,wire_length_um,428611

@@ -12,12 +12,12 @@ full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 
 ![routed top](runs/dpe_top_routed.png)
 
-The design is not signed off. A slice bench run with seeds outside the listed
-ones found a revocation that never ends (design review, R7). The slice rebuilt
-with its RTL fix (1288096, runs/020) ends SIGNOFF FAIL with 26 checks passing,
-on one walker request output 10.9 ps late, 1.5 ps of setup on two endpoints and
-nine pins 33.5 ps over the slew limit. The slice before the fix signed off
-(SIGNOFF PASS, 6bac575, runs/013). The top's RTL changed once after the freeze
+The design is not signed off at the top. A slice bench run with seeds
+outside the listed ones found a revocation that never ends (design review,
+R7). The slice rebuilt with its RTL fix (1288096) signs off again: SIGNOFF
+PASS with 28 checks passing (a0d28d9, runs/021), after a Vt round that also
+takes registers and slew drivers to SLVT (setup +1.4 ps at SS, hold +6.3 ps at
+FF). The top's RTL changed once after the freeze
 (de24574, see RTL freeze) to put a register stage on each path across the
 spine. Its fifth pass (runs/016) lost its timing in the global route, and the
 sixth pass (runs/017) routed the same placement and tree again with the
@@ -41,7 +41,7 @@ sign-off run (b8ded38, runs/016) ended SIGNOFF FAIL, with every miss in
 | slice WNS at SS, routed (extracted) | 0 | -22.8 ps before the post-route repair | 61892ea, runs/007 |
 | slice WNS at SS, routed and repaired (sign-off, extracted) | 0 | +3.1 ps, every mode (156 cells to SLVT after the post-route repair) | 1dd12b0, runs/013 |
 | slice hold at FF, every mode (sign-off) | 0 or more | +6.9 ps | 1dd12b0, runs/013 |
-| slice whole sign-off, with the R7 fix | SIGNOFF PASS | SIGNOFF FAIL, 26 passed: output setup -10.9 ps on `walk_req_vpn[16]`, setup -1.5 ps (2 endpoints), slew 353.5 ps on 9 pins; DRC, LVS, equivalence, gate simulation, mutants, IR and clocks pass | 1288096 with fbc09fc, runs/020 |
+| slice whole sign-off, with the R7 fix | SIGNOFF PASS | SIGNOFF PASS, 28 passed: setup +1.4 ps at SS, hold +6.3 ps at FF, IR 0.30%, mutants 30 of 30 and 19 of 20, after the Vt round took 13 flops and one slew driver to SLVT (first rebuild: SIGNOFF FAIL, output setup -10.9 ps, setup -1.5 ps, slew 353.5 ps on 9 pins) | 1288096 with a0d28d9, runs/021 (fbc09fc, runs/020) |
 | slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, again on the slice rebuilt from this checkout with die-outline abstracts (the first pass: SIGNOFF OPEN with routing, ir and clocks open) | 6bac575, runs/016; 1dd12b0, runs/013 (first pass b6e762b, runs/009 and 012) |
 | slice IR drop (sign-off, static) | at most 0.4% | 0.29% on VDD, 0.20% on VSS (0.61% in the first pass) | 1dd12b0, runs/013 |
 | slice clock slew at TT (sign-off) | at most 60 ps | 46.8 ps (67.1 ps in the first pass) | 1dd12b0, runs/013 |
@@ -184,9 +184,15 @@ Open, with the reason (each sign-off miss is a row of `signoff/pending`):
   that ends the drain. The candidate now rotates through the entries. `make
   bench-seeds`, in CI, runs `test=random` at the 13 seeds of 1 to 2,000 that
   failed before, and one sweep over seeds 1 to 2,000 passed. The slice
-  rebuilt with the fix ends SIGNOFF FAIL with 26 checks passing, on output
-  setup (-10.9 ps), setup (-1.5 ps) and slew (353.5 ps on 9 pins), all in
-  `signoff/pending` (runs/020).
+  rebuilt with the fix ended SIGNOFF FAIL on output setup (-10.9 ps), setup
+  (-1.5 ps) and slew (353.5 ps on 9 pins) (runs/020). The Vt round now also
+  swaps the flops of paths under its margin and the drivers of nets over the
+  slew limit to SLVT, and the slice signs off (SIGNOFF PASS, 28 passed,
+  a0d28d9, runs/021). The walker request output's wire buffers were placed
+  before routing and the router detoured the net between them (138.4 um for
+  a 73.1 um span); the post-route repair still sees its new nets without
+  wire (EST-0027), since a trial with placement estimates beside the SPEF
+  stopped the incremental global route (EST-0104).
 - The seventh pass's post-route repair stopped in its router on a pin
   without an access point (DRT-1231) and began its route again, which could
   not finish in the session. No cell near that pin was new or resized, and
