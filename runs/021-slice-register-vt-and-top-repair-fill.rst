@@ -92,4 +92,31 @@ The router stopped at its third pass in runs/020 on the SE pin of
 ``u_xbar.transport_desc[1][68]`` (DRT-1231). That net,
 ``testbuf_scan_en_0_203_net``, is now named in ``DPE_ECO_REROUTE_NETS`` for
 this pass, so that its wire is taken off before the route rather than after
-a stop. With it, the first pass met 13,788 faults.
+a stop. With it, the router's passes read:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 13788.
+  [INFO DRT-0199]   Number of violations = 4454.
+  [ERROR DRT-1231] Pin u_write_merge.g_host\[0\].g_carry.entry0\[19\]$_DFF_P_/SE does not have access point
+
+The third pass stopped at 30% on another scan flop's SE pin, whose net the
+repair had not touched either, and the retry took that net off and began
+the route again. That retry did not finish inside the session, so the
+seventh pass still has no repaired layout and no sign-off run.
+
+What is known of the stops:
+
+- Both stops came in the third pass, on the SE pin of a scan flop on an
+  untouched scan-enable net, after two passes that had ended without error.
+- The routed database holds a preferred access point for every one of its
+  222,893 signal pins (read with ``getPrefAccessPoints`` on routed.odb).
+- The repair's router computes pin access only for the pins of the nets the
+  repair changed (4,556 pins); the other pins keep the routed layout's
+  access. The stops fit a pin whose untouched net the third pass rips up
+  for the first time, but that is not shown.
+
+Taking each stopped net off costs a whole route (about 1 h 30 min to reach
+the third pass again). A run of ``pin_access`` over every pin before the
+repair's route, or taking all scan-enable nets off ahead of it, are the next
+trials; neither was run.

@@ -109,4 +109,5 @@ e68d5ab  top    global route, fitted table   -35.46    -723.1    -0.72      3   
 a0d28d9  slice  Vt round, flops and slew     +1.35     --        +6.54      --        --     13 flops, 1 slew driver to SLVT       021
 a0d28d9  slice  whole sign-off, Vt round     +1.4      0         +6.3       --        0      SIGNOFF PASS, 28 passed; IR 0.30%     021
 6825b89  top    repair with the fill kept    --        --        --         --        --     first pass 13,788 faults, as before   021
+6825b89  top    repair, one net taken off    --        --        --         --        --     4,454 faults; DRT-1231 in pass 3      021
 =======  =====  ===========================  ========  ========  =========  ========  =====  ====================================  ======

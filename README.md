@@ -24,8 +24,9 @@ sixth pass (runs/017) routed the same placement and tree again with the
 critical nets on the upper layers. The seventh pass adds the register trunk, a
 stitch margin and a layer table fitted to the sixth pass's extraction
 (runs/019). It routed clean and extracts at -63.75 ps (sixth pass -118.06 ps),
-but its post-route repair has not finished: the router stopped on a pin
-without an access point and began again (runs/020). The top's last whole
+but its post-route repair has not finished: in two runs the router stopped
+in its third pass on a scan flop's pin without an access point (runs/020,
+021). The top's last whole
 sign-off run (b8ded38, runs/016) ended SIGNOFF FAIL, with every miss in
 `signoff/pending`.
 
@@ -194,10 +195,15 @@ Open, with the reason (each sign-off miss is a row of `signoff/pending`):
   wire (EST-0027), since a trial with placement estimates beside the SPEF
   stopped the incremental global route (EST-0104).
 - The seventh pass's post-route repair stopped in its router on a pin
-  without an access point (DRT-1231) and began its route again, which could
-  not finish in the session. No cell near that pin was new or resized, and
-  `pin_access` found it reachable before the route, so the cause lies in the
-  router's own passes and is not found yet (runs/020).
+  without an access point (DRT-1231) in the third pass, twice: run again
+  with the first stopped net taken off before the route (6825b89), it
+  stopped on another untouched scan flop's SE pin at the same pass, and its
+  retry could not finish in the session (runs/021). The routed layout holds
+  an access point for each of its 222,893 signal pins, and the repair's
+  router computes access only for the 4,556 pins of the nets it changed.
+  Keeping the fill as the router saw it left its first pass at the same
+  13,788 faults (1,681 M1 spacing), whose cause is not found. The seventh
+  pass has no repaired layout and no sign-off run.
 - Mutant survivors at the top in the draw of de24574 (the CI run on
   6bac575): bit 3 of the handle read's drain count stuck at 0 where
   the drain reads it, `walk_enable` with test mode stuck, and the fill
