@@ -115,6 +115,12 @@ What is known of the stops:
   repair changed (4,556 pins); the other pins keep the routed layout's
   access. The stops fit a pin whose untouched net the third pass rips up
   for the first time, but that is not shown.
+- The repair was replayed in a scratch session up to the end of its
+  incremental global route, just before the detailed route. There, both
+  stopped SE pins still hold their preferred access point, and the only
+  pins without one are the 1,016 pins of the repair's new cells, whose nets
+  have no wire yet. So the access points are lost inside the detailed
+  router, not by the repair's edits to the database.
 
 Taking each stopped net off costs a whole route (about 1 h 30 min to reach
 the third pass again). A run of ``pin_access`` over every pin before the

@@ -201,6 +201,8 @@ Open, with the reason (each sign-off miss is a row of `signoff/pending`):
   retry could not finish in the session (runs/021). The routed layout holds
   an access point for each of its 222,893 signal pins, and the repair's
   router computes access only for the 4,556 pins of the nets it changed.
+  Replayed up to the detailed route, both stopped pins still held their
+  access points, so they are lost inside the router.
   Keeping the fill as the router saw it left its first pass at the same
   13,788 faults (1,681 M1 spacing), whose cause is not found. The seventh
   pass has no repaired layout and no sign-off run.
