@@ -110,49 +110,44 @@ foreach inst $locked {
 }
 
 # FILL
-# With DPE_ECO_KEEP_FILL set, the fillers and decaps that no new, moved or
-# resized cell overlaps go back where the router saw them, and only the gaps
-# left over get new fillers, without decaps. The top's post-route repair had
-# placed all fill anew, and its router then met 1,681 M1 spacing faults,
-# which its second pass left at 1,678: decap cells carry M1 shapes, and new
-# ones stood beside pins whose access the untouched nets had already routed
-# (runs/021). The slice's router cleared its 6 such faults in its own passes,
-# and the slice places all fill anew as before.
-if {![info exists ::env(DPE_ECO_KEEP_FILL)]} {
-    set old_fillers {}
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set changed [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [dict get $places $name] eq [$inst getLocation]} continue
-    set box [$inst getBBox]
-    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
-        dict lappend changed $y [list [$box xMin] [$box xMax]]
-    }
-}
-set restored 0
-foreach filler $old_fillers {
-    lassign $filler name master orient x y status
-    set clash 0
-    if {[dict exists $changed $y]} {
-        set right [expr {$x + [$master getWidth]}]
-        foreach span [dict get $changed $y] {
-            if {$x < [lindex $span 1] && $right > [lindex $span 0]} {
-                set clash 1
-                break
-            }
+# With DPE_ECO_KEEP_FILL set (the top), the fillers and decaps that no new,
+# moved or resized cell overlaps go back where the router saw them, and the
+# gaps left over get plain fillers, so that the layout around untouched cells
+# stays as it was routed. It was tried against the 1,681 M1 spacing faults of
+# the top's first post-route router pass, which it did not change (runs/021).
+# The slice places all fill anew.
+if {[info exists ::env(DPE_ECO_KEEP_FILL)]} {
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+            && [dict get $places $name] eq [$inst getLocation]} continue
+        set box [$inst getBBox]
+        for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+            dict lappend changed $y [list [$box xMin] [$box xMax]]
         }
     }
-    if {$clash} continue
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus $status
-    incr restored
-}
-if {[info exists ::env(DPE_ECO_KEEP_FILL)]} {
+    set restored 0
+    foreach filler $old_fillers {
+        lassign $filler name master orient x y status
+        set clash 0
+        if {[dict exists $changed $y]} {
+            set right [expr {$x + [$master getWidth]}]
+            foreach span [dict get $changed $y] {
+                if {$x < [lindex $span 1] && $right > [lindex $span 0]} {
+                    set clash 1
+                    break
+                }
+            }
+        }
+        if {$clash} continue
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus $status
+        incr restored
+    }
     puts "$restored of [llength $old_fillers] fillers back in place"
     # The placer's filler_placement does not see fillers as taken sites, so
     # the gaps are filled here: every row that a change, a filler left out or
