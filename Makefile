@@ -65,7 +65,7 @@ slice-check-fails: build/dpe_slice/placed.odb tests/cases/damage_slice.tcl
 	grep -qE '^FAIL +port-edge' build/ci/damaged_slice.log
 
 .PHONY: slice-check-fails check-reset check-reset-netlist check-scan check-scan-final check-vt check-vt-slice check-vt-top \
-	check-bist-tap check-bist-tap-fails
+	check-vt-final check-vt-final-slice check-vt-final-top check-bist-tap check-bist-tap-fails
 
 check-reset: $(TOP_RTL) $(SLICE_RTL) tests/cases/reset_x_top.v tests/cases/reset_x_slice.v
 	bash scripts/reset_x_check.sh
@@ -143,6 +143,10 @@ check-layer-rc-fit:
 check-formal:
 	bash tests/formal/prove.sh build/formal
 
+# VT MIX
+# CI checks the slice's placed database, and sign-off the final database of
+# each level, because the Vt rounds after routing swap cells to SLVT without
+# a bound.
 check-vt-slice: build/dpe_slice/placed.odb
 	VT_MIX_DESIGN=build/dpe_slice/placed.odb openroad -exit -no_init -threads 1 scripts/vt_mix.tcl
 
@@ -151,6 +155,14 @@ check-vt-top: build/dpe_top/placed.odb
 
 check-vt: check-vt-slice check-vt-top
 
+check-vt-final-slice: build/dpe_slice/final.odb
+	VT_MIX_DESIGN=build/dpe_slice/final.odb openroad -exit -no_init -threads 1 scripts/vt_mix.tcl
+
+check-vt-final-top: build/dpe_top/final.odb
+	VT_MIX_DESIGN=build/dpe_top/final.odb openroad -exit -no_init -threads 1 scripts/vt_mix.tcl
+
+check-vt-final: check-vt-final-slice check-vt-final-top
+
 # SIGN-OFF
 # Every level from the checkout to GDS, the whole sign-off run of each, and the
 # project's own checks on the final netlists. Each step runs even when an
@@ -158,9 +170,9 @@ check-vt: check-vt-slice check-vt-top
 # The slice's run goes beside the top's back end, and the top's own checks
 # beside its run. A step's failure is recorded and the others go on; the
 # target fails if any step failed or did not run.
-SLICE_STEPS := slice-signoff
+SLICE_STEPS := slice-signoff check-vt-final-slice
 TOP_STEPS := top-signoff check-scan-final top-chains-check top-chains-check-fails check-reset-netlist \
-	check-bist-tap check-bist-tap-fails check-vt
+	check-bist-tap check-bist-tap-fails check-vt-final-top
 RUN_STEPS := check-flat-timing check-flat-timing-fails check-idle-power-fails check-ir-bist-fails
 SIGNOFF_STEPS := $(SLICE_STEPS) $(TOP_STEPS) $(RUN_STEPS) handoff
 STEP_LOGS := build/signoff_steps

@@ -61,7 +61,7 @@ for file in "$top_netlist" "$slice_netlist" constraints/dpe_top.sdc scripts/flat
 done
 
 # SESSIONS
-# One sta session for each corner and mode. Setup is judged at SS, hold at FF.
+# One sta session for each corner and mode, each judged on setup and hold.
 rm -rf "$out"
 mkdir -p "$out"
 declare -A spef_name=([slow]=SS [fast]=FF)
@@ -102,17 +102,24 @@ wait
 # Every session must end in exactly one result line that parses in full.
 pattern='^flat_timing: result corner=(slow|fast) mode=([a-z]+) cells=([0-9]+) clocks=([a-z]+) spef=([a-z]+) '
 pattern+='setup_wns_ps=(-?[0-9.]+) setup_tns_ps=(-?[0-9.]+) hold_wns_ps=(-?[0-9.]+) hold_tns_ps=(-?[0-9.]+) '
-pattern+='into_ps=(-?[0-9.]+|none) out_ps=(-?[0-9.]+|none) '
+pattern+='setup_into_ps=(-?[0-9.]+|none) setup_out_ps=(-?[0-9.]+|none) hold_into_ps=(-?[0-9.]+|none) hold_out_ps=(-?[0-9.]+|none) '
 pattern+='top_flops=([0-9]+) top_latency_ps=([-0-9./]+|none|ideal) block_flops=([0-9]+) block_latency_ps=([-0-9./]+|none|ideal) '
 pattern+='offset_ps=(-?[0-9.]+|none|ideal) skew_ps=(-?[0-9.]+|ideal)$'
 negative() {
     [ "$1" != none ] && awk -v x="$1" 'BEGIN { exit !(x < 0) }'
 }
+worse() {
+    if [ "$1" = none ] || [ "$2" = none ]; then
+        echo none
+    else
+        awk -v a="$1" -v b="$2" 'BEGIN { print (a + 0 < b + 0) ? a : b }'
+    fi
+}
 
-# The boundary columns hold setup slack at SS and hold slack at FF.
+# The slice columns hold the worse of the paths into and out of the slices.
 failed=0
-printf '%-6s %-5s %9s %11s %9s %11s %9s %9s %8s %7s %s\n' mode corner setup_wns setup_tns hold_wns hold_tns \
-    into out flops seconds "clk latency top / slice (min/mean/max), offset, skew (ps)"
+printf '%-6s %-5s %9s %11s %9s %11s %11s %10s %8s %7s %s\n' mode corner setup_wns setup_tns hold_wns hold_tns \
+    slice_setup slice_hold flops seconds "clk latency top / slice (min/mean/max), offset, skew (ps)"
 for corner in slow fast; do
     for mode in $modes; do
         folder=$out/${mode}_$corner
@@ -130,21 +137,31 @@ for corner in slow fast; do
             continue
         fi
         m=("${BASH_REMATCH[@]}")
-        printf '%-6s %-5s %9s %11s %9s %11s %9s %9s %8s %7s %s / %s, %s, %s\n' "$mode" "$corner" "${m[6]}" "${m[7]}" \
-            "${m[8]}" "${m[9]}" "${m[10]}" "${m[11]}" "$((m[12] + m[14]))" "$seconds" "${m[13]}" "${m[15]}" "${m[16]}" "${m[17]}"
-        if [ "$corner" = slow ]; then
-            check=setup
-            worst=${m[6]}
-        else
-            check=hold
-            worst=${m[8]}
-        fi
-        for value in "$worst" "${m[10]}" "${m[11]}"; do
-            if negative "$value"; then
-                echo "flat_timing: $mode $corner FAIL, $check slack $worst ps (into slices ${m[10]}, out of slices ${m[11]}), see $folder/$check.rpt"
-                failed=1
-                break
+        printf '%-6s %-5s %9s %11s %9s %11s %11s %10s %8s %7s %s / %s, %s, %s\n' "$mode" "$corner" "${m[6]}" "${m[7]}" \
+            "${m[8]}" "${m[9]}" "$(worse "${m[10]}" "${m[11]}")" "$(worse "${m[12]}" "${m[13]}")" "$((m[14] + m[16]))" \
+            "$seconds" "${m[15]}" "${m[17]}" "${m[18]}" "${m[19]}"
+
+        # Both checks in every session
+        for check in setup hold; do
+            if [ $check = setup ]; then
+                whole=${m[6]} into=${m[10]} out_of=${m[11]}
+            else
+                whole=${m[8]} into=${m[12]} out_of=${m[13]}
             fi
+            if [ "$into" = none ] || [ "$out_of" = none ]; then
+                echo "flat_timing: $mode $corner FAIL, no $check path found into or out of the slices" \
+                    "(into $into, out of $out_of), see $folder/sta.log"
+                failed=1
+                continue
+            fi
+            for value in "$whole" "$into" "$out_of"; do
+                if negative "$value"; then
+                    echo "flat_timing: $mode $corner FAIL, $check slack $whole ps (into slices $into, out of slices $out_of)," \
+                        "see $folder/$check.rpt"
+                    failed=1
+                    break
+                fi
+            done
         done
     done
 done

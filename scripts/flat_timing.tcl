@@ -175,12 +175,21 @@ set setup_wns [sta::worst_slack_cmd max]
 set hold_wns [sta::worst_slack_cmd min]
 set setup_tns [sta::total_negative_slack_cmd max]
 set hold_tns [sta::total_negative_slack_cmd min]
-# Each path search costs minutes at full size, so a corner reports only the
-# check that it judges: setup at SS, hold at FF.
-set side [expr {$corner eq "slow" ? "max" : "min"}]
-set check [expr {$corner eq "slow" ? "setup" : "hold"}]
-report_checks -path_delay $side -group_path_count $path_count -format full_clock_expanded \
-    -fields {slew capacitance fanout} > $out/$check.rpt
+# With no constrained path the worst slack stays at the timer's infinity,
+# which would read as a pass.
+foreach {check slack} [list setup $setup_wns hold $hold_wns] {
+    if {$slack > 1.0} {
+        fail "no constrained $check path"
+    }
+}
+
+# Setup and hold are both searched in every session, though each search costs
+# minutes at full size, because hold across the slice boundary can miss at SS
+# while it is met at FF.
+foreach {side check} {max setup min hold} {
+    report_checks -path_delay $side -group_path_count $path_count -format full_clock_expanded \
+        -fields {slew capacitance fanout} > $out/$check.rpt
+}
 
 progress "slack found"
 
@@ -206,18 +215,20 @@ if {[llength $instances] && (![llength $inputs] || ![llength $outputs])} {
 
 sta::set_report_path_format full_clock_expanded
 set crossing {}
-foreach {label pins} [list into $inputs out_of $outputs] {
-    set worst none
-    if {[llength $pins]} {
-        set ends [find_timing_paths -path_delay $side -through $pins -group_path_count $path_count -sort_by_slack]
-        if {[llength $ends]} {
-            set worst [ps [[lindex $ends 0] slack]]
+foreach {side check} {max setup min hold} {
+    foreach {label pins} [list into $inputs out_of $outputs] {
+        set worst none
+        if {[llength $pins]} {
+            set ends [find_timing_paths -path_delay $side -through $pins -group_path_count $path_count -sort_by_slack]
+            if {[llength $ends]} {
+                set worst [ps [[lindex $ends 0] slack]]
+            }
+            sta::redirect_file_begin $out/crossing_${label}_$check.rpt
+            sta::report_path_ends $ends
+            sta::redirect_file_end
         }
-        sta::redirect_file_begin $out/crossing_$label.rpt
-        sta::report_path_ends $ends
-        sta::redirect_file_end
+        dict set crossing $check $label $worst
     }
-    dict set crossing $label $worst
 }
 progress "boundary paths found"
 
@@ -289,7 +300,8 @@ puts [join [list "flat_timing: result" \
     spef=[expr {$top_spef eq "none" ? "skipped" : "read"}] \
     setup_wns_ps=[ps $setup_wns] setup_tns_ps=[ps $setup_tns] \
     hold_wns_ps=[ps $hold_wns] hold_tns_ps=[ps $hold_tns] \
-    into_ps=[dict get $crossing into] out_ps=[dict get $crossing out_of] \
+    setup_into_ps=[dict get $crossing setup into] setup_out_ps=[dict get $crossing setup out_of] \
+    hold_into_ps=[dict get $crossing hold into] hold_out_ps=[dict get $crossing hold out_of] \
     top_flops=$top_count top_latency_ps=$top_latency \
     block_flops=$block_count block_latency_ps=$block_latency \
     offset_ps=$offset skew_ps=$skew] " "]
