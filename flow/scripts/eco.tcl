@@ -298,54 +298,75 @@ foreach name [dict keys $violating] {
 }
 puts "[dict size $violating] nets with routing violations routed again"
 
-# DPE_ECO_REROUTE_NETS names nets that lose their wiring as well: those on
-# which an earlier run of this repair saw the router stop (DRT-1231), so that
-# a run again does not spend a whole route to reach the retry below.
-if {[info exists ::env(DPE_ECO_REROUTE_NETS)]} {
-    foreach name $::env(DPE_ECO_REROUTE_NETS) {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "DPE_ECO_REROUTE_NETS names $name, which is not in the database"
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "[llength $::env(DPE_ECO_REROUTE_NETS)] nets named in DPE_ECO_REROUTE_NETS routed again"
+# Every scan-enable net loses its wiring as well, so that the router computes
+# access for all SE pins: in three repairs (two at the top, one at the slice)
+# it stopped on the SE pin of a scan flop on an untouched scan-enable net
+# (DRT-1231), though the routed database holds an access point for that pin
+# and no cell near it had changed. A net whose wiring is destroyed before the
+# route has never stopped it.
+set changed [expr {$touched + [dict size $violating]}]
+set scan_enable_nets [dict create]
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm SE]
+    if {$changed == 0 || $pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    dict set scan_enable_nets [[$pin getNet] getName] [$pin getNet]
 }
+dict for {name net} $scan_enable_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "[dict size $scan_enable_nets] scan-enable nets routed again"
+
+# Nets on which an earlier attempt of this stage stopped (see the route below).
+set reroute_file $::env(DPE_BUILD)/eco_reroute_nets.txt
+set reroute_nets {}
+if {[file exists $reroute_file]} {
+    set channel [open $reroute_file]
+    set reroute_nets [split [string trim [read $channel]] \n]
+    close $channel
+}
+foreach name $reroute_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "$reroute_file names $name, which is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "[llength $reroute_nets] nets named in $reroute_file routed again"
 
 global_route -end_incremental -congestion_report_file $::env(DPE_BUILD)/congestion_eco.rpt
 
 # The router's first pass visits the whole die however few nets changed (36
 # minutes at the top), so it runs only when a net lost its wiring.
-if {$touched + [dict size $violating] > 0} {
+if {$changed > 0} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     set passes {}
     if {[info exists ::env(DPE_ECO_END_ITER)]} {
         set passes [list -droute_end_iter $::env(DPE_ECO_END_ITER)]
     }
-    # The router can stop on a pin of an untouched net that the new cells
-    # leave without an access point (DRT-1231). That net loses its wiring too
-    # and the route runs again, at most three times.
-    for {set attempt 1} {1} {incr attempt} {
-        set failed [catch {tee -variable route_log \
-            [list detailed_route -output_drc $::env(DPE_BUILD)/eco_drc.rpt -drc_report_iter_step 1 \
-                -verbose 1 {*}$passes]} message]
-        if {!$failed} break
-        if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log - pin]} {
-            error $message
+    # A route run again in the same session after DRT-1231 starts from the
+    # stopped router's state: on the slice it met 1,819 faults that no pass
+    # cleared. So the stage ends instead, naming the stopped pin's net in the
+    # reroute file, and make runs it again from the routed database.
+    if {[catch {tee -variable route_log \
+            [list detailed_route -output_drc $::env(DPE_BUILD)/eco_drc.rpt -verbose 1 {*}$passes]} message]} {
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log - pin]} {
+            # The router names the pin as the database does, brackets escaped.
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "the router stopped on $pin, whose cell is not in the database"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            set channel [open $reroute_file a]
+            puts $channel [$net getName]
+            close $channel
+            error "the router stopped on $pin; [$net getName] is added to $reroute_file"
         }
-        # The router names the pin as the database does, brackets escaped.
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            error "the router stopped on $pin, whose cell is not in the database"
-        }
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        puts "route attempt $attempt stopped on $pin; [$net getName] is routed again"
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+        error $message
     }
 } else {
     close [open $::env(DPE_BUILD)/eco_drc.rpt w]
