@@ -31,6 +31,7 @@ module dpe_addr_split (
     output reg  [35:0]  park_vpn,       // page to walk
     output wire         leave_valid,
     output wire [4:0]   leave_slot,
+    output wire         entry_change,   // open or close of split_entry
 
     output wire         count_in_valid,
     output wire         count_in_op,
@@ -97,6 +98,7 @@ assign park_desc = split_desc;
 assign park_cross = split_cross;
 assign leave_valid = split_valid & split_replay & !park_valid;
 assign leave_slot = split_slot;
+assign entry_change = split_valid & split_op & !split_opcode[1];
 
 // SEGMENTS
 wire [12:0] first_length = split_cross ? 13'd4096 - {1'b0, page_offset} : length;

@@ -14,6 +14,8 @@ module dpe_park_buffer #(
     input  wire [35:0]  park_vpn,       // page to walk
     input  wire         leave_valid,
     input  wire [4:0]   leave_slot,
+    input  wire         entry_change,   // open or close leaving the split stage
+    input  wire [6:0]   change_entry,
     output reg  [4:0]   park_free,      // free entries one cycle ago
     output reg          park_alloc,     // an entry was taken one cycle ago
 
@@ -129,8 +131,9 @@ wire [PARK_DEPTH-1:0] response_onehot;
 reg  [31:0]           response_key;
 
 // ENTRY STORAGE
-// Group g is led by entry g and takes its key from that entry. An entry stays
-// reserved while its group's walk is out, so a tag is never reused in flight.
+// Entries and walk groups are allocated apart. A group keeps its own key and
+// page until it closes, so its tag is never reused in flight, and an entry is
+// free as soon as its packet has left.
 reg [137:0]           entry_desc [0:PARK_DEPTH-1];
 reg [PARK_DEPTH-1:0]  entry_cross;
 integer     index;
@@ -140,6 +143,7 @@ wire [PARK_DEPTH-1:0] free;
 wire [PARK_DEPTH-1:0] replayable;
 wire [PARK_DEPTH-1:0] doomed;
 wire [PARK_DEPTH-1:0] group_busy;
+wire [PARK_DEPTH-1:0] group_free;
 wire [PARK_DEPTH-1:0] group_request;
 wire [PARK_DEPTH-1:0] group_answered;
 wire [PARK_DEPTH-1:0] group_match;
@@ -148,10 +152,12 @@ reg  [4:0]            candidate_slot;
 reg                   candidate_valid;
 reg  [PARK_DEPTH-1:0] candidate_onehot;
 
+wire [32 * PARK_DEPTH - 1:0] group_key_all;
+
 always @(*) begin
     response_key = 32'd0;
     for (index = 0; index < PARK_DEPTH; index = index + 1)
-        response_key = response_key | ({32{response_onehot[index]}} & entry_desc[index][31:0]);
+        response_key = response_key | ({32{response_onehot[index]}} & group_key_all[32 * index +: 32]);
 end
 
 assign check_key = response_key;
@@ -161,12 +167,16 @@ assign check_gen = response_gen;
 wire [PARK_DEPTH-1:0] alloc_onehot = lowest_one({{(32 - PARK_DEPTH){1'b0}}, free});
 wire [4:0]            alloc_slot = index_of({{(32 - PARK_DEPTH){1'b0}}, alloc_onehot});
 wire [4:0]            match_slot = index_of({{(32 - PARK_DEPTH){1'b0}}, group_match});
+wire [PARK_DEPTH-1:0] group_onehot = lowest_one({{(32 - PARK_DEPTH){1'b0}}, group_free});
+wire [4:0]            group_slot = index_of({{(32 - PARK_DEPTH){1'b0}}, group_onehot});
 
 // A miss on a group that closes in this very cycle was not covered by its
-// fill, so the packet parks ready to replay instead of joining.
+// fill, so the packet parks ready to replay instead of joining. A miss that
+// finds every group taken parks without one and replays at the next close.
 wire closing_match = close_valid & group_match[close_group];
 wire joins = (|group_match) & !closing_match;
-wire creates = !(|group_match);
+wire creates = !(|group_match) & (|group_free);
+wire groupless = !(|group_match) & !(|group_free);
 
 always @(posedge clk)
     if (park_valid & !park_replay)
@@ -188,7 +198,7 @@ always @(*) begin
     request_key = 32'd0;
     request_vpn = 36'd0;
     for (index = 0; index < PARK_DEPTH; index = index + 1) begin
-        request_key = request_key | ({32{request_onehot[index]}} & entry_desc[index][31:0]);
+        request_key = request_key | ({32{request_onehot[index]}} & group_key_all[32 * index +: 32]);
         request_vpn = request_vpn | ({36{request_onehot[index]}} & group_vpn_all[36 * index +: 36]);
     end
 end
@@ -214,29 +224,27 @@ always @(posedge clk)
 
 assign walk_sent = walk_req_valid & walk_req_ready;
 
-// PER ENTRY AND GROUP STATE
+// PARKED ENTRIES
+// An open or close of a handle entry dooms that entry's parked packets as it
+// leaves the split stage, so none of them counts in a later message. A replay
+// already in flight behind the operation is judged at the count stage, or is
+// doomed when it parks again.
 genvar slot;
 generate
-    for (slot = 0; slot < PARK_DEPTH; slot = slot + 1) begin : g_slot
+    for (slot = 0; slot < PARK_DEPTH; slot = slot + 1) begin : g_entry
         reg        busy;
         reg [1:0]  state;
         reg [4:0]  group;
-        reg [2:0]  group_state;
-        reg        stale;
-        reg [35:0] vpn;
-        reg        revoked;
-        reg        ok;
-        reg        permission;
-        reg [39:0] ppn;
+        reg        unattached;          // parked without a group
+        reg        handle_changed;
 
         wire [31:0] key = entry_desc[slot][31:0];
         wire        parks_here = park_valid & (park_replay ? (park_slot == slot) : alloc_onehot[slot]);
-        wire        creates_here = parks_here & creates;
         wire        leaves_here = leave_valid & (leave_slot == slot);
         wire        revoked_key = revoke_accept & (key == revoke_key);
-        wire        doom_now = bist_mode | revoked_key;
+        wire        changed_here = entry_change & (entry_desc[slot][86:80] == change_entry);
         wire        waiting = (state == WAIT) | (state == READY);
-        wire        closed_here = close_valid & (close_group == slot);
+        wire        group_closes = unattached | (close_group == group);
 
         always @(posedge clk)
             if (!rst_n)
@@ -247,16 +255,51 @@ generate
                 busy <= 1'b0;
 
         always @(posedge clk)
+            if (parks_here & !park_replay)
+                handle_changed <= 1'b0;
+            else if (busy & changed_here)
+                handle_changed <= 1'b1;
+
+        always @(posedge clk)
             if (parks_here) begin
-                state <= (joins | creates) ? WAIT : READY;
-                group <= joins ? match_slot : slot;
+                if (park_replay & handle_changed)
+                    state <= DOOM;
+                else if (joins | creates | (groupless & !close_valid))
+                    state <= WAIT;
+                else
+                    state <= READY;
+                group <= joins ? match_slot : group_slot;
+                unattached <= groupless;
             end else if (replay_take & candidate_onehot[slot]) begin
                 state <= FLY;
-            end else if (busy & waiting & doom_now) begin
+            end else if (busy & waiting & (bist_mode | revoked_key | changed_here)) begin
                 state <= DOOM;
-            end else if (busy & (state == WAIT) & close_valid & (close_group == group)) begin
-                state <= close_fail ? DOOM : READY;
+            end else if (busy & (state == WAIT) & close_valid & group_closes) begin
+                state <= (close_fail & !unattached) ? DOOM : READY;
             end
+
+        assign occupied[slot] = busy;
+        assign free[slot] = !busy;
+        assign replayable[slot] = busy & ((state == READY) | (state == DOOM));
+        assign doomed[slot] = busy & (state == DOOM);
+    end
+endgenerate
+
+// WALK GROUPS
+generate
+    for (slot = 0; slot < PARK_DEPTH; slot = slot + 1) begin : g_group
+        reg [2:0]  group_state;
+        reg [31:0] key;
+        reg        stale;
+        reg [35:0] vpn;
+        reg        revoked;
+        reg        ok;
+        reg        permission;
+        reg [39:0] ppn;
+
+        wire creates_here = park_valid & creates & group_onehot[slot];
+        wire closed_here = close_valid & (close_group == slot);
+        wire doom_now = bist_mode | (revoke_accept & (key == revoke_key));
 
         always @(posedge clk)
             if (!rst_n)
@@ -279,8 +322,10 @@ generate
                 stale <= 1'b1;
 
         always @(posedge clk)
-            if (creates_here)
+            if (creates_here) begin
+                key <= park_desc[31:0];
                 vpn <= park_vpn;
+            end
 
         always @(posedge clk)
             if (response_valid & response_onehot[slot]) begin
@@ -290,14 +335,12 @@ generate
                 ppn <= response_ppn;
             end
 
-        assign occupied[slot] = busy;
-        assign free[slot] = !busy & (group_state == GROUP_NONE);
-        assign replayable[slot] = busy & ((state == READY) | (state == DOOM));
-        assign doomed[slot] = busy & (state == DOOM);
         assign group_busy[slot] = group_state != GROUP_NONE;
+        assign group_free[slot] = group_state == GROUP_NONE;
         assign group_request[slot] = group_state == GROUP_REQ;
         assign group_answered[slot] = group_state == GROUP_ANSWER;
         assign group_match[slot] = (group_state != GROUP_NONE) & (key == park_desc[31:0]) & (vpn == park_vpn);
+        assign group_key_all[32 * slot +: 32] = key;
         assign group_vpn_all[36 * slot +: 36] = vpn;
         assign group_answer_all[44 * slot +: 44] = {stale, revoked, ok, permission, ppn};
         assign response_onehot[slot] = response_tag == slot;
@@ -361,7 +404,7 @@ always @(*) begin
     answer_vpn_pick = 36'd0;
     for (index = 0; index < PARK_DEPTH; index = index + 1) begin
         answer_fields = answer_fields | ({44{answer_onehot[index]}} & group_answer_all[44 * index +: 44]);
-        answer_key_pick = answer_key_pick | ({32{answer_onehot[index]}} & entry_desc[index][31:0]);
+        answer_key_pick = answer_key_pick | ({32{answer_onehot[index]}} & group_key_all[32 * index +: 32]);
         answer_vpn_pick = answer_vpn_pick | ({36{answer_onehot[index]}} & group_vpn_all[36 * index +: 36]);
     end
 end

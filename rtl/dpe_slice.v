@@ -279,6 +279,7 @@ wire         park_cross;
 wire [35:0]  park_vpn;
 wire         leave_valid;
 wire [4:0]   leave_slot;
+wire         entry_change;
 wire         count_in_valid;
 wire         count_in_op;
 wire [1:0]   count_in_opcode;
@@ -318,6 +319,7 @@ dpe_addr_split u_addr_split (
     .park_vpn         (park_vpn),
     .leave_valid      (leave_valid),
     .leave_slot       (leave_slot),
+    .entry_change     (entry_change),
     .count_in_valid   (count_in_valid),
     .count_in_op      (count_in_op),
     .count_in_opcode  (count_in_opcode),
@@ -351,6 +353,8 @@ dpe_park_buffer #(
     .park_vpn       (park_vpn),
     .leave_valid    (leave_valid),
     .leave_slot     (leave_slot),
+    .entry_change   (entry_change),
+    .change_entry   (split_entry),
     .park_free      (park_free),
     .park_alloc     (park_alloc),
     .replay_valid   (replay_valid),

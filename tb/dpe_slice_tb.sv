@@ -114,6 +114,7 @@ module dpe_slice_tb;
     int          id;
     desc_t       desc;
     longint      sent_cycle;
+    longint      written_cycle;
     choice_rec   choices[$];
     bit          may_fail;
     bit          predicted_placed;  // counted as placed in the model at send
@@ -486,6 +487,7 @@ module dpe_slice_tb;
       model.counters[0][CNT_FAILED] -= 1;
       p.predicted_placed = 1'b1;
     end
+    p.written_cycle = cycle;
     placed_total++;
     if (in_order && id < last_written_id)
       error($sformatf("packet %0d written after packet %0d, out of order", id, last_written_id));
@@ -2486,21 +2488,216 @@ module dpe_slice_tb;
     check_counters();
   endtask
 
+  // PARK REOPEN
+  task automatic test_park_reopen();
+    bit [31:0] key;
+    bit [31:0] other;
+    bit [35:0] cold;
+    bit [35:0] warm;
+    int        parked_id;
+    int        id;
+    int        walks_before;
+    bit [31:0] failed_before;
+    key  = 32'h9E09_0005;
+    cold = set_vpn(12, 9, 1);
+    warm = set_vpn(12, 10, 0);
+    map(key, cold);
+    map(key, warm);
+    open_entry(8, 6'd1, 32'hFFFF_0000);
+    warm_pages(key, warm, 1, 8, 6'd1);
+    open_entry(9, 6'd5, 32'd1000);
+    check_counters();
+    failed_before = last_count[CNT_FAILED];
+
+    // parked behind a held walk
+    hold_page(key, cold);
+    send_packet(key, cold, 0, 500, 9, 6'd5, parked_id);
+    wait_held(key, cold);
+    wait_cycles(20);
+
+    // The last open gives the entry back the parked packet's epoch, so the
+    // packet must fail because it was parked across the close and open, not
+    // on its epoch.
+    expect_fail(parked_id);
+    close_entry(9);
+    open_entry(9, 6'd6, 32'd1000);
+    close_entry(9);
+    open_entry(9, 6'd5, 32'd1000);
+    wait_stream();
+
+    // answer and replay before the new message
+    release_walks(key, cold);
+    wait_cycles(40);
+
+    // new message fills the entry
+    send_packet(key, warm, 100, 500, 9, 6'd5, id);
+    send_packet(key, warm, 600, 500, 9, 6'd5, id);
+    read_entry(9);
+    wait_idle();
+    check_counters();
+    if (last_count[CNT_FAILED] != failed_before + 32'd1)
+      error($sformatf("failure counter grew by %0d across the reopen, expected 1",
+                      last_count[CNT_FAILED] - failed_before));
+
+    // Misses on their way to the parking buffer when an open passes. Each
+    // carries the epoch of the open behind it, so only the open can fail it.
+    for (int gap = 0; gap < 6; gap++) begin
+      cold = set_vpn(13, gap, gap % 2);
+      map(key, cold);
+      hold_page(key, cold);
+      send_packet(key, cold, 0, 100, 9, 6'(10 + gap), parked_id);
+      send_op(OP_OPEN, 9, 6'(10 + gap), 32'd1000, 1'b1, gap);
+      wait_stream();
+      expect_fail(parked_id);
+      release_walks(key, cold);
+      wait_cycles(40);
+      send_packet(key, warm, 2000, 100, 9, 6'(10 + gap), id);
+      read_entry(9);
+      wait_idle();
+    end
+
+    // The open frees the parked entry while its walk is still out, and a miss
+    // of another key on the same page takes it. That miss must walk for itself,
+    // and the first answer must be installed for its own key.
+    other = 32'h9E09_0006;
+    cold  = set_vpn(13, 20, 0);
+    map(key, cold);
+    map(other, cold);
+    hold_page(key, cold);
+    send_packet(key, cold, 0, 100, 9, 6'd15, parked_id);
+    wait_held(key, cold);
+    wait_cycles(20);
+    expect_fail(parked_id);
+    open_entry(9, 6'd20, 32'd1000);
+    wait_stream();
+    wait_cycles(20);
+    walks_before = walks_of(other, cold);
+    send_packet(other, cold, 100, 100, 9, 6'd20, id);
+    wait_cycles(40);
+    if (walks_of(other, cold) == walks_before)
+      error("a miss did not walk while another key's walk of its page was out");
+    release_walks(key, cold);
+    wait_idle();
+    walks_before = walks_of(key, cold);
+    send_packet(key, cold, 200, 100, 9, 6'd20, id);
+    read_entry(9);
+    wait_idle();
+    if (walks_of(key, cold) != walks_before)
+      error("the answer of a walk whose parking entry was reused was not installed for its key");
+    check_counters();
+  endtask
+
+  // PARK GROUPS
+  task automatic test_park_groups();
+    bit [31:0] key_h;
+    bit [31:0] key_k;
+    bit [31:0] key_j;
+    bit [35:0] hot;
+    bit [35:0] cold_j;
+    int        depth;
+    int        id;
+    int        parked [$];
+    int        hits [$];
+    int        hits_written;
+    bit [31:0] failed_before;
+    longint    limit;
+    bit        done;
+    key_h  = 32'h6A0C_0011;
+    key_k  = 32'h6A0C_0022;
+    key_j  = 32'h6A0C_0033;
+    hot    = set_vpn(14, 40, 0);
+    cold_j = set_vpn(16, 41, 1);
+    depth  = dut.PARK_DEPTH;
+    map(key_h, hot);
+    map(key_j, cold_j);
+    open_entry(1, 6'd3, 32'hFFFF_0000);
+    open_entry(2, 6'd4, 32'hFFFF_0000);
+    warm_pages(key_h, hot, 1, 1, 6'd3);
+    check_counters();
+    failed_before = last_count[CNT_FAILED];
+
+    // every walk tag held by key K
+    for (int n = 0; n < depth; n++) begin
+      map(key_k, set_vpn(15, n, n % 2));
+      hold_page(key_k, set_vpn(15, n, n % 2));
+      send_packet(key_k, set_vpn(15, n, n % 2), 0, 100, 1, 6'd3, id);
+      parked.push_back(id);
+    end
+    for (int n = 0; n < depth; n++)
+      wait_held(key_k, set_vpn(15, n, n % 2));
+    wait_cycles(20);
+
+    // revoke K with its walks still out
+    foreach (parked[i])
+      expect_fail(parked[i]);
+    revoke(key_k, key_gen[key_k], 1'b1, 2);
+    send_op(OP_COUNT, 7'(CNT_FAILED));
+    wait_stream();
+    if (last_count[CNT_FAILED] != failed_before + 32'(depth))
+      error($sformatf("failure counter grew by %0d at the revocation of %0d parked packets",
+                      last_count[CNT_FAILED] - failed_before, depth));
+    if (held_count() != depth)
+      error($sformatf("%0d walks held after the revocation, expected %0d", held_count(), depth));
+
+    // a miss with no free tag, then hits
+    send_packet(key_j, cold_j, 0, 200, 1, 6'd3, id);
+    for (int n = 0; n < 10; n++) begin
+      send_packet(key_h, hot, 256 * n, 100, 2, 6'd4, id);
+      hits.push_back(id);
+    end
+    read_entry(2);
+    limit = cycle + 500;
+    done  = 1'b0;
+    while (cycle < limit && !done) begin
+      @(cycle_event);
+      hits_written = 0;
+      foreach (hits[i])
+        if (packets.exists(hits[i]) && packets[hits[i]].written)
+          hits_written++;
+      done = hits_written == 10 && stream.size() == 0 && !op_pending;
+    end
+    if (!done) begin
+      error($sformatf("%0d of 10 hits placed, read of entry 2 %s, in 500 cycles with every walk tag held",
+                      hits_written, (stream.size() == 0 && !op_pending) ? "answered" : "not answered"));
+    end else begin
+      if (packets[hits[9]].sent_cycle - packets[hits[0]].sent_cycle != 9)
+        error($sformatf("10 hits entered over %0d cycles beside a parked miss",
+                        packets[hits[9]].sent_cycle - packets[hits[0]].sent_cycle + 1));
+      if (packets[hits[9]].written_cycle - packets[hits[0]].written_cycle != 9)
+        error($sformatf("10 hits placed over %0d cycles beside a parked miss",
+                        packets[hits[9]].written_cycle - packets[hits[0]].written_cycle + 1));
+    end
+    if (walks_of(key_j, cold_j) != 0)
+      error("a miss walked while every walk tag was held");
+
+    // The hold lasts its full length even when the hits are done early.
+    wait_cycles(int'(limit - cycle));
+    for (int n = 0; n < depth; n++)
+      release_walks(key_k, set_vpn(15, n, n % 2));
+    wait_idle();
+    if (walks_of(key_j, cold_j) == 0)
+      error("the miss parked without a tag never walked");
+    read_entry(1);
+    read_entry(2);
+  endtask
+
   task automatic run_test(string name);
     case (name)
-      "hits":      test_hits();
-      "fills":     test_fills();
-      "anchor":    test_anchor();
-      "replays":   test_replays();
-      "parking":   test_parking();
-      "handles":   test_handles();
-      "revoke":    test_revoke();
-      "stale":     test_stale();
-      "reset":     test_reset();
-      "bist":      test_bist();
-      "random":    test_random();
-      "busy_hits": test_busy_hits();
-      default:     error($sformatf("unknown test %s", name));
+      "hits":        test_hits();
+      "fills":       test_fills();
+      "anchor":      test_anchor();
+      "replays":     test_replays();
+      "parking":     test_parking();
+      "handles":     test_handles();
+      "revoke":      test_revoke();
+      "stale":       test_stale();
+      "reset":       test_reset();
+      "bist":        test_bist();
+      "random":      test_random();
+      "busy_hits":   test_busy_hits();
+      "park_reopen": test_park_reopen();
+      "park_groups": test_park_groups();
+      default:       error($sformatf("unknown test %s", name));
     endcase
   endtask
 
