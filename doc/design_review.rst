@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and who
 saw only the requirements and the plan. Each finding below is a concrete failing
-case. A second reading of the plan later added cases R1 to R6, and a bench run with
-more seeds added R7. The table gives the
-fix and the test or run that covers each case, and is kept current as tests land.
+case. A second reading of the plan later added cases R1 to R6, a bench run with more
+seeds added R7, and two cases worked at the slice ports added R8 and R9. The
+table gives the fix and the test or run that covers each case, and is kept
+current as tests land.
 Where a test is listed as open, it is not written or does not pass yet, and
 `tb/pending` or `signoff/pending` holds its row.
 
@@ -222,6 +223,34 @@ Cases of the second reading
        13 seeds of 1 to 2,000 that failed without the fix, each with no
        `rev_ack`, 250 and 347 among them. One sweep over seeds 1 to 2,000
        with the fix passed.
+   * - R8
+     - A packet of an earlier message is counted in a later one. Entry 9 is
+       open with epoch 5 and packet P (epoch 5, 500 bytes) parks behind a held
+       walk. Software closes the entry and opens it with epoch 6, closes it and
+       opens it with epoch 5. P's walk is then answered, P replays, passes the
+       epoch check and is placed, so the new message of 1,000 bytes reads
+       complete after P and one of its own packets, and its second packet
+       fails the bound.
+     - serious
+     - An open or close dooms the parked packets of its entry in the cycle in
+       which it leaves the split stage, when every packet ahead of it has
+       parked. A replay already in flight behind it fails if it parks again,
+       and is otherwise judged at the count stage after the operation.
+     - slice bench `test=park_reopen` (the case above, misses sent 0 to 5
+       cycles ahead of an open, and a group whose entry the open freed)
+   * - R9
+     - A slice stalls while walks of failed packets are out. `PARK_DEPTH`
+       misses of key K park and walk, the walker holds the answers, and a
+       revocation of K fails all of them. A parking entry counted as free
+       only when its own walk group was idle, so no entry is free, a new miss
+       and the hits behind it wait at the intake, and a handle operation
+       behind them holds the register port until an answer arrives.
+     - serious
+     - Entries and walk groups are allocated apart, and a group keeps its
+       own key and page until its answer. A miss that finds no free group
+       parks without one and replays at the next close.
+     - slice bench `test=park_groups` (ten hits at one a cycle and a read
+       answered within 500 cycles while every tag is held)
 
 Findings of the spine-stage review
 ----------------------------------

@@ -39,10 +39,10 @@ handle     field    meaning
 [15:10]    epoch    number of the message on this entry, set at open
 =========  =======  =========================================================
 
-The virtual page number (VPN) of a byte is its offset bits [47:12]. A packet whose
-first and last byte lie in different pages crosses a page boundary. It then has two
-segments, the first up to the end of its first page and the second from the start
-of the next page.
+The virtual page number (VPN) of a byte is its offset bits [47:12]. Offsets wrap at
+2^48, so the page after VPN 2^36 − 1 is VPN 0. A packet whose first and last byte
+lie in different pages crosses a page boundary. It then has two segments, the first
+up to the end of its first page and the second from the start of the next page.
 
 Host write command
 ~~~~~~~~~~~~~~~~~~
@@ -89,8 +89,10 @@ slice's failure counter. A packet fails when any of these holds:
   placed), so a message is never overfilled;
 - a page it touches has no write permission;
 - the walker answers a translation fault for a page it touches;
-- its key is revoked while it is parked, or its walk returns a generation that a
-  revocation already covers.
+- its handle entry is closed or opened while it is parked or on its way to the
+  parking buffer (see Handle operations);
+- its key is revoked while it is parked, or a walk that no revocation crossed
+  returns a generation that a revocation already covers.
 
 The handle checks, the bound and the count update are decided together when the
 packet passes the count stage, in the order in which packets and handle operations
@@ -132,25 +134,29 @@ given by the first row that applies:
 answer                                            waiting packets
 ================================================  ================================
 fault, stale or not                               fail
-translation, generation already revoked           fail
 translation, walk in flight across a revocation   replay, and walk again on a miss
+translation, generation already revoked           fail
 translation                                       installed, then replay
 ================================================  ================================
 
-Every answer closes its group and frees its tag. At every close, whatever the
-answer, each packet between its tag read and the parking buffer that missed on the
-same (key, VPN) is marked to replay, so no miss in flight is stranded. A miss joins
-an open group of its (key, VPN) even when that group's walk is stale, and then
-replays on the answer and walks again if it misses. A miss that finds no free
-group, because tags are still held by walks whose packets a revocation failed,
-parks without one and replays when any group closes. A translation already present in
-the set when its fill is written is not written twice, and its waiting packets
-replay. A fill replaces an invalid way of its set first, otherwise the way filled
-longest ago. The translations of one parked packet, the anchor, are never chosen.
-The anchor passes to the next parked entry in index order when its packet leaves
-the buffer, so every parked packet becomes the anchor in turn. Without this, packets that
-cross pages in one pair of sets, more of them than the ways can hold, can evict
-each other's translations forever.
+A walk group holds its own key and VPN until its answer, and a parking entry is
+free once its packet has left, whatever its group's walk. Every answer closes its
+group and frees its tag. At every close, whatever the answer, each packet between
+its tag read and the parking buffer that missed on the same (key, VPN) is marked to
+replay, so no miss in flight is stranded. A miss joins an open group of its (key,
+VPN) even when that group's walk is stale, and then replays on the answer and walks
+again if it misses. A miss that finds no free group, because tags are still held by
+walks whose packets a revocation failed, parks without one and replays when any
+group closes. A translation already present in the set when its fill is written is
+not written twice, and its waiting packets replay. One parked packet is the anchor,
+whose translations a fill never replaces. A fill takes the lowest invalid way of
+its set. In a full set it takes the way that the set's replacement pointer names,
+or the next way when that one holds the anchor's translation, and the pointer moves
+to the way after the one taken. `rst_n` sets every pointer to way 0, and a fill
+into an invalid way leaves it. The anchor passes to the next parked entry in index
+order when its packet leaves the buffer, so every parked packet becomes the anchor
+in turn. Without this, packets that cross pages in one pair of sets, more of them
+than the ways can hold, can evict each other's translations forever.
 
 Revocation
 ----------
@@ -164,19 +170,22 @@ key's sets. A revocation is complete when every slice has done this and every ho
 write of a packet placed before it has left the host ports.
 
 Software must change the walker's table before it raises a revocation, so that a
-walk that starts after the revocation is accepted returns a newer generation or a
-fault. With that order the stale marks alone keep revoked translations out, and the
-generation check against the last four revocations guards against a walker whose
-table lags the software's change. After completion no host write of the revoked key leaves the block,
-unless its walk returned a newer generation or `rst_n` has been asserted since.
-`rst_n` clears the list of kept revocations with every other `clk` register, so
-software that resets the block must have changed the walker's table first.
+walk that starts after the revocation is accepted (a walk starts when its request
+is taken at the walker port) returns a newer generation or a fault. With that order
+the stale marks alone keep revoked translations out, and the generation check
+against the last four revocations guards against a walker whose table lags the
+software's change. After completion no host write of the revoked key leaves the
+block, unless its walk returned a newer generation or `rst_n` has been asserted
+since. `rst_n` clears the list of kept revocations with every other `clk` register,
+so software that resets the block must have changed the walker's table first.
 
 Handle operations
 -----------------
 
 Software opens, closes and reads handle entries through the register port. The
-operations reach the slice's count stage in order with that slice's packets.
+operations reach the slice's count stage in order with that slice's packets. An
+operation waits behind earlier descriptors of its slice, so while that slice's
+parking buffer is full it can wait for a walk answer.
 
 =========  =====================================================================
 operation  effect
@@ -187,8 +196,13 @@ close      marks the entry closed; later packets of the entry fail
 read       returns open bit, epoch, length and bytes placed
 =========  =====================================================================
 
-Software must give each open of an entry an epoch other than the one before. A
-packet of an earlier message that is still parked at the reopen then fails the
+When a close or an open reaches the count stage, every packet of its entry that is
+parked, or is on its way to the parking buffer ahead of the operation, fails when
+it replays, as a revocation does for a key. Such a packet never counts in a later
+message, whatever the epochs. A replay that has already left the parking buffer at
+that point fails only if it parks again, and is otherwise checked at the count
+stage like any other packet. Software must give each open of an entry an epoch
+other than the one before, so that a later packet of the earlier message fails the
 epoch check. The read is acknowledged only after every host write of a packet
 counted before it has left the host ports, so a message that reads as complete has
 all its data written.
@@ -214,7 +228,9 @@ reset         effect
               made meanwhile is carried out after the reset.
 `csr_rst_n`   The register port's own side is reset. `csr_ack` is low while it
               is asserted and no request is taken. An operation already passed to
-              the `clk` side completes there without an acknowledgement.
+              the `clk` side completes there without an acknowledgement. The
+              requester belongs to the `csr_clk` domain and holds `csr_req` low
+              while `csr_rst_n` is asserted.
 `trst_n`      The TAP goes to Test-Logic-Reset with IDCODE selected, and the
               segment select register and every segment's start bit are
               cleared. A BIST run in progress is stopped and its result lost.
@@ -240,6 +256,8 @@ port              dir  width    description
 `scan_in`         in   16       scan chain inputs
 `scan_out`        out  16       scan chain outputs while `scan_en` is 1, held at 0 otherwise
 ================  ===  =======  ===========================================================
+
+Each clock may run at its rated frequency or slower, at any phase to the others.
 
 Receive ports (N = 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,12 +448,16 @@ port                dir  width  description
 Slice handshakes
 ~~~~~~~~~~~~~~~~
 
-- `in_valid` and `ctl_valid` follow a ready latency of one cycle. The top may
-  raise valid in a cycle only if the matching ready was high in the cycle before,
-  and the slice takes every descriptor or operation so presented. This lets the top
+- `in_valid` and `ctl_valid` follow a ready latency of one cycle. The top may raise
+  valid in a cycle only if the matching ready was high in the cycle before, and the
+  slice takes every descriptor or operation so presented. This lets the top
   arbitrate at the west end of the spine on a one-way path from the slice's ready
-  flop. The parking admission count includes the descriptor that the previous
-  cycle's `in_ready` still allows. With both readies high, one descriptor can enter each cycle.
+  flop. `in_ready` does not depend on the parking buffer. A new descriptor leaves
+  the intake for lookup only while the parking buffer has more free entries than
+  there are new descriptors between lookup and the parking decision, so up to three
+  descriptors can wait at the pins and in the intake buffer while it is full, and a
+  handle operation that arrives after them waits for them. With both readies high,
+  one descriptor can enter each cycle.
 - `wr_valid`, `wr_ready` and `walk_req_valid`, `walk_req_ready` are plain
   valid/ready links. The slice holds valid and the command until the transfer.
   The walk tag is the request's group index, below `PARK_DEPTH`.
@@ -448,20 +470,25 @@ Slice handshakes
 - Revocation is a four-phase level handshake. The top raises `rev_valid` with the
   key and generation. The slice raises `rev_ack` once the key's translations are
   cleared, its parked packets failed, its walks marked, and every packet that had
-  passed lookup has left as a write command or failed. The top lowers `rev_valid`,
-  the slice lowers `rev_ack`, and the top starts no revocation while any `rev_ack` is
-  high.
+  passed lookup has left as a write command (taken on `wr_valid`, `wr_ready`) or
+  failed. The top lowers `rev_valid`, the slice lowers `rev_ack`, and the top
+  starts no revocation while any `rev_ack` is high.
 - BIST is a level handshake. A rise of `bist_start` starts a March C- on all five
   macros, `bist_done` rises at the end with `bist_fail` valid, and both hold until
   `bist_start` falls. BIST overwrites the macros, so while it runs every handle is
   closed, every translation invalid and every walk in flight stale. Parked packets
   and packets issued during BIST fail and are counted, and a handle operation is
-  answered and does nothing. A handle read after BIST returns zero length, count
-  and epoch. `in_ready` and `ctl_ready` are
-  low from the start until `bist_start` falls.
+  answered and does nothing. A packet that the slice took before its readies fell
+  may be placed or fail. A handle read after BIST returns zero length, count and
+  epoch. A run cut short by a fall of `bist_start` also leaves every handle closed,
+  and a handle read then returns zero length, count and epoch. `in_ready` and
+  `ctl_ready` are low from the start until `bist_start` falls.
 - `busy` is high while any pipeline stage holds a packet or operation, a packet is
   parked, a walk is in flight, a write command or operation response waits,
-  `rev_ack` is high, a revocation is being served or BIST runs, and in the cycle
-  of a `ctl_rsp_valid` pulse. The top keeps
-  `wake` high during the slice's reset and for every descriptor, operation,
-  revocation (until `rev_ack` is low again) and BIST run addressed to it.
+  `rev_ack` is high, a revocation is being served or BIST runs, and in the cycle of
+  a `ctl_rsp_valid` pulse. The top keeps `wake` high during the slice's reset and
+  for every descriptor, operation, revocation (until `rev_ack` is low again) and
+  BIST run addressed to it. From the end of its reset the slice raises `in_ready`
+  and `ctl_ready` only while its root gate is open, so the top raises `wake` while
+  a descriptor or operation for the slice waits, and holds it up to the cycle of
+  its transfer.

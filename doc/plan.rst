@@ -43,11 +43,11 @@ parameter `PARK_DEPTH` is the RTL default. Its units follow the data flow:
 
 - Intake (`dpe_intake`) holds a two-entry input buffer behind the slice pins. It
   chooses between replays from the parking buffer, handle operations and new
-  descriptors, in that order, and decodes handle, bank and set. A new descriptor is
-  taken only while the parking buffer has more free entries than there are new
-  descriptors between the pins and the tag compare, and while the output queue
-  can take everything in flight, so the pipeline after lookup never stalls with
-  SRAM data in flight.
+  descriptors, in that order, and decodes handle, bank and set. A new descriptor
+  leaves the intake for lookup only while the parking buffer has more free entries
+  than there are new descriptors between lookup and the parking decision, and
+  while the output queue can take everything in flight, so the pipeline after
+  lookup never stalls with SRAM data in flight.
 - The handle table (`dpe_handle_table`) keeps each entry's length and remaining
   length in the register-file macro, and the open bit and epoch in flops. The bound
   check and count update are one 33-bit subtract on the remaining length. The

@@ -120,6 +120,9 @@ select. It does not clear the start bits, because the segments see only `trst_n`
 so a run started before it goes on until a BIST scan clears start or `trst_n` is
 asserted.
 
+`rst_n` stops a run, and a slice whose start bit is still set when `rst_n` ends
+runs BIST again from its first element.
+
 Deviations from IEEE 1149.1
 ---------------------------
 
