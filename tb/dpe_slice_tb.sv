@@ -2607,7 +2607,7 @@ module dpe_slice_tb;
     key_j  = 32'h6A0C_0033;
     hot    = set_vpn(14, 40, 0);
     cold_j = set_vpn(16, 41, 1);
-    depth  = dut.PARK_DEPTH;
+    depth  = PARK_DEPTH;
     map(key_h, hot);
     map(key_j, cold_j);
     open_entry(1, 6'd3, 32'hFFFF_0000);
