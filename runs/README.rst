@@ -110,4 +110,16 @@ a0d28d9  slice  Vt round, flops and slew     +1.35     --        +6.54      --  
 a0d28d9  slice  whole sign-off, Vt round     +1.4      0         +6.3       --        0      SIGNOFF PASS, 28 passed; IR 0.30%     021
 6825b89  top    repair with the fill kept    --        --        --         --        --     first pass 13,788 faults, as before   021
 6825b89  top    repair, one net taken off    --        --        --         --        --     4,454 faults; DRT-1231 in pass 3      021
+3637ec0  slice  synthesis, R8 and R9         --        --        --         --        --     41,863 cells at depth 8               022
+3637ec0  slice  placement repair             -2.04     -12.7     --         --        --     54%                                   022
+3637ec0  slice  clock tree                   +1.32     0         +8.48      --        --     56%                                   022
+3637ec0  slice  global route                 -10.27    -10.3     +7.75      0         --     4 extra iterations                    022
+c8d1faf  slice  extracted route              -56.32    -1,512    +6.82      --        0      8 router passes                       022
+6825b89  slice  repair, in-session retry     --        --        --         --        1,819  DRT-1231 in pass 1; retry stuck       022
+c8d1faf  slice  repair, scan-enable nets     -16.68    -88.4     +6.93      --        0      673 nets routed again; 7 passes       022
+c8d1faf  slice  Vt round                     +10.53    --        --         --        --     252 cells to SLVT; 16.4% final        022
+6b461f5  slice  whole sign-off               +9.8      0         +6.7       --        0      SIGNOFF PASS, 28 passed; IR 0.30%     022
+3637ec0  top    placement, new slice         -67.63    -695.3    --         --        --     78% (202,007 um2)                     022
+3637ec0  top    clock tree                   -57.75    -1,389    +8.99      --        --     79%                                   022
+3637ec0  top    global route                 -11.00    -169.8    -1.22      0         --     9 extra iterations                    022
 =======  =====  ===========================  ========  ========  =========  ========  =====  ====================================  ======

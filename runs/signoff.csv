@@ -3,18 +3,18 @@ dpe_slice,bench_bist_cycles,1284
 dpe_slice,bench_busy_hit_accepts_per_1000_cycles,1000
 dpe_slice,bench_hit_accepts_per_1000_cycles,1000
 dpe_slice,bench_hit_latency_cycles,5
-dpe_slice,cell_area_um2,6188.6
+dpe_slice,cell_area_um2,6466.08
 dpe_slice,core_area_um2,23218.9
 dpe_slice,die_area_um2,23909.4
 dpe_slice,excepted_endpoints,0
 dpe_slice,exceptions,3
-dpe_slice,hold_slack_ns,0.00628
+dpe_slice,hold_slack_ns,0.006737
 dpe_slice,period_ns,0.909
-dpe_slice,power_mw,38.1524
-dpe_slice,setup_slack_ns,0.001353
-dpe_slice,synth_cells,40021
-dpe_slice,timed_endpoints,50871
-dpe_slice,wire_length_um,428611
+dpe_slice,power_mw,39.0282
+dpe_slice,setup_slack_ns,0.00978
+dpe_slice,synth_cells,41858
+dpe_slice,timed_endpoints,52775
+dpe_slice,wire_length_um,437988
 dpe_top,bench_hit_latency_cycles,10
 dpe_top,bench_host0_writes_per_1000_cycles_from_two_slices,1000
 dpe_top,bench_host1_writes_per_1000_cycles_from_two_slices,1000

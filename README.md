@@ -12,29 +12,25 @@ full scan, clock gating, memory BIST and an IEEE 1149.1 TAP.
 
 ![routed top](runs/dpe_top_routed.png)
 
-The design is not signed off at the top. A slice bench run with seeds
-outside the listed ones found a revocation that never ends (design review,
-R7). The slice rebuilt with its RTL fix (1288096) signs off again: SIGNOFF
-PASS with 28 checks passing (a0d28d9, runs/021), after a Vt round that also
-takes registers and slew drivers to SLVT (setup +1.4 ps at SS, hold +6.3 ps at
-FF). The top's RTL changed once after the freeze
-(de24574, see RTL freeze) to put a register stage on each path across the
-spine. Its fifth pass (runs/016) lost its timing in the global route, and the
-sixth pass (runs/017) routed the same placement and tree again with the
-critical nets on the upper layers. The seventh pass adds the register trunk, a
-stitch margin and a layer table fitted to the sixth pass's extraction
-(runs/019). It routed clean and extracts at -63.75 ps (sixth pass -118.06 ps),
-but its post-route repair has not finished: in two runs the router stopped
-in its third pass on a scan flop's pin without an access point (runs/020,
-021). The top's last whole
-sign-off run (b8ded38, runs/016) ended SIGNOFF FAIL, with every miss in
-`signoff/pending`.
+The design is not signed off at the top. The slice's parking buffer was
+changed for two faults seen at its ports (design review, R8 and R9): a packet
+parked across two reopens was counted in a later message, and walks of failed
+packets held every parking entry. The slice built from that RTL (3637ec0) is
+laid out again and signs off again: SIGNOFF PASS, 28 passed, setup +9.8 ps at
+SS and hold +6.7 ps at FF (runs/022). The top is being rebuilt with the new
+slice views and has no routed layout from them yet. Its last whole sign-off
+run (b8ded38, runs/016) ended SIGNOFF FAIL, with every miss in
+`signoff/pending`. The seventh pass (runs/019 to 021) routed clean and
+extracts at -63.75 ps, but its post-route repair never finished, because the
+router stopped on scan-enable pins without an access point (DRT-1231). The
+repair now routes every scan-enable net again, and the slice's repair routed
+clean that way (runs/022).
 
 ## Targets and results
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| slice cells at synthesis | 27,000 planned, bar 81,000 | 40,026 at `PARK_DEPTH` 8 with the R7 fix (40,805 at first) | 1288096, runs/020 (75f46e7, runs/001 and 003) |
+| slice cells at synthesis | 27,000 planned, bar 81,000 | 41,863 at `PARK_DEPTH` 8 with the parking-buffer fixes (40,026 before them, 40,805 at first) | 3637ec0, runs/022 (1288096, runs/020; 75f46e7, runs/001 and 003) |
 | top cells at synthesis | 15,000 planned, bar 45,000 | 41,421 with the spine stages (38,476 before) | de24574, runs/016 (7d4adba, runs/012) |
 | slice utilization, placed | 54% | 53.5% | cc11a37, runs/003 |
 | slice outline | 1.5:1 | 126.3 x 189.4 um | cc11a37, runs/003 |
@@ -42,7 +38,7 @@ sign-off run (b8ded38, runs/016) ended SIGNOFF FAIL, with every miss in
 | slice WNS at SS, routed (extracted) | 0 | -22.8 ps before the post-route repair | 61892ea, runs/007 |
 | slice WNS at SS, routed and repaired (sign-off, extracted) | 0 | +3.1 ps, every mode (156 cells to SLVT after the post-route repair) | 1dd12b0, runs/013 |
 | slice hold at FF, every mode (sign-off) | 0 or more | +6.9 ps | 1dd12b0, runs/013 |
-| slice whole sign-off, with the R7 fix | SIGNOFF PASS | SIGNOFF PASS, 28 passed: setup +1.4 ps at SS, hold +6.3 ps at FF, IR 0.30%, mutants 30 of 30 and 19 of 20, after the Vt round took 13 flops and one slew driver to SLVT (first rebuild: SIGNOFF FAIL, output setup -10.9 ps, setup -1.5 ps, slew 353.5 ps on 9 pins) | 1288096 with a0d28d9, runs/021 (fbc09fc, runs/020) |
+| slice whole sign-off, with the parking-buffer fixes | SIGNOFF PASS | SIGNOFF PASS, 28 passed: setup +9.8 ps at SS, hold +6.7 ps at FF, IR 0.30%, clock slew 48.7 ps, DRC on 50 of 247 windows, mutants 29 of 30 and 19 of 20, 39.03 mW; the Vt round took 248 gates and 4 flops to SLVT | 3637ec0 with c8d1faf, runs/022 (R7 fix: a0d28d9, runs/021) |
 | slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, again on the slice rebuilt from this checkout with die-outline abstracts (the first pass: SIGNOFF OPEN with routing, ir and clocks open) | 6bac575, runs/016; 1dd12b0, runs/013 (first pass b6e762b, runs/009 and 012) |
 | slice IR drop (sign-off, static) | at most 0.4% | 0.29% on VDD, 0.20% on VSS (0.61% in the first pass) | 1dd12b0, runs/013 |
 | slice clock slew at TT (sign-off) | at most 60 ps | 46.8 ps (67.1 ps in the first pass) | 1dd12b0, runs/013 |
@@ -65,11 +61,12 @@ sign-off run (b8ded38, runs/016) ended SIGNOFF FAIL, with every miss in
 | hit accepts per 1000 cycles (slice) | at least 1000 | 1000 | slice testbench `test=hits`, 0264688 |
 | hit latency (top) | at most 11 cycles | 10 with the spine stages (9 before) | top testbench `test=workload`, de24574 |
 | host writes per 1000 cycles (top) | at least 1960 | 1963 (1964 before) | top testbench `test=workload`, de24574 |
-| mutants caught (slice) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20, again with the R7 fix in its whole sign-off run and in CI | 1288096 and fbc09fc, runs/020 (0264688, 4150b1a) |
+| mutants caught (slice) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 in the whole sign-off run of the parking-buffer fixes; the survivor is walk group 1's stale compare (30 of 30 before the change) | 3637ec0, runs/022 (1288096 and fbc09fc, runs/020) |
 | mutants caught (top) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (96.7%, 95%) with `read_drain_shared` (28 of 30 before) | 7a73853, CI on a clean clone at 076eb8b (de24574 with the benches of 3f59ef4) |
 | line and branch coverage (slice) | 90% each | 100%, 100% | 4150b1a (whole run) |
 | line and branch coverage (top) | 90% each | 100%, 99.85% | de24574 |
 | SLVT share, placed | at most 32% | 12.2% slice, 13.3% top | 0c19025, runs/002; 430d45a |
+| SLVT share, final database | at most 32% | 16.4% slice (45,451 cells); top not measured on this pass | 3637ec0 with c8d1faf, runs/022 |
 | scan chains (slice) | within 2% | 3,324 and 3,323 flops | cc11a37, runs/003 |
 | scan chains (top, 16) | within 2%, at most 16 | 4,286 to 4,287 flops, 514 top lockup latches; the chain check fails on one 30.0 um hop without a latch (fourth pass: 4,184 to 4,185, longest other hop 28.0 um, shift through all 16 on the placed netlists); with the stitch latching hops over 25 um the check passes on the seventh pass's placed top (4,286 to 4,287 flops, 534 lockups, longest unlatched hop 25.0 um), which is routed | 0bc8546, runs/020; b8ded38, runs/016 (430d45a, runs/015) |
 | idle standard-cell power | at most 15% of full load | 9.5% (14.6 against 153.4 mW, the routed top's sign-off run) | 8c355b6, runs/014 |
@@ -85,9 +82,12 @@ relay with a hold register at each east slice, a carry on host port 0, the
 walker answers copied per half, and a head register behind the walker
 request outputs. The plan was reviewed before the RTL was written, and the
 three faults found (S1 to S3 in the design review) are fixed and covered by
-bench runs. A hit takes 10 cycles. The slice's RTL is unchanged. Any further
-RTL change needs a reason from a report, a review or a failing test, named in
-its commit. CI runs line and branch coverage of both levels.
+bench runs. A hit takes 10 cycles. The slice's RTL changed twice, each time
+for a failing bench case: the replay candidate's rotation (1288096, design
+review R7) and the parking buffer's doom on open and close and its walk
+groups apart from the entries (3637ec0, R8 and R9). Any further RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit. CI runs line and branch coverage of both levels.
 
 The slice outline at the plan's 54% is 126.252 x 189.378 um (1.5:1), a die of
 23,909 um2 with a core of 23,219 um2, which the placed slice fills to 53.5%
@@ -133,6 +133,15 @@ Done and checked:
 
 Open, with the reason (each sign-off miss is a row of `signoff/pending`):
 
+- The top is being rebuilt with the slice of 3637ec0: its placement read the
+  placed slice's views, and its back end reads the final views. The tree
+  stage reads -57.75 ps, TNS -1,389 ps, with hold +8.99 ps at FF. The global
+  route and the later stages had not finished when this was written, so the
+  top has no routed layout, no sign-off run and no final database from this
+  pass. The restored own checks (flat timing on setup and hold at SS and FF
+  in every mode, and the SLVT share of each level's final database) have run
+  only on the slice, and their top rows stand in `signoff/pending`.
+
 - The top's fifth pass (runs/016) carries the RTL change and the flow fixes
   that the fourth pass's sign-off run (ca39c26, runs/015: setup -82.9 ps,
   output setup -143.3 ps, port skew 76.6 ps, IR 3.87%) called for. Its tree
@@ -148,11 +157,8 @@ Open, with the reason (each sign-off miss is a row of `signoff/pending`):
   faults on the relay's inputs. That step is not yet traced. The post-route
   repair took its estimate to -47.97 ps (resizing only, since rebuffering
   the long select nets failed) and repaired hold in func and shift, but its
-  router stopped on a scan-enable pin without an access point (DRT-1231). The repair now routes such a pin's net again. In
-  its second run the router stopped on the same pin and the retry failed on
-  the pin's name. In the third (c29aa2e) the retry took that net off the
-  layout and started the route again, which could not finish within the
-  session. The pass has had no sign-off run.
+  router stopped on a scan-enable pin without an access point (DRT-1231),
+  and the pass has had no sign-off run.
 - Port skew: the tree builder's latency balancer left the receive slots'
   clock gates 31 ps before to 45 ps after the mean (sign-off allows 45.45 ps,
   and routing has added about 20 ps on earlier passes). The register trunk
@@ -188,24 +194,24 @@ Open, with the reason (each sign-off miss is a row of `signoff/pending`):
   rebuilt with the fix ended SIGNOFF FAIL on output setup (-10.9 ps), setup
   (-1.5 ps) and slew (353.5 ps on 9 pins) (runs/020). The Vt round now also
   swaps the flops of paths under its margin and the drivers of nets over the
-  slew limit to SLVT, and the slice signs off (SIGNOFF PASS, 28 passed,
-  a0d28d9, runs/021). The walker request output's wire buffers were placed
+  slew limit to SLVT, and the slice signed off (SIGNOFF PASS, 28 passed,
+  a0d28d9, runs/021) before the parking-buffer change. The walker request output's wire buffers were placed
   before routing and the router detoured the net between them (138.4 um for
   a 73.1 um span); the post-route repair still sees its new nets without
   wire (EST-0027), since a trial with placement estimates beside the SPEF
   stopped the incremental global route (EST-0104).
-- The seventh pass's post-route repair stopped in its router on a pin
-  without an access point (DRT-1231) in the third pass, twice: run again
-  with the first stopped net taken off before the route (6825b89), it
-  stopped on another untouched scan flop's SE pin at the same pass, and its
-  retry could not finish in the session (runs/021). The routed layout holds
-  an access point for each of its 222,893 signal pins, and the repair's
-  router computes access only for the 4,556 pins of the nets it changed.
-  Replayed up to the detailed route, both stopped pins still held their
-  access points, so they are lost inside the router.
-  Keeping the fill as the router saw it left its first pass at the same
-  13,788 faults (1,681 M1 spacing), whose cause is not found. The seventh
-  pass has no repaired layout and no sign-off run.
+- The post-route repair's router stopped on the SE pin of a scan flop on an
+  untouched scan-enable net (DRT-1231) twice at the top's seventh pass
+  (runs/021) and once at the slice (runs/022), though the routed database
+  held that pin's access point and no cell near it had changed. A retry in
+  the same session started from the stopped router's state and converged
+  worse (1,819 faults left on the slice). The repair now takes the wiring
+  off every scan-enable net before its route, and on a stop make runs it
+  again from the routed database with the stopped net off too (c8d1faf).
+  The slice's repair then routed clean at its first attempt; the top's has
+  not run. The cause inside the router is not found, and neither is that of
+  the 1,681 M1 spacing faults in the first pass of the top's repair. The
+  seventh pass has no repaired layout and no sign-off run.
 - Mutant survivors at the top in the draw of de24574 (the CI run on
   6bac575): bit 3 of the handle read's drain count stuck at 0 where
   the drain reads it, `walk_enable` with test mode stuck, and the fill
@@ -287,7 +293,7 @@ Other targets:
 | `make bench-seeds` | slice `test=random` runs at the seeds that found design review R7 |
 | `make top-layer-rc` | the top's layer capacitance, fitted to the routed top in `build/dpe_top` (outside the chain) |
 | `make check-layer-rc-fit` | that fit on made-up samples, and three bad inputs that it must refuse |
-| `make check-reset`, `check-scan`, `check-scan-top`, `check-scan-final`, `check-vt`, `check-bist-tap`, `check-flat-timing`, `check-idle-power`, `check-ir-bist` | the project's own checks, each with a `-fails` case where it has one |
+| `make check-reset`, `check-scan`, `check-scan-top`, `check-scan-final`, `check-vt`, `check-vt-final`, `check-bist-tap`, `check-flat-timing`, `check-idle-power`, `check-ir-bist` | the project's own checks, each with a `-fails` case where it has one |
 | `make signoff` | both levels to GDS, the hand-off views, both sign-off runs and the own checks on the final netlists |
 
 ## Layout of the repository
