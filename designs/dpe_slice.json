@@ -25,8 +25,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=hits", "+test=fills", "+test=anchor", "+test=replays", "+test=parking,busy_hits",
-                 "+test=handles,park_reopen", "+test=revoke,park_groups", "+test=stale", "+test=reset", "+test=bist",
-                 "+test=random +seed=1", "+test=random +seed=2"]
+                 "+test=handles,park_reopen", "+test=revoke,park_groups", "+test=stale,stale_groups", "+test=reset",
+                 "+test=bist", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/dpe_model.sv",

@@ -2123,6 +2123,75 @@ module dpe_slice_tb;
     check_counters();
   endtask
 
+  // STALE MARK OF EVERY WALK GROUP
+  task automatic test_stale_groups();
+    bit [31:0] filler;
+    bit [31:0] key;
+    bit [35:0] page;
+    bit [35:0] filler_page;
+    bit [1:0]  seen [PARK_DEPTH];   // key polarities revoked under each walk tag
+    int        first_id;
+    int        joiner_id;
+    int        id;
+    int        tag;
+    int        walks_before;
+    filler = 32'h0F11_0C44;
+    open_entry(61, 6'd9, 32'hFFFF_0000);
+    foreach (seen[t])
+      seen[t] = 2'b00;
+
+    for (int group = 0; group < PARK_DEPTH; group++)
+      for (int polarity = 0; polarity < 2; polarity++) begin
+        key  = polarity ? ~32'h57A1_E001 : 32'h57A1_E001;
+        page = set_vpn(29'(40 + 2 * group + polarity), 9 + group, polarity);
+        map(key, page);
+
+        // lower groups held by walks of another key
+        for (int n = 0; n < group; n++) begin
+          filler_page = set_vpn(29'(80 + 2 * group + polarity), n, n % 2);
+          map(filler, filler_page);
+          hold_page(filler, filler_page);
+          send_packet(filler, filler_page, 64 * n, 64, 61, 6'd9, id);
+        end
+        for (int n = 0; n < group; n++)
+          wait_held(filler, set_vpn(29'(80 + 2 * group + polarity), n, n % 2));
+
+        hold_page(key, page);
+        send_packet(key, page, 0, 200, 61, 6'd9, first_id);
+        wait_held(key, page);
+        tag = -1;
+        foreach (walks[i])
+          if (walks[i].key == key && walks[i].vpn == page)
+            tag = walks[i].tag;
+        if (tag >= 0 && tag < PARK_DEPTH)
+          seen[tag][polarity] = 1'b1;
+
+        // revoke with the walk out, then a miss joins the stale group
+        expect_fail(first_id);
+        revoke(key, key_gen[key], 1'b1, 1);
+        unhold_page(key, page);
+        walks_before = walks_of(key, page);
+        send_packet(key, page, 1000, 200, 61, 6'd9, joiner_id);
+        wait_stream();
+        wait_cycles(10);
+
+        // The answer carries the new generation, so only the stale mark
+        // keeps it from being installed.
+        release_page(key, page, 1'b1, answer(1'b1, new_ppn(), 1'b1, key_gen[key]));
+        for (int n = 0; n < group; n++)
+          release_walks(filler, set_vpn(29'(80 + 2 * group + polarity), n, n % 2));
+        wait_idle();
+        if (walks_of(key, page) == walks_before)
+          error($sformatf("walk tag %0d: no new walk of key %h after its answer crossed a revocation", tag, key));
+      end
+
+    foreach (seen[t])
+      if (seen[t] != 2'b11)
+        error($sformatf("walk tag %0d was revoked in flight with key polarities %b, expected both", t, seen[t]));
+    read_entry(61, 1'b0);
+    check_counters();
+  endtask
+
   // RESET
   task automatic test_reset();
     bit [31:0] key;
@@ -2697,6 +2766,7 @@ module dpe_slice_tb;
       "busy_hits":   test_busy_hits();
       "park_reopen": test_park_reopen();
       "park_groups": test_park_groups();
+      "stale_groups": test_stale_groups();
       default:       error($sformatf("unknown test %s", name));
     endcase
   endtask
