@@ -127,3 +127,15 @@ at 1 in the compare that marks the group stale on a revocation. The
 ``stale`` test walks one group at a time, so only group 0, with a key whose
 bit 21 is 1. The control draw's survivor holds ``element == 0`` at 1 in
 the BIST controller's ``running`` logic.
+
+The slice bench's ``test=stale_groups`` (cdd9039) now runs the stale case
+in every walk group with a key and its complement. On a copy of the RTL
+with the surviving mutant it fails:
+
+::
+
+  ERROR cycle 523: walk tag 1: no new walk of key a85e1ffe after its answer crossed a revocation
+
+The control survivor only repeats the final March read after the run has
+ended, while ``bist_start`` is still high: no write, no new mismatch, and
+no change at any port, so it gets no test.

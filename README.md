@@ -212,6 +212,15 @@ Open, with the reason (each sign-off miss is a row of `signoff/pending`):
   not run. The cause inside the router is not found, and neither is that of
   the 1,681 M1 spacing faults in the first pass of the top's repair. The
   seventh pass has no repaired layout and no sign-off run.
+- Mutant survivors at the slice in the draw of 3637ec0 (its whole sign-off
+  run, runs/022): bit 21 of walk group 1's key held at 1 in the compare that
+  marks the group stale, which `test=stale_groups` (cdd9039) catches on a
+  copy of the RTL with that change; the sign-off draw has not run again
+  since. In the control draw, `element == 0` held at 1 in the BIST
+  controller's `running` logic only repeats the final read of address 127
+  after the run has ended while `bist_start` is still high. That read writes
+  nothing and can find no new mismatch, and `bist_done`, `bist_fail` and
+  `busy` do not change, so no port shows it.
 - Mutant survivors at the top in the draw of de24574 (the CI run on
   6bac575): bit 3 of the handle read's drain count stuck at 0 where
   the drain reads it, `walk_enable` with test mode stuck, and the fill
