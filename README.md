@@ -105,11 +105,12 @@ Done and checked:
 - Both testbenches pass every run, mutants pass the bars and coverage is over
   90% at both levels (figures above).
 - The slice is placed within its floorplan targets, routed, repaired after
-  routing and has its GDS and final views. Its whole sign-off run ended SIGNOFF
-  PASS, and its figures are in `runs/signoff.csv` (runs/013). Scan shift and
-  the four-state reset check pass on its final netlist.
-- The slice, rebuilt from this checkout with abstracts whose obstructions
-  cover its die outline, signs off again (SIGNOFF PASS, 6bac575, runs/016).
+  routing and has its GDS and final views. Built from the parking-buffer RTL
+  (3637ec0), its whole sign-off run ended SIGNOFF PASS, and its figures are in
+  `runs/signoff.csv` (runs/022). On its final netlist scan shift through both
+  chains (3,460 and 3,459 flops, no mismatch) and the four-state reset check
+  pass, run alone with `scripts/scan_shift_check.sh` and
+  `scripts/reset_x_check.sh --slice-netlist`.
 - The top's RTL has a register stage on each path across more than half the
   spine (de24574). The plan's change was reviewed before the RTL, and its
   three faults are fixed and covered by bench runs. Both benches, mutants and
