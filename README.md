@@ -61,7 +61,7 @@ clean that way (runs/022).
 | hit accepts per 1000 cycles (slice) | at least 1000 | 1000 | slice testbench `test=hits`, 0264688 |
 | hit latency (top) | at most 11 cycles | 10 with the spine stages (9 before) | top testbench `test=workload`, de24574 |
 | host writes per 1000 cycles (top) | at least 1960 | 1963 (1964 before) | top testbench `test=workload`, de24574 |
-| mutants caught (slice) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 in the whole sign-off run of the parking-buffer fixes; the survivor is walk group 1's stale compare (30 of 30 before the change) | 3637ec0, runs/022 (1288096 and fbc09fc, runs/020) |
+| mutants caught (slice) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 with `test=stale_groups` in CI on a clean clone (the same draw as the sign-off run of the parking-buffer fixes, which read 29 of 30 before that test) | cdd9039 (CI at 88a172d); 3637ec0, runs/022 |
 | mutants caught (top) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (96.7%, 95%) with `read_drain_shared` (28 of 30 before) | 7a73853, CI on a clean clone at 076eb8b (de24574 with the benches of 3f59ef4) |
 | line and branch coverage (slice) | 90% each | 100%, 100% | 4150b1a (whole run) |
 | line and branch coverage (top) | 90% each | 100%, 99.85% | de24574 |
@@ -215,9 +215,8 @@ Open, with the reason (each sign-off miss is a row of `signoff/pending`):
   seventh pass has no repaired layout and no sign-off run.
 - Mutant survivors at the slice in the draw of 3637ec0 (its whole sign-off
   run, runs/022): bit 21 of walk group 1's key held at 1 in the compare that
-  marks the group stale, which `test=stale_groups` (cdd9039) catches on a
-  copy of the RTL with that change; the sign-off draw has not run again
-  since. In the control draw, `element == 0` held at 1 in the BIST
+  marks the group stale, which `test=stale_groups` (cdd9039) catches: CI's
+  mutant run of the same draw on a clean clone at 88a172d read 30 of 30. In the control draw, `element == 0` held at 1 in the BIST
   controller's `running` logic only repeats the final read of address 127
   after the run has ended while `bist_start` is still high. That read writes
   nothing and can find no new mismatch, and `bist_done`, `bist_fail` and
