@@ -139,3 +139,32 @@ with the surviving mutant it fails:
 The control survivor only repeats the final March read after the run has
 ended, while ``bist_start`` is still high: no write, no new mismatch, and
 no change at any port, so it gets no test.
+
+Top with the new slice views
+----------------------------
+
+The top was placed with the placed slice's views of 3637ec0 and built on
+with its final views (``make build/dpe_top/final.gds``, 12 threads, beside
+the slice's sign-off). The global route ended with no overflow after nine
+extra iterations, at -11.00 ps and hold -1.22 ps. The detailed route took
+2 h 06 min and ended clean:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 36689, 5525, 3694, 143, 11, 9, 9, 0
+
+=============================  ===================  ===================
+figure                         seventh pass         this pass
+=============================  ===================  ===================
+global route, setup (ps)       -35.46               -11.00
+extracted, setup WNS (ps)      -63.75               -62.06
+extracted, setup TNS (ps)      -2,991               -2,624
+extracted, hold (ps)           -26.30               -31.06
+slew or capacitance pins       631                  700
+=============================  ===================  ===================
+
+The step from the global route's estimate to the extracted layout grew
+from 28 to 51 ps. Of the 700 pins over a limit, 73 are SE pins of scan
+flops at up to 637 ps, on scan-enable nets. The post-route repair (with
+every scan-enable net routed again) was running when this record was
+written; it has no result here.

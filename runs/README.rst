@@ -122,4 +122,6 @@ c8d1faf  slice  Vt round                     +10.53    --        --         --  
 3637ec0  top    placement, new slice         -67.63    -695.3    --         --        --     78% (202,007 um2)                     022
 3637ec0  top    clock tree                   -57.75    -1,389    +8.99      --        --     79%                                   022
 3637ec0  top    global route                 -11.00    -169.8    -1.22      0         --     9 extra iterations                    022
+c8d1faf  top    detailed route, 8 passes     --        --        --         0         0      36,689 faults after the first pass    022
+c8d1faf  top    extracted route              -62.06    -2,624    -31.06     --        0      700 slew or cap pins; step 51 ps      022
 =======  =====  ===========================  ========  ========  =========  ========  =====  ====================================  ======

@@ -17,14 +17,15 @@ changed for two faults seen at its ports (design review, R8 and R9): a packet
 parked across two reopens was counted in a later message, and walks of failed
 packets held every parking entry. The slice built from that RTL (3637ec0) is
 laid out again and signs off again: SIGNOFF PASS, 28 passed, setup +9.8 ps at
-SS and hold +6.7 ps at FF (runs/022). The top is being rebuilt with the new
-slice views and has no routed layout from them yet. Its last whole sign-off
-run (b8ded38, runs/016) ended SIGNOFF FAIL, with every miss in
-`signoff/pending`. The seventh pass (runs/019 to 021) routed clean and
-extracts at -63.75 ps, but its post-route repair never finished, because the
-router stopped on scan-enable pins without an access point (DRT-1231). The
-repair now routes every scan-enable net again, and the slice's repair routed
-clean that way (runs/022).
+SS and hold +6.7 ps at FF (runs/022). The top rebuilt with the new slice views
+is routed clean and extracts at -62.06 ps with hold -31.06 ps and 700 pins
+over a slew or capacitance limit, before its post-route repair, which has no
+result yet (runs/022). Its last whole sign-off run (b8ded38, runs/016) ended
+SIGNOFF FAIL, with every miss in `signoff/pending`. The seventh pass (runs/019
+to 021) routed clean and extracts at -63.75 ps, but its post-route repair
+never finished, because the router stopped on scan-enable pins without an
+access point (DRT-1231). The repair now routes every scan-enable net again,
+and the slice's repair routed clean that way (runs/022).
 
 ## Targets and results
 
@@ -136,9 +137,13 @@ Open, with the reason (each sign-off miss is a row of `signoff/pending`):
 
 - The top is being rebuilt with the slice of 3637ec0: its placement read the
   placed slice's views, and its back end reads the final views. The tree
-  stage reads -57.75 ps, TNS -1,389 ps, with hold +8.99 ps at FF. The global
-  route and the later stages had not finished when this was written, so the
-  top has no routed layout, no sign-off run and no final database from this
+  stage reads -57.75 ps, TNS -1,389 ps, with hold +8.99 ps at FF, and the
+  global route -11.00 ps with hold -1.22 ps and no overflow. The detailed
+  route ended clean after eight passes (2 h 06 min), and the extracted layout
+  reads -62.06 ps, TNS -2,624 ps, hold -31.06 ps, with 700 pins over a slew
+  or capacitance limit (73 of them scan flops' SE pins on scan-enable nets).
+  Its post-route repair had not finished when this was written, so the top
+  has no repaired layout, no sign-off run and no final database from this
   pass. The restored own checks (flat timing on setup and hold at SS and FF
   in every mode, and the SLVT share of each level's final database) have run
   only on the slice, and their top rows stand in `signoff/pending`.
