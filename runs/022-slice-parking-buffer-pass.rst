@@ -167,4 +167,15 @@ The step from the global route's estimate to the extracted layout grew
 from 28 to 51 ps. Of the 700 pins over a limit, 73 are SE pins of scan
 flops at up to 637 ps, on scan-enable nets. The post-route repair (with
 every scan-enable net routed again) was running when this record was
-written; it has no result here.
+written. Its first attempt met 20,149 and 5,564 faults in its first two
+passes and then stopped on a D pin, not an SE pin, of an untouched
+net:
+
+::
+
+  [ERROR DRT-1231] Pin u_write_merge.g_column\[2\].entry\[2\]\[21\]$_DFF_P_/D does not have access point
+
+So taking the scan-enable nets off does not prevent the stop at the top.
+Make ran the stage again with that net off too (20,139 and 5,566 faults in
+its first two passes); the second attempt had not ended when this record
+was written.

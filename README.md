@@ -214,8 +214,10 @@ Open, with the reason (each sign-off miss is a row of `signoff/pending`):
   worse (1,819 faults left on the slice). The repair now takes the wiring
   off every scan-enable net before its route, and on a stop make runs it
   again from the routed database with the stopped net off too (c8d1faf).
-  The slice's repair then routed clean at its first attempt; the top's has
-  not run. The cause inside the router is not found, and neither is that of
+  The slice's repair then routed clean at its first attempt. The top's
+  first attempt stopped in its third pass on the D pin of an untouched
+  write-merge register, so the stop is not limited to SE pins; its second
+  attempt had not ended when this was written (runs/022). The cause inside the router is not found, and neither is that of
   the 1,681 M1 spacing faults in the first pass of the top's repair. The
   seventh pass has no repaired layout and no sign-off run.
 - Mutant survivors at the slice in the draw of 3637ec0 (its whole sign-off
