@@ -177,5 +177,23 @@ net:
 
 So taking the scan-enable nets off does not prevent the stop at the top.
 Make ran the stage again with that net off too (20,139 and 5,566 faults in
-its first two passes); the second attempt had not ended when this record
-was written.
+its first two passes), and the second attempt routed clean in nine passes:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 20139, 5566, 4970, 75, 11, 10, 6, 6, 0
+
+The chain then ran on to the final database and GDS:
+
+=============================  ==========================================
+stage                          setup WNS at SS
+=============================  ==========================================
+repair, extracted              -51.90 ps, TNS -644 ps, hold -11.46 ps (TNS -42.8)
+slew or capacitance pins       214 (700 before the repair)
+Vt round                       +3.73 ps (its estimate): 415 gates, 14 flops, 139 slew drivers, 3 clock drivers to SLVT
+=============================  ==========================================
+
+The Vt round changes no wire and repairs no hold, so the final top carries
+the repair's hold miss of -11.46 ps. SLVT is 12.8% of the final top's
+standard cells (``make check-vt-final-top``). The top has had no sign-off
+run on this layout, and flat timing has not read it.

@@ -124,4 +124,7 @@ c8d1faf  slice  Vt round                     +10.53    --        --         --  
 3637ec0  top    global route                 -11.00    -169.8    -1.22      0         --     9 extra iterations                    022
 c8d1faf  top    detailed route, 8 passes     --        --        --         0         0      36,689 faults after the first pass    022
 c8d1faf  top    extracted route              -62.06    -2,624    -31.06     --        0      700 slew or cap pins; step 51 ps      022
+c8d1faf  top    repair, D-pin stop           --        --        --         --        --     DRT-1231 in pass 3 on a D pin         022
+c8d1faf  top    repair, second attempt       -51.90    -644      -11.46     --        0      9 passes; 214 slew or cap pins        022
+c8d1faf  top    Vt round, final              +3.73     --        -11.46     --        --     571 cells to SLVT; 12.8% final        022
 =======  =====  ===========================  ========  ========  =========  ========  =====  ====================================  ======

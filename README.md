@@ -18,13 +18,13 @@ parked across two reopens was counted in a later message, and walks of failed
 packets held every parking entry. The slice built from that RTL (3637ec0) is
 laid out again and signs off again: SIGNOFF PASS, 28 passed, setup +9.8 ps at
 SS and hold +6.7 ps at FF (runs/022). The top rebuilt with the new slice views
-is routed clean and extracts at -62.06 ps with hold -31.06 ps and 700 pins
-over a slew or capacitance limit, before its post-route repair, which has no
-result yet (runs/022). Its last whole sign-off run (b8ded38, runs/016) ended
-SIGNOFF FAIL, with every miss in `signoff/pending`. The seventh pass (runs/019
-to 021) routed clean and extracts at -63.75 ps, but its post-route repair
-never finished, because the router stopped on scan-enable pins without an
-access point (DRT-1231). The repair now routes every scan-enable net again,
+is routed clean and repaired: after its repair it extracts at -51.90 ps with
+hold -11.46 ps, and its Vt round estimates +3.73 ps for setup, but it has had
+no sign-off run (runs/022). Its last whole sign-off run (b8ded38, runs/016)
+ended SIGNOFF FAIL, with every miss in `signoff/pending`. The seventh pass
+(runs/019 to 021) routed clean and extracts at -63.75 ps, but its post-route
+repair never finished, because the router stopped on scan-enable pins without
+an access point (DRT-1231). The repair now routes every scan-enable net again,
 and the slice's repair routed clean that way (runs/022).
 
 ## Targets and results
@@ -50,6 +50,7 @@ and the slice's repair routed clean that way (runs/022).
 | top global route | no overflow | seventh pass, with the layer capacitance fitted to the sixth pass's extraction: 0 on the first route, 3 gcells one wire over left by the incremental routes; -35.46 ps, TNS -723 ps, hold -0.72 ps (sixth pass on the platform's table: -17.53 ps estimated, -49.06 ps re-timed with the fit, -118.06 ps extracted) | e68d5ab, runs/019 (32fd28a, runs/017) |
 | top detailed route (sign-off routing) | 0 | 0 faults after seven router passes, extracted -131.97 ps and hold -5.35 ps (third pass: -180.79 ps, -10.18 ps) | ca39c26, runs/015 |
 | top detailed route, fifth pass (sign-off routing) | 0 | 0 faults after eight router passes, extracted -268.13 ps and hold -8.53 ps | b8ded38, runs/016 |
+| top detailed route and repair, parking-buffer pass | 0 | 0 faults after 8 router passes (2 h 06 min), extracted -62.06 ps, hold -31.06 ps; after the repair (0 faults at its second attempt) -51.90 ps, hold -11.46 ps, 214 slew or capacitance pins; Vt round estimate +3.73 ps; no sign-off run | c8d1faf, runs/022 |
 | top detailed route, seventh pass | 0 | 0 faults after eight router passes (2 h 54 min at 12 threads), extracted -63.75 ps, TNS -2,991 ps, hold -26.30 ps, 631 pins over slew or capacitance, before the post-route repair | 0bc8546, runs/020 |
 | top detailed route, sixth pass | 0 | 0 faults after eight router passes (3 h 14 min at 12 threads), extracted -118.06 ps, TNS -6,964 ps, hold -14.85 ps, 624 pins over slew or capacitance, before the post-route repair | 3ff0815, runs/017 |
 | top whole sign-off, fifth pass | SIGNOFF PASS | SIGNOFF FAIL (23 passed) on the routed top without post-route repair: IR, the slice LEF, capacitance, routing, DRC, LVS, equivalence, gatesim and mutants pass; setup -268.1 ps, output setup -97.6 ps, hold -19.7 ps (func), -76.4 ps (shift), slew 1.103 ns, port skew 49.0 ps (73 registers over) | b8ded38, runs/016 |
@@ -142,11 +143,14 @@ Open, with the reason (each sign-off miss is a row of `signoff/pending`):
   route ended clean after eight passes (2 h 06 min), and the extracted layout
   reads -62.06 ps, TNS -2,624 ps, hold -31.06 ps, with 700 pins over a slew
   or capacitance limit (73 of them scan flops' SE pins on scan-enable nets).
-  Its post-route repair had not finished when this was written, so the top
-  has no repaired layout, no sign-off run and no final database from this
-  pass. The restored own checks (flat timing on setup and hold at SS and FF
-  in every mode, and the SLVT share of each level's final database) have run
-  only on the slice, and their top rows stand in `signoff/pending`.
+  The post-route repair routed clean at its second attempt and reads
+  -51.90 ps, TNS -644 ps, hold -11.46 ps, 214 pins over a limit; the Vt
+  round's estimate is +3.73 ps with the hold miss unchanged. The final
+  database and GDS exist, SLVT is 12.8% of its cells, and it has had no
+  sign-off run, flat timing or hand-off. Of the restored own checks, the
+  SLVT share of the final database passes at both levels, and flat timing
+  (setup and hold at SS and FF in every mode) waits for the top's sign-off
+  run, as its row in `signoff/pending` says.
 
 - The top's fifth pass (runs/016) carries the RTL change and the flow fixes
   that the fourth pass's sign-off run (ca39c26, runs/015: setup -82.9 ps,
@@ -216,8 +220,8 @@ Open, with the reason (each sign-off miss is a row of `signoff/pending`):
   again from the routed database with the stopped net off too (c8d1faf).
   The slice's repair then routed clean at its first attempt. The top's
   first attempt stopped in its third pass on the D pin of an untouched
-  write-merge register, so the stop is not limited to SE pins; its second
-  attempt had not ended when this was written (runs/022). The cause inside the router is not found, and neither is that of
+  write-merge register, so the stop is not limited to SE pins; make's second
+  attempt, with that net off too, routed clean (runs/022). The cause inside the router is not found, and neither is that of
   the 1,681 M1 spacing faults in the first pass of the top's repair. The
   seventh pass has no repaired layout and no sign-off run.
 - Mutant survivors at the slice in the draw of 3637ec0 (its whole sign-off
