@@ -1,9 +1,24 @@
 source flow/scripts/common.tcl
 
-# POST-ROUTE REPAIR, routed.odb to eco.odb. A second round of it, from
-# eco.odb, stopped on the first round's guides (RSZ-0074); vt_eco.tcl follows
-# it instead (runs/009).
-read_db $::env(DPE_BUILD)/routed.odb
+# POST-ROUTE REPAIR. The first round (DPE_ECO_FROM unset) takes routed.odb to
+# eco.odb with the resizer's repairs. A second round of those repairs from
+# eco.odb stopped on the first round's guides (RSZ-0074), so vt_eco.tcl
+# follows the first round with swaps that change no wire. A targeted round
+# (DPE_ECO_FROM, DPE_ECO_SPEF and DPE_ECO_TO set) starts from the Vt round's
+# database with the SPEF of its wires and repairs what sign-off still reads:
+# slew on long nets, which it splits by hand, and hold in every mode.
+set from routed
+set spef routed
+set to eco
+set prior_drc route_drc.rpt
+if {[info exists ::env(DPE_ECO_FROM)]} {
+    set from $::env(DPE_ECO_FROM)
+    set spef $::env(DPE_ECO_SPEF)
+    set to $::env(DPE_ECO_TO)
+    set prior_drc eco_drc.rpt
+}
+set targeted [expr {$from ne "routed"}]
+read_db $::env(DPE_BUILD)/$from.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints
@@ -16,8 +31,8 @@ set block [ord::get_db_block]
 
 # PARASITICS
 # The SPEF of the routed layout serves both corners.
-read_spef -corner slow $::env(DPE_BUILD)/routed.spef
-read_spef -corner fast $::env(DPE_BUILD)/routed.spef
+read_spef -corner slow $::env(DPE_BUILD)/$spef.spef
+read_spef -corner fast $::env(DPE_BUILD)/$spef.spef
 
 # Pins and places of every net and cell before the repair, so that only the
 # nets that the repair touches lose their wiring.
@@ -61,26 +76,30 @@ routing_layers
 global_route -start_incremental
 
 # REPAIR
-# Slew and capacitance first, then setup at SS and hold at FF in the
-# functional mode, and hold again in shift, where scan_en is free.
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -repair_tns 100 -setup_margin 3
-repair_timing -hold -hold_margin 6
-
-# The top repairs hold in bist as well, whose clocking differs from func's at
-# the BIST segments and the slices' wake.
-set hold_modes shift
-if {[info exists ::env(DPE_ECO_HOLD_MODES)]} {
-    set hold_modes $::env(DPE_ECO_HOLD_MODES)
-}
-foreach mode $hold_modes {
-    set ::env(MODE) $mode
-    read_constraints
-    set_propagated_clock [all_clocks]
-    if {$mode eq "shift"} {
-        unset_case_analysis [get_ports scan_en]
-    }
+if {$targeted} {
+    source flow/scripts/eco_targets.tcl
+} else {
+    # Slew and capacitance first, then setup at SS and hold at FF in the
+    # functional mode, and hold again in shift, where scan_en is free.
+    repair_design -slew_margin 5 -cap_margin 5
+    repair_timing -setup -repair_tns 100 -setup_margin 3
     repair_timing -hold -hold_margin 6
+
+    # The top repairs hold in bist as well, whose clocking differs from func's at
+    # the BIST segments and the slices' wake.
+    set hold_modes shift
+    if {[info exists ::env(DPE_ECO_HOLD_MODES)]} {
+        set hold_modes $::env(DPE_ECO_HOLD_MODES)
+    }
+    foreach mode $hold_modes {
+        set ::env(MODE) $mode
+        read_constraints
+        set_propagated_clock [all_clocks]
+        if {$mode eq "shift"} {
+            unset_case_analysis [get_ports scan_en]
+        }
+        repair_timing -hold -hold_margin 6
+    }
 }
 
 set ::env(MODE) func
@@ -194,9 +213,12 @@ if {[info exists ::env(DPE_ECO_KEEP_FILL)]} {
         }
     }
     set new_fillers 0
+    # Each round names its fillers after itself (FILLER_ECO_, FILLER_ECO3_),
+    # since the fillers of an earlier round are put back with their names.
+    set filler_prefix [string toupper FILLER_${to}_]
     set overlaps 0
     # Plain fillers, widest first, from left up to right in a row.
-    proc fill_gap {block row left right fillers count_var} {
+    proc fill_gap {block row left right fillers prefix count_var} {
         upvar $count_var count
         lassign [$row getOrigin] x0 y
         set site [[$row getSite] getWidth]
@@ -207,7 +229,10 @@ if {[info exists ::env(DPE_ECO_KEEP_FILL)]} {
             set placed 0
             foreach master $fillers {
                 if {$left + [$master getWidth] <= $right} {
-                    set inst [odb::dbInst_create $block $master FILLER_ECO_$count]
+                    set inst [odb::dbInst_create $block $master $prefix$count]
+                    if {$inst eq "NULL"} {
+                        error "a filler named $prefix$count is already in the database"
+                    }
                     $inst setOrient [$row getOrient]
                     $inst setLocation $left $y
                     $inst setPlacementStatus PLACED
@@ -238,14 +263,14 @@ if {[info exists ::env(DPE_ECO_KEEP_FILL)]} {
                 incr overlaps
             }
             if {$left > $cursor} {
-                fill_gap $block $row $cursor $left $plain_fillers new_fillers
+                fill_gap $block $row $cursor $left $plain_fillers $filler_prefix new_fillers
             }
             if {$right > $cursor} {
                 set cursor $right
             }
         }
         if {$cursor < $x1} {
-            fill_gap $block $row $cursor $x1 $plain_fillers new_fillers
+            fill_gap $block $row $cursor $x1 $plain_fillers $filler_prefix new_fillers
         }
     }
     if {$overlaps} {
@@ -276,7 +301,7 @@ foreach net [$block getNets] {
 puts "$touched nets changed by the repair"
 
 # Nets that the detailed router left with violations are routed again too.
-set report [open $::env(DPE_BUILD)/route_drc.rpt]
+set report [open $::env(DPE_BUILD)/$prior_drc]
 set violating {}
 foreach line [split [read $report] \n] {
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
@@ -290,7 +315,7 @@ foreach name [dict keys $violating] {
         set net [$block findNet [string map {\\ {}} $name]]
     }
     if {$net eq "NULL"} {
-        error "route_drc.rpt names $name, which is not in the database"
+        error "$prior_drc names $name, which is not in the database"
     }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -319,7 +344,7 @@ dict for {name net} $scan_enable_nets {
 puts "[dict size $scan_enable_nets] scan-enable nets routed again"
 
 # Nets on which an earlier attempt of this stage stopped (see the route below).
-set reroute_file $::env(DPE_BUILD)/eco_reroute_nets.txt
+set reroute_file $::env(DPE_BUILD)/${to}_reroute_nets.txt
 set reroute_nets {}
 if {[file exists $reroute_file]} {
     set channel [open $reroute_file]
@@ -337,7 +362,7 @@ foreach name $reroute_nets {
 }
 puts "[llength $reroute_nets] nets named in $reroute_file routed again"
 
-global_route -end_incremental -congestion_report_file $::env(DPE_BUILD)/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::env(DPE_BUILD)/congestion_$to.rpt
 
 # The router's first pass visits the whole die however few nets changed (36
 # minutes at the top), so it runs only when a net lost its wiring.
@@ -352,7 +377,7 @@ if {$changed > 0} {
     # cleared. So the stage ends instead, naming the stopped pin's net in the
     # reroute file, and make runs it again from the routed database.
     if {[catch {tee -variable route_log \
-            [list detailed_route -output_drc $::env(DPE_BUILD)/eco_drc.rpt -verbose 1 {*}$passes]} message]} {
+            [list detailed_route -output_drc $::env(DPE_BUILD)/${to}_drc.rpt -verbose 1 {*}$passes]} message]} {
         if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log - pin]} {
             # The router names the pin as the database does, brackets escaped.
             set slash [string last / $pin]
@@ -369,7 +394,7 @@ if {$changed > 0} {
         error $message
     }
 } else {
-    close [open $::env(DPE_BUILD)/eco_drc.rpt w]
+    close [open $::env(DPE_BUILD)/${to}_drc.rpt w]
 }
 
-write_db $::env(DPE_BUILD)/eco.odb
+write_db $::env(DPE_BUILD)/$to.odb
