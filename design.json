@@ -44,7 +44,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=mixed +seed=1", "+test=mixed,east_west +seed=2",
                  "+test=handles,read_drain,read_drain_shared", "+test=registers", "+test=revoke_queued,revoke_drain",
-                 "+test=revoke_slow_walk", "+test=revoke_row", "+test=reset_clk,reset_traffic", "+test=reset_csr",
+                 "+test=revoke_slow_walk,park_wrap", "+test=revoke_row", "+test=reset_clk,reset_traffic", "+test=reset_csr",
                  "+test=reset_tap", "+test=tap"]
   },
   "spec": "doc/interface.rst",

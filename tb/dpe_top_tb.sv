@@ -3213,13 +3213,113 @@ module dpe_top_tb;
     expect_idle();
   endtask
 
+  // PARKED REPLAY ORDER TEST
+  localparam int PARK_DEPTH = 8;
+  localparam int REPLAY_WAIT_MAX = 200;
+
+  // One released packet per slice
+  task automatic wait_replays(input Packet released [SLICES], input string what);
+    int waited;
+    bit pending;
+    waited = 0;
+    do begin
+      tick();
+      waited++;
+      pending = 1'b0;
+      foreach (released[slice])
+        if (released[slice].writes != released[slice].segments)
+          pending = 1'b1;
+    end while (pending && waited < REPLAY_WAIT_MAX);
+    foreach (released[slice]) begin
+      checks++;
+      if (released[slice].writes != released[slice].segments)
+        fail($sformatf("slice %0d: packet %0d (%s) not written within %0d cycles of its release",
+                       slice, released[slice].id, what, REPLAY_WAIT_MAX));
+    end
+  endtask
+
+  task automatic test_park_wrap();
+    bit [35:0] pages [PARK_DEPTH];
+    Packet parked [SLICES][PARK_DEPTH];
+    Packet released [SLICES];
+    int lone_order [PARK_DEPTH];
+    int held_order [PARK_DEPTH];
+    int walks_before;
+    lone_order = '{6, 2, 7, 0, 5, 3, 1, 4};
+    held_order = '{1, 3, 5, 0, 2, 7, 6, 4};
+    open_all(1, 1);
+    warm_all(1);
+    walk_delay_min = 1;
+    walk_delay_max = 4;
+
+    for (int round = 0; round < 2; round++) begin
+      // Every parking entry of every slice
+      for (int page = 0; page < PARK_DEPTH; page++) begin
+        pages[page] = fresh_page();
+        for (int slice = 0; slice < SLICES; slice++)
+          walk_hold[{slice_key(slice), pages[page]}] = 1'b1;
+      end
+      walks_before = walks_total;
+      for (int page = 0; page < PARK_DEPTH; page++)
+        for (int slice = 0; slice < SLICES; slice++)
+          parked[slice][page] = send(slice % PORTS, slice, 1, 1, slice_key(slice), pages[page], 12'h000, 64);
+      for (int waited = 0; waited < 2000 && walks_total < walks_before + PARK_DEPTH * SLICES; waited++)
+        tick();
+      expect_equal("walks of the filled parking buffers", walks_total, walks_before + PARK_DEPTH * SLICES);
+      tick(20);
+
+      // The packets park in index order, so the page number is also the entry.
+      if (round == 0) begin
+        // A lone ready entry has no candidate ahead of it and is found only by the wrap-around search.
+        foreach (lone_order[step]) begin
+          for (int slice = 0; slice < SLICES; slice++) begin
+            walk_hold.delete({slice_key(slice), pages[lone_order[step]]});
+            released[slice] = parked[slice][lone_order[step]];
+          end
+          wait_replays(released, $sformatf("entry %0d, the only one ready", lone_order[step]));
+        end
+      end else begin
+        // Hits stalled by host back-pressure fill the output places of every slice, so the answers
+        // find the replays ahead of them still waiting and the candidate rotates, wrapping past a
+        // high entry.
+        for (int port = 0; port < HOSTS; port++)
+          host_hold[port] = 1'b1;
+        for (int hit = 0; hit < 16; hit++)
+          for (int slice = 0; slice < SLICES; slice++)
+            send_one(slice % PORTS, slice, 1, 1, slice_key(slice), WARM_VPN, 12'h000, 64);
+        tick(100);
+        foreach (held_order[step]) begin
+          for (int slice = 0; slice < SLICES; slice++)
+            walk_hold.delete({slice_key(slice), pages[held_order[step]]});
+          tick(30);
+        end
+        tick(50);
+        for (int port = 0; port < HOSTS; port++)
+          host_hold[port] = 1'b0;
+        foreach (held_order[step]) begin
+          for (int slice = 0; slice < SLICES; slice++)
+            released[slice] = parked[slice][held_order[step]];
+          wait_replays(released, $sformatf("entry %0d, answered behind host back-pressure", held_order[step]));
+        end
+      end
+    end
+
+    drain();
+    check_packets();
+    check_all_counters();
+    for (int slice = 0; slice < SLICES; slice++)
+      check_handle(slice, 1);
+    expect_idle();
+  endtask
+
   // MAIN
   string test_name;
   string test_names [$];
   int current_index;
-  string known_tests [16] = '{"workload", "reset_clk", "reset_csr", "reset_tap", "tap", "revoke_queued",
+  string known_tests [17] = '{"workload", "reset_clk", "reset_csr", "reset_tap", "tap", "revoke_queued",
                               "revoke_slow_walk", "revoke_row", "handles", "registers", "mixed",
-                              "revoke_drain", "reset_traffic", "east_west", "read_drain", "read_drain_shared"};
+                              "revoke_drain", "reset_traffic", "east_west", "read_drain", "read_drain_shared",
+                              "park_wrap"};
   int seed;
   bit test_start;
   bit test_end;
@@ -3319,6 +3419,12 @@ module dpe_top_tb;
   initial begin
     wait (test_start && current_index == 15);
     test_read_drain_shared();
+    test_end = 1'b1;
+  end
+
+  initial begin
+    wait (test_start && current_index == 16);
+    test_park_wrap();
     test_end = 1'b1;
   end
 
