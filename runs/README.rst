@@ -127,4 +127,10 @@ c8d1faf  top    extracted route              -62.06    -2,624    -31.06     --  
 c8d1faf  top    repair, D-pin stop           --        --        --         --        --     DRT-1231 in pass 3 on a D pin         022
 c8d1faf  top    repair, second attempt       -51.90    -644      -11.46     --        0      9 passes; 214 slew or cap pins        022
 c8d1faf  top    Vt round, final              +3.73     --        -11.46     --        --     571 cells to SLVT; 12.8% final        022
+c8d1faf  top    whole sign-off               -14.65    -143.4    -52.2      --        0      SIGNOFF FAIL, 26 passed; 84 slew      023
+c8d1faf  top    flat timing                  -50.3     -1,643    -52.2      --        --     into slices -50.3; hold -16.4 func    023
+eb4cdcd  top    targeted round, extracted    -48.97    -197.3    -5.37      --        0      7 passes; 523 split buffers           023
+eb4cdcd  top    Vt round, final              -0.74     --        --         --        --     150 cells to SLVT; 12.8% final        023
+4741d1e  top    whole sign-off               -1.20     -1.2      +4.4       --        0      26 passed; 2 slew pins; 28/30 mut.    023
+eb4cdcd  top    flat timing                  -31.8     -1,217    -2.1       --        --     into slices -31.8; FF passes          023
 =======  =====  ===========================  ========  ========  =========  ========  =====  ====================================  ======

@@ -23,16 +23,16 @@ dpe_top,bench_slice0_accepts_per_1000_cycles,1000
 dpe_top,bench_slice3_accepts_per_1000_cycles,1000
 dpe_top,bench_slice5_accepts_per_1000_cycles,1000
 dpe_top,bench_slice6_accepts_per_1000_cycles,1000
-dpe_top,cell_area_um2,11983
+dpe_top,cell_area_um2,12057.9
 dpe_top,core_area_um2,257459
 dpe_top,die_area_um2,261986
 dpe_top,excepted_endpoints,2122
 dpe_top,exceptions,14
-dpe_top,hold_slack_ns,-0.052247
+dpe_top,hold_slack_ns,0.004374
 dpe_top,max_delays_ns,10.909
 dpe_top,period_ns,0.909
-dpe_top,power_mw,331.009
-dpe_top,setup_slack_ns,-0.014654
+dpe_top,power_mw,331.043
+dpe_top,setup_slack_ns,-0.001199
 dpe_top,synth_cells,42012
 dpe_top,timed_endpoints,122084
-dpe_top,wire_length_um,1.46562e+06
+dpe_top,wire_length_um,1.47033e+06
