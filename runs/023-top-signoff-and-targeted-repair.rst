@@ -149,6 +149,10 @@ pins over the slew limit, SS   84                   2 (340.4 ps)
 mutants, all and control       27 of 30, 19 of 20   28 of 30, 19 of 20
 =============================  ===================  ===================
 
+The run ended SIGNOFF FAIL only on the pending rows of the earlier layout,
+which no longer fail. With the rows rewritten for this layout, a run of
+slack, clocks and electrical alone (``--only``) reads every miss as open.
+
 The one setup miss is ``host0_ready`` into ``host0_cmd[20]``, whose clock
 gate (``_62247__clone6``) got no buffer at 35.6 ps of room. The two slew
 pins are the input of a split buffer put half way along a net from an

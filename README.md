@@ -47,7 +47,7 @@ see, and on hold at one descriptor input (-2.1 ps).
 | top post-route repair and Vt round | 0 | -51.90 ps, hold -11.46 ps, 214 slew or capacitance pins on the extracted repair; +3.73 ps on the Vt round's estimate | c8d1faf, runs/022 |
 | top whole sign-off, first repair | SIGNOFF PASS | SIGNOFF FAIL, 26 passed: setup -14.65 ps (func and bist), hold -52.2 ps (shift), 84 slew pins | c8d1faf, runs/023 |
 | top targeted round and its Vt round | 0 | route clean after 7 passes; extracted -48.97 ps, hold -5.37 ps; -0.74 ps on the Vt round's estimate | eb4cdcd, runs/023 |
-| top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on rows that are now pending (SIGNOFF OPEN with them): setup -1.20 ps on 1 of 34,927 endpoints (func and bist), 2 pins over the slew limit at SS (340.4 ps); hold +4.4 ps at FF in every mode, output setup, port skew, DRC on 539 of 2,695 windows, LVS, routing, IR, equivalence, gate simulation and mutants pass | eb4cdcd with 4741d1e, runs/023 |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on stale pending rows; with the rows of this layout, a run of slack, clocks and electrical reads every miss as open: setup -1.20 ps on 1 of 34,927 endpoints (func and bist), 2 pins over the slew limit at SS (340.4 ps); hold +4.4 ps at FF in every mode, output setup, port skew, DRC on 539 of 2,695 windows, LVS, routing, IR, equivalence, gate simulation and mutants pass | eb4cdcd with 4741d1e, runs/023 |
 | top flat timing (both netlists and SPEF, SS and FF, every mode) | 0 or more | setup -31.8 ps into the slices at SS (out of them +31.1 ps), hold -2.1 ps at SS in every mode; every mode passes at FF (hold +6.3 ps) | eb4cdcd, runs/023 |
 | top IR drop (sign-off, static) | at most 2.0% | 1.37% VDD, 1.48% VSS | eb4cdcd, runs/023 |
 | top port registers' clock spread (sign-off) | within 45.45 ps of the mean | 33.9 ps at SS, none of 1,672 over | eb4cdcd, runs/023 |
@@ -61,7 +61,7 @@ see, and on hold at one descriptor input (-2.1 ps).
 | SLVT share, final database | at most 32% | 16.4% slice (45,451 cells), 12.8% top (63,990 cells) | runs/022, runs/023 |
 | scan chains (slice) | within 2% | 3,460 and 3,459 flops, shift passes on the final netlist | runs/022 |
 | scan chains (top, 16) | within 2%, at most 16 | 4,422 to 4,423 flops, 534 top lockup latches, longest unlatched hop 25.0 um; shift through all 16 passes on the final netlists | eb4cdcd, runs/023 |
-| idle standard-cell power | at most 15% of full load | 9.5% (14.6 against 153.4 mW), on the third pass's routed top | 8c355b6, runs/014 |
+| idle standard-cell power | at most 15% of full load | 9.5% (15.85 against 167.09 mW) on the final top's sign-off run | eb4cdcd, runs/023 |
 
 ## RTL freeze
 
