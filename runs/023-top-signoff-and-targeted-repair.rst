@@ -180,3 +180,17 @@ reads it as met. The hold miss is ``desc2_data[56]`` into
 ``u_xbar.slot0_desc[2][56]``, from the budget's mean arrival as above.
 Neither is repaired: each would need another routed round, and the flow has
 no view of the first.
+
+The check's bad inputs (``make check-flat-timing-fails``) ran on this
+sign-off run: the clean stand-in line passes, and the four damaged
+stand-in lines, the unlinked slice, missing netlist, short SPEF, loaded
+boundary net and loaded slice clock all fail as they should. The loaded-net cases had first stopped, because the script
+looked for the net by name and this SPEF names nets by index (a name map);
+it now reads the map. The loaded slice clock case matches on a hold failure
+at SS, which this layout has anyway (-2.1 ps at a descriptor input), so on
+this layout only its reading into the slices (-18 us) shows the damage.
+Other own checks on the final netlists, all passing: scan shift through
+the 16 chains, the chain check and its damaged lists, the four-state reset
+check, BIST through the TAP and its fault case, SLVT 12.8% (63,990 cells),
+idle power 9.5% (15.85 of 167.09 mW) and the BIST drop (traffic draws
+319.1 mW against BIST's 307.7 mW, so BIST needs no drop run of its own).

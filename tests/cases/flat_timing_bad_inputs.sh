@@ -94,13 +94,17 @@ copy_run() {
     cp "$from/parasitics/SS.spef" "$from/parasitics/FF.spef" "$to/parasitics/"
 }
 
-# A copy of the top's run with 2 pF added to every capacitance of one net.
+# A copy of the top's run with 2000 SPEF capacitance units (2 nF in pF) added to every capacitance of one net.
 load_net() {
     local net=$1 to=$2
     copy_run "$top_run" "$to"
     for corner in SS FF; do
+        # A SPEF with a name map names the net by its index in *D_NET.
         awk -v net="$net" '
-            /^\*D_NET / { name = $2; gsub(/\\/, "", name); target = (name == net) }
+            /^\*NAME_MAP/ { in_map = 1; print; next }
+            in_map && /^\*[0-9]+ / { mapped = $2; gsub(/\\/, "", mapped); names[$1] = mapped; print; next }
+            in_map && !/^\*[0-9]+ / { in_map = 0 }
+            /^\*D_NET / { name = ($2 in names) ? names[$2] : $2; gsub(/\\/, "", name); target = (name == net) }
             target && /^\*CAP/ { in_cap = 1; print; next }
             target && in_cap && /^\*/ { in_cap = 0 }
             target && in_cap && NF >= 3 { $NF = $NF + 2000 }
@@ -146,7 +150,7 @@ done
 expect_fail spef_coverage 'FAIL, missing SPEF coverage' --top-run "$top_run" --slice-run "$out/slice_short_spef"
 
 # SLOW NET ACROSS THE BOUNDARY
-# The top net into the first slice's in_valid gets 2 pF, which no setup budget survives.
+# The top net into the first slice's in_valid gets 2 nF, which no setup budget survives.
 net=$(grep -E '^ *\.in_valid\(' "$top_run/layout/final.v" | head -n 1 | sed -E 's/.*\.in_valid\((.*)\).*/\1/; s/ //g; s/^\\//')
 if [ -z "$net" ]; then
     echo "flat_timing_bad_inputs: FAIL, no net on in_valid found in $top_run/layout/final.v"

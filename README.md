@@ -141,7 +141,9 @@ Open, with the reason (each sign-off miss is a row of `signoff/pending`):
   (DRT-1231) on nets that it did not change. It takes the wiring off every
   scan-enable net, and make runs it again from its input with a stopped net
   off too (runs/022). The cause inside the router is not found.
-- The hand-off was not run on this layout.
+- The hand-off was not run on this layout. Flat timing's bad inputs all
+  fail as they should on its sign-off run, but the loaded slice clock case
+  matches a hold failure that this layout has anyway (runs/023).
 - `make signoff` has not run as one command from a clean checkout.
 - Mutant survivors at the slice in the draw of 3637ec0 (its whole sign-off
   run, runs/022): bit 21 of walk group 1's key held at 1 in the compare that
