@@ -1,12 +1,14 @@
 source flow/scripts/common.tcl
 
 # POST-ROUTE REPAIR. The first round (DPE_ECO_FROM unset) takes routed.odb to
-# eco.odb with the resizer's repairs. A second round of those repairs from
-# eco.odb stopped on the first round's guides (RSZ-0074), so vt_eco.tcl
-# follows the first round with swaps that change no wire. A targeted round
-# (DPE_ECO_FROM, DPE_ECO_SPEF and DPE_ECO_TO set) starts from the Vt round's
-# database with the SPEF of its wires and repairs what sign-off still reads:
-# slew on long nets, which it splits by hand, and hold in every mode.
+# eco.odb with the resizer's repairs, and vt_eco.tcl follows it with swaps
+# that change no wire. A targeted round (DPE_ECO_FROM, DPE_ECO_SPEF and
+# DPE_ECO_TO set) starts from the Vt round's database with the SPEF of its
+# wires and repairs what sign-off still reads: slew on long nets, which it
+# splits by hand, late capture behind clock gates, and hold in every mode.
+# It runs no setup repair: on the slice, repair_design and repair_timing in
+# a second round stopped on the first round's guides (RSZ-0074), and a pin
+# swap crashed the router's callback.
 set from routed
 set spef routed
 set to eco

@@ -20,15 +20,14 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 # 909 ps bound and no hold check), and shift's hold across them went
 # unrepaired. Deleting the clocks first crashed the timer (ORD-2018, on an
 # input delay's reference pin), so shift takes those four exceptions off by
-# unset_path_exceptions; the case analysis of the test ports is taken off before each
-# mode, and in shift scan_en stays free.
+# unset_path_exceptions. The test ports' case analysis is taken off before
+# each mode, so scan_en stays free in shift.
 proc read_mode {mode} {
     unset_case_analysis [get_ports {test_mode scan_en}]
     set ::env(MODE) $mode
     read_constraints
     set_propagated_clock [all_clocks]
     if {$mode eq "shift"} {
-        unset_case_analysis [get_ports scan_en]
         foreach {from to} {clk csr_clk csr_clk clk} {
             unset_path_exceptions -from [get_clocks $from] -to [get_clocks $to]
         }

@@ -5,9 +5,9 @@ source flow/scripts/common.tcl
 # DPE_VT_ECO_MARGIN (ps) of setup slack at SS become their SLVT twins. The
 # ASAP7 flavours share one footprint and one set of pin shapes, so the routed
 # wires stay as they are and the SPEF of the input still holds. It follows the
-# post-route repair, whose second round could not run: with the incremental
-# router started, repair_timing stops on the first round's guides (RSZ-0074),
-# and without it a pin swap crashes the router's callback.
+# post-route repair: on the slice its second round could not run (with the
+# incremental router started, repair_timing stopped on the first round's
+# guides, RSZ-0074, and without it a pin swap crashed the router's callback).
 set from $::env(DPE_VT_ECO_FROM)
 set to $::env(DPE_VT_ECO_TO)
 set margin $::env(DPE_VT_ECO_MARGIN)

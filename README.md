@@ -134,9 +134,15 @@ Open, with the reason (each sign-off miss is a row of `signoff/pending`):
   clocked 35.9 ps earlier on average than the top's.
 - read_sdc adds to what is loaded, so a session that reads func before
   shift or bist keeps func's exceptions between clk and csr_clk. The
-  targeted round takes them off (runs/023); the tree stage, the placement
-  repair, the first post-route repair and the Vt round still read the modes
-  in that order, and were not run again.
+  targeted round takes them off by name for shift (runs/023), which mends
+  the symptom in one stage; the cause is in the project's shared read of the
+  constraints, and the tree stage, the placement repair, the first
+  post-route repair and the Vt round still read the modes in that order.
+  They were not run again.
+- The targeted round buffers slice pins with slow edges (over 150 ps)
+  because the slice's views cannot show what those edges cost. That is a
+  rule of thumb standing in for views with a slew axis or a repair driven
+  by flat timing, neither of which the flow has.
 - The post-route repair's router stops on a pin without an access point
   (DRT-1231) on nets that it did not change. It takes the wiring off every
   scan-enable net, and make runs it again from its input with a stopped net
